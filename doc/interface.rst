@@ -1,0 +1,695 @@
+==========================
+DPFE interface and formats
+==========================
+
+This document gives everything that can be seen at the ports of ``dpfe``:
+the port timing, the packet and record formats, the register map, the
+arithmetic of every output value, the frame rules, and what each reset does.
+It is written so that a reference model and a testbench can be built from it
+without reading the RTL. Figures are exact unless marked otherwise.
+
+The sizing parameter ``SHIFTS`` is 32 in this release. Formats that depend on
+it are written in terms of ``S = SHIFTS``.
+
+Ports
+=====
+
+All ports except the clocks and resets are sampled or launched on the rising
+edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``pix_clk``
+     - in
+     - 1
+     -
+     - pixel clock, 1.1 GHz
+   * - ``pix_rst_n``
+     - in
+     - 1
+     - async
+     - pixel-domain reset, active low
+   * - ``sen_valid``
+     - in
+     - 1
+     - pix
+     - beat valid, no backpressure
+   * - ``sen_data``
+     - in
+     - 40
+     - pix
+     - ``[9:0]`` left and ``[19:10]`` right of the even photosite,
+       ``[29:20]`` left and ``[39:30]`` right of the odd photosite
+   * - ``sen_sol``, ``sen_eol``
+     - in
+     - 1 each
+     - pix
+     - first and last beat of a line
+   * - ``sen_sof``, ``sen_eof``
+     - in
+     - 1 each
+     - pix
+     - first and last beat of a frame
+   * - ``img_valid``
+     - out
+     - 1
+     - pix
+     - image beat valid
+   * - ``img_data``
+     - out
+     - 24
+     - pix
+     - ``[11:0]`` even pixel, ``[23:12]`` odd pixel
+   * - ``img_sol``, ``img_eol``, ``img_sof``, ``img_eof``
+     - out
+     - 1 each
+     - pix
+     - markers of the image beat
+   * - ``af_clk``
+     - in
+     - 1
+     -
+     - autofocus clock, 400 MHz, asynchronous to ``pix_clk``
+   * - ``af_rst_n``
+     - in
+     - 1
+     - async
+     - autofocus-domain reset, active low
+   * - ``af_rec_valid``
+     - out
+     - 1
+     - af
+     - record word valid
+   * - ``af_rec_ready``
+     - in
+     - 1
+     - af
+     - record word accepted when high with ``af_rec_valid``
+   * - ``af_rec_data``
+     - out
+     - 32
+     - af
+     - record word
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - test mode, 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - pix/af
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - pix/af
+     - scan chain outputs, 0 in the RTL, stitched after synthesis
+
+A beat is a cycle of ``pix_clk`` with ``sen_valid`` high. The block never
+stalls the input. A word on the autofocus port is transferred at a rising
+edge of ``af_clk`` where ``af_rec_valid`` and ``af_rec_ready`` are both high.
+Once ``af_rec_valid`` is high it stays high, with ``af_rec_data`` unchanged,
+until the word is transferred, except in a reset of the autofocus domain.
+
+Lines, blanking and frames
+==========================
+
+Line beats and blanking beats
+-----------------------------
+
+A beat with ``sen_sol`` high starts a line. The line runs up to and including
+the next beat with ``sen_eol`` high. Every beat of a line is a *line beat*.
+Any other beat is a *blanking beat* and is decoded as part of a configuration
+packet. Beats between the end of a frame and the next start of frame are in
+*vertical blanking*, and beats between two lines of a frame are in
+*horizontal blanking*.
+
+Note that ``sen_sof`` is honoured only on a beat that also has ``sen_sol``,
+and ``sen_eof`` only on a beat that also has ``sen_eol``. A line beat with
+``sen_sof`` or ``sen_eof`` but without the matching line marker is a marker
+error (``FRAME_ERR``) and is otherwise handled as if the frame marker were
+low.
+
+Geometry
+--------
+
+Firmware programs the frame width ``W`` (photosites, even) and height ``H``
+(rows) in ``GEOMETRY``. A row has ``W/2`` beats. Within an accepted frame the
+beat at column ``k`` (0 to ``W/2-1``) of row ``y`` (0 to ``H-1``) must carry
+exactly these markers:
+
+* ``sen_sol`` when ``k = 0``
+* ``sen_eol`` when ``k = W/2-1``
+* ``sen_sof`` when ``k = 0`` and ``y = 0``
+* ``sen_eof`` when ``k = W/2-1`` and ``y = H-1``
+
+The product range is 320 to 8,192 photosites wide and 240 to 8,192 rows
+tall. The logic is exact for any even width from 64 to 8,192 and any height
+from 16 to 8,192, and the testbench uses heights below 240 to keep runs
+short. Horizontal blanking must be at least 64 cycles (the ``sen_sol`` beat
+comes at least 65 cycles after the previous ``sen_eol`` beat), and vertical
+blanking at least 4,096 cycles.
+
+Frame states
+------------
+
+The pixel side is in one of four frame states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves on
+   * - ``SYNC``
+     - after a pixel reset, position in the stream unknown
+     - the first beat with ``sen_eol`` high: to ``VBLANK`` if it also has
+       ``sen_eof``, else to ``DROP``
+   * - ``VBLANK``
+     - vertical blanking
+     - a line beat: to ``ACTIVE`` or ``DROP`` as below
+   * - ``ACTIVE``
+     - an accepted frame
+     - the expected ``sen_eof`` beat: to ``VBLANK``; a marker mismatch: to
+       ``DROP``
+   * - ``DROP``
+     - a dropped or aborted frame
+     - a beat with ``sen_eol`` and ``sen_eof`` high: to ``VBLANK``
+
+In ``SYNC`` every beat is ignored, including the one that ends ``SYNC``. In
+the other states blanking beats are decoded as packets.
+
+A line beat in ``VBLANK`` starts a frame. The frame is *accepted*, and the
+state becomes ``ACTIVE`` at position (0, 0), only if the beat has ``sen_sol``
+and ``sen_sof`` high and at least 64 cycles separate it from the previous
+beat of any kind. With a previous beat in cycle ``t`` and the ``sen_sof``
+beat in cycle ``t + n``, the frame is accepted for ``n >= 64``. This gives
+the gain unit time to prime row 0 of the frame from the new register set. A
+frame that starts sooner is dropped whole and sets ``START_LATE``. A line
+beat in ``VBLANK`` without ``sen_sof`` sets ``FRAME_ERR`` and its frame is
+dropped. A dropped frame gives no image beat and no record.
+
+In ``ACTIVE`` every line beat is compared with the expected markers above.
+The first beat that disagrees aborts the frame. ``LINE_ERR`` is set when
+``sen_sol`` or ``sen_eol`` disagrees and ``FRAME_ERR`` when ``sen_sof`` or
+``sen_eof`` disagrees. The aborting beat and every later beat of the frame
+give no image beat, no phase sample and no zone sum. Window records of bands
+completed before the abort are still sent, no zone record is sent, and the
+frame-end record is sent with its abort flag set.
+
+Image path
+==========
+
+Every line beat of an accepted frame, up to an abort, gives exactly one image
+beat, with the same markers, exactly 7 cycles later. If the line beat is
+sampled at rising edge ``e``, the image beat is driven from edge ``e + 6`` and
+is on the port in the cycle that ends at edge ``e + 7``. The latency does not
+depend on register values, valid gaps or blanking. Blanking beats never give
+image beats.
+
+Arithmetic
+----------
+
+All operations are on unsigned integers unless stated, ``>>`` truncates, and
+``clamp(v, lo, hi)`` limits ``v`` to the range. The four samples of a beat at
+column ``k`` of row ``y`` are named by side (left, right) and photosite
+(even at ``x = 2k``, odd at ``x = 2k + 1``).
+
+**Bayer channel.** ``ch = 2 * (y mod 2) + (x mod 2)``. Both sides of a
+photosite share its channel.
+
+**Black level.** ``v = max(raw - BLACK[ch], 0)``, 10 bits.
+
+**Grid position.** With ``STEP_X`` and ``STEP_Y`` in units of 2\ :sup:`-18`
+grid cells:
+
+* ``u = min(k * STEP_X, 16 * 2^18 - 1)``, ``i = u >> 18``,
+  ``fx = (u >> 10) mod 256``
+* ``w = min(y * STEP_Y, 12 * 2^18 - 1)``, ``j = w >> 18``,
+  ``fy = (w >> 10) mod 256``
+
+Firmware normally sets ``STEP_X = floor(16 * 2^18 / (W/2))`` and
+``STEP_Y = floor(12 * 2^18 / H)``. Both samples of a beat share ``i``, ``fx``,
+``j`` and ``fy``.
+
+**Grid gain.** The grid RAM word at address ``17 * row + col`` (row 0 to 12,
+col 0 to 16) holds the gains of grid point (``col``, ``row``) as eight 16-bit
+fields, field ``n`` in bits ``[16n+15:16n]`` with ``n = 4 * side + ch``
+(side 0 left, 1 right). A gain is unsigned with 14 fraction bits (``0x4000``
+is 1.0). For each sample, with ``G(col, row)`` the field of its side and
+channel:
+
+* ``a = (G(i, j) * (256 - fy) + G(i, j+1) * fy) >> 8``
+* ``b = (G(i+1, j) * (256 - fy) + G(i+1, j+1) * fy) >> 8``
+* ``g_grid = (a * (256 - fx) + b * fx) >> 8``
+
+**Radial gain.** This is the weight of *Implementation of Adaptive Shading
+Correction System Supporting Multi-Resolution for Camera*, Section II.2,
+``weight = 1 + A * rate^2 + B * rate`` with ``rate^2 = d^2 * K``, where
+firmware derives ``A``, ``B`` and ``K`` from the reference's maximum weight,
+curve control and maximum distance. For each sample, with the center
+(``cx``, ``cy``) and coefficients ``A``, ``B`` of its side:
+
+* ``dx = x - cx`` and ``dy = y - cy`` (signed), ``d2 = dx*dx + dy*dy``
+  (28 bits)
+* ``r2 = min((d2 * K_MANT) >> K_SHIFT, 65535)``, rate squared with 14
+  fraction bits
+* ``rate = floor(sqrt(r2 * 2^14))``, 15 bits with 14 fraction bits
+* ``g_rad = min(2^14 + ((A * r2) >> 14) + ((B * rate) >> 14), 65535)``
+
+**Combined gain and correction.**
+
+* ``g = min((g_grid * g_rad) >> 14, 65535)``
+* ``c = min((v * g) >> 14, 4095)``, the corrected sample, 12 bits
+
+**Image pixel.** For each photosite,
+``pixel = clamp(c_left + c_right + PEDESTAL, 0, 4095)``, with ``PEDESTAL``
+signed.
+
+Phase plane
+-----------
+
+Phase row ``p`` is built from image rows ``4p`` to ``4p+3`` for
+``p = 0 .. floor(H/4) - 1``. The rows after ``4 * floor(H/4)`` are not binned.
+Phase column ``k`` is image beat column ``k``, so a phase row has
+``P = W/2`` columns. For each side,
+``bin(p, k) = sum over r = 0..3 of (c_even(4p+r, k) + c_odd(4p+r, k))``
+(16 bits), and the phase sample is
+``q(p, k) = min(bin(p, k) >> PHASE_SHIFT, 255)``.
+
+Correlation
+-----------
+
+For lane ``s`` from 0 to ``S-1`` the offset is ``o = s - S/2``. The lane term
+at column ``c`` is ``|qR(p, c) - qL(p, clamp(c + o, 0, P-1))|``.
+
+* Blocks: ``NB = ceil(P / 32)``. Block ``b`` covers columns ``32b`` to
+  ``min(32b + 31, P - 1)``, so the last block of a row may be short.
+  ``blocksum(p, s, b)`` is the sum of the lane terms over the block (13 bits).
+* Bands: band ``n`` is phase rows ``4n`` to ``4n+3``, for
+  ``n = 0 .. floor(H/16) - 1``. ``band(n, s, b)`` is the sum of the four
+  block sums (16 bits).
+* Column sums: ``col(n, s, b) = band(n-1, s, b) + band(n, s, b)`` for
+  ``n >= 1`` (16 bits).
+* Windows: window (``wx``, ``wy``) for ``wy = 0 .. floor(H/16) - 2`` and
+  ``wx = 0 .. NB - 2`` has the lane sums
+  ``win(s) = col(wy+1, s, wx) + col(wy+1, s, wx+1)`` (17 bits). It covers 64
+  phase columns by 8 phase rows, and neighbouring windows overlap by half.
+
+For each window:
+
+* ``m`` is the smallest ``win(s)``, and ``s*`` the lowest lane that has it.
+* ``disparity = s* - S/2``, signed.
+* If ``s* = 0`` or ``s* = S-1`` the window is flagged ``edge``, and
+  ``subpixel = 0`` and ``confidence = 0``.
+* Otherwise, with ``l = win(s*-1)`` and ``r = win(s*+1)``:
+  ``den = l + r - 2m`` and ``num = l - r`` (signed). ``subpixel = 0`` if
+  ``den = 0``, else ``subpixel = sign(num) * floor(|num| * 64 / den)``,
+  which lies in -64 to 64 in units of 1/128 lane. ``confidence`` is
+  ``min(den, 65535)``, the curvature of the cost at its minimum.
+
+Windows are numbered in raster order and their records leave in that order.
+An 8,192 by 6,144 frame gives 127 by 383 windows.
+
+Zone statistics
+---------------
+
+With zone width ``ZW`` (beats) and height ``ZH`` (rows), the beat at column
+``k`` of row ``y`` belongs to zone ``z = 16 * min(y / ZH, 11) + min(k / ZW, 15)``
+(integer division), so the last zone column and row take any remainder. For
+every zone, ``sum_left`` and ``sum_right`` (32 bits, modulo 2\ :sup:`32`)
+add ``c_even + c_odd`` of their side over every line beat of the frame. ``ZW``
+and ``ZH`` of 0 are reserved.
+
+Configuration packets
+=====================
+
+A packet is a run of blanking beats. Valid-low cycles may stand between its
+beats. The first beat is the header, with the opcode in ``sen_data[39:36]``.
+The markers of a blanking beat are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Packet
+     - Beats
+     - Header fields
+   * - 0
+     - no operation
+     - 1
+     -
+   * - 1
+     - register write
+     - 1
+     - ``[35:32]`` register address, ``[31:0]`` data
+   * - 2
+     - grid load
+     - 5
+     - ``[7:0]`` grid word address
+   * - 3
+     - readback request
+     - 1
+     - ``[35:32]`` register address
+   * - 4 to 15
+     - reserved
+     - 1
+     - the beat is ignored and sets ``PACKET_ERR``
+
+The four beats after a grid-load header carry the grid word,
+``sen_data[31:0]`` of payload beat ``i`` (0 to 3) giving bits
+``[32i+31:32i]``. A grid load whose header comes in vertical blanking writes
+the word after its last beat. One whose header comes in horizontal blanking,
+or in the blanking of a dropped frame, is consumed whole, writes nothing and
+sets ``GRID_HBLANK``. A line beat that comes before a grid load is complete
+cuts it. The partial load is discarded, ``PACKET_ERR`` is set, and the line
+beat is handled normally.
+
+Register writes go to the pending copy of a register, and the whole pending
+set is copied to the active set on each accepted ``sen_sof`` beat. That beat
+is the first to use the new set, in every stage. Writes to ``STATUS`` and
+``DROP_COUNT`` act at once, and writes to read-only registers are ignored.
+
+A readback request returns the register as a readback record. A
+configuration register returns its pending copy, and the others their
+current value, all as they stand after every earlier beat. Up to two
+requests wait for room in the record FIFO. A request that finds two waiting
+is dropped and sets ``RB_DROP``. Requests at least 8 cycles apart are never
+dropped while ``af_rec_ready`` is high.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x0
+     - ``ID``
+     - RO
+     - ``[31:8]`` ``0x445046``, ``[7:0]`` ``SHIFTS``
+     - ``0x44504620``
+   * - 0x1
+     - ``STATUS``
+     - W1C
+     - status bits below
+     - 0
+   * - 0x2
+     - ``GEOMETRY``
+     - RW
+     - ``[13:0]`` width ``W``, ``[29:16]`` height ``H``
+     - ``0x00F00140``
+   * - 0x3
+     - ``BLACK_A``
+     - RW
+     - ``[9:0]`` ``BLACK[0]``, ``[25:16]`` ``BLACK[1]``
+     - 0
+   * - 0x4
+     - ``BLACK_B``
+     - RW
+     - ``[9:0]`` ``BLACK[2]``, ``[25:16]`` ``BLACK[3]``
+     - 0
+   * - 0x5
+     - ``CONTROL``
+     - RW
+     - ``[12:0]`` ``PEDESTAL`` (two's complement), ``[19:16]``
+       ``PHASE_SHIFT``, ``[24]`` window records on, ``[25]`` zone records on
+     - ``0x03040000``
+   * - 0x6
+     - ``STEP_X``
+     - RW
+     - ``[17:0]`` ``STEP_X``
+     - ``0x06666``
+   * - 0x7
+     - ``STEP_Y``
+     - RW
+     - ``[17:0]`` ``STEP_Y``
+     - ``0x03333``
+   * - 0x8
+     - ``CENTER_L``
+     - RW
+     - ``[13:0]`` ``cx``, ``[29:16]`` ``cy`` of the left side
+     - ``0x007800A0``
+   * - 0x9
+     - ``CENTER_R``
+     - RW
+     - as ``CENTER_L``, right side
+     - ``0x007800A0``
+   * - 0xA
+     - ``RADIAL_K``
+     - RW
+     - ``[15:0]`` ``K_MANT``, ``[20:16]`` ``K_SHIFT``
+     - 0
+   * - 0xB
+     - ``RADIAL_L``
+     - RW
+     - ``[15:0]`` ``A``, ``[31:16]`` ``B`` of the left side, 14 fraction bits
+     - 0
+   * - 0xC
+     - ``RADIAL_R``
+     - RW
+     - as ``RADIAL_L``, right side
+     - 0
+   * - 0xD
+     - ``ZONE``
+     - RW
+     - ``[11:0]`` ``ZW`` (beats), ``[27:16]`` ``ZH`` (rows)
+     - ``0x0014000A``
+   * - 0xE
+     - ``DROP_COUNT``
+     - RO, write clears
+     - ``[15:0]`` records dropped, saturating at 65,535
+     - 0
+   * - 0xF
+     - ``FRAME_COUNT``
+     - RO
+     - ``[31:0]`` accepted frames, wrapping
+     - 0
+
+Unused bits read as 0 and are ignored on write. The reset values describe a
+320 by 240 frame with unit gains apart from the grid.
+
+Status bits
+-----------
+
+Each bit is set by its event and stays set until firmware writes 1 to it.
+An event in the same cycle as the clearing write leaves the bit set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``START_LATE``
+     - a frame is dropped because its ``sen_sof`` beat came less than 64
+       cycles after the previous beat
+   * - 1
+     - ``GRID_HBLANK``
+     - a grid load outside vertical blanking is dropped
+   * - 2
+     - ``LINE_ERR``
+     - ``sen_sol`` or ``sen_eol`` disagrees with the programmed width
+   * - 3
+     - ``FRAME_ERR``
+     - ``sen_sof`` or ``sen_eof`` disagrees with the programmed height, a
+       frame marker comes without its line marker, or a line starts in
+       vertical blanking without ``sen_sof``
+   * - 4
+     - ``PACKET_ERR``
+     - a reserved opcode, or a grid load cut by a line
+   * - 5
+     - ``ZONE_OVERRUN``
+     - the zone drain of a frame is not finished at the next accepted
+       ``sen_sof``, and its remaining zone records are lost
+   * - 6
+     - ``RB_DROP``
+     - a readback request is dropped because two are waiting
+   * - 7
+     - ``WINDOW_DROP``
+     - a window record is dropped because the record FIFO is full
+   * - 8
+     - ``AF_RESET_DROP``
+     - a record is dropped because the autofocus domain is in reset
+
+``DROP_COUNT`` counts the records dropped for ``WINDOW_DROP`` and
+``AF_RESET_DROP``. A write to it clears it, and an increment in the same
+cycle is lost.
+
+Autofocus records
+=================
+
+Every record is a header word followed by one or two payload words. The
+header gives the type in ``[31:28]`` and the number of payload words in
+``[27:26]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Record
+     - Header ``[25:0]``
+     - Payload word 1
+     - Payload word 2
+   * - 1
+     - window
+     - ``[24:16]`` ``wy``, ``[6:0]`` ``wx``
+     - ``[31]`` edge, ``[29:24]`` disparity, ``[23:16]`` subpixel (both two's
+       complement), ``[15:0]`` confidence
+     - ``[16:0]`` minimum lane sum ``m``
+   * - 2
+     - zone
+     - ``[7:0]`` zone ``z``
+     - ``sum_left``
+     - ``sum_right``
+   * - 3
+     - readback
+     - ``[3:0]`` register address
+     - register value
+     -
+   * - 4
+     - frame end
+     - ``[16]`` aborted, ``[15:0]`` frame number (``FRAME_COUNT`` after this
+       frame's start)
+     - ``[15:0]`` ``STATUS`` after the frame's last beat, ``[31:16]`` window
+       records of this frame that were dropped
+     -
+
+Bits not named are 0.
+
+Order
+-----
+
+The records of one type leave in the order in which they were produced:
+window records in raster order, zone records in zone order 0 to 191, readback
+records in request order, and frame-end records in frame order. The order
+between types is free, with two exceptions. The zone records of a frame
+follow its last window record, and its frame-end record follows its last
+zone record.
+
+The zone drain of a frame starts only when the frame is complete, its last
+zone sum has been written and its last window record has been produced. A
+frame that was aborted sends no zone record. A drain still running at the
+next accepted ``sen_sof`` is abandoned with ``ZONE_OVERRUN``, and the
+frame-end record is then sent at once.
+
+Sources and priority
+--------------------
+
+The record FIFO holds 64 words. A record enters it whole or not at all. When
+sources compete, a window record goes first, then a readback record, then a
+frame-end record, then a zone record.
+
+* A window record that does not fit is dropped and counted (``WINDOW_DROP``).
+* Readback and frame-end records wait until they fit.
+* A zone record is moved only while at least 8 words are free, so that one
+  window record and one readback record still fit behind it. The drain never
+  starves them.
+
+With ``af_rec_ready`` high the FIFO never holds more than about 16 words,
+because the autofocus side takes a word every ``af_clk`` cycle and the
+sources are paced. A window record takes 3 words, and at most one is made
+every 32 ``pix_clk`` cycles (29.1 ns). While ``af_rec_ready`` is low the FIFO
+fills with window records alone, since the other sources wait, so 21 records
+fit. A ready gap of up to 580 ns (20 window periods less the crossing delay)
+therefore loses nothing, and a longer one can drop window records.
+
+The autofocus side moves a whole record from the FIFO into its own output
+buffer before it raises ``af_rec_valid`` for the header, and then sends the
+words back to back as ``af_rec_ready`` allows. A record on the port is never
+cut by a pixel reset. The pixel side tells the autofocus side how many whole
+records the FIFO holds by a Gray-coded record count that steps by one for
+each record, so that a crossing never sees part of a record.
+
+Resets
+======
+
+Each reset input is taken through a two-stage synchronizer in each clock
+domain that uses it, for assertion and release alike. The logic behind a
+port enters reset on a clock edge of its own domain, so a valid output falls
+cleanly on a clock edge and never in the setup window of the neighbour. A
+reset must be held low for at least 100 ns so that both domains see it.
+
+Cycles are counted on ``pix_clk``, and the rising edge that ends cycle
+``n`` samples the values of cycle ``n``. If ``pix_rst_n`` is low in cycle
+``n``, every pixel-domain register takes its reset value at the edges that
+end cycles ``n + 2`` onwards, for as long as the low level is seen. The last
+image beat is therefore the one from the line beat of cycle ``n - 5``, and
+line beats from cycle ``n - 4`` on give none. When ``pix_rst_n`` is high
+again from cycle ``m``, registers leave reset at the edge that ends cycle
+``m + 2``, and the beat of cycle ``m + 2`` is the first one taken. No port
+accepts or completes a transfer while the logic behind it is in reset.
+The autofocus domain behaves the same on ``af_rst_n`` and ``af_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pixel side
+     - Autofocus side
+   * - ``pix_rst_n`` alone
+     - every register to its reset value, the state to ``SYNC``, no image
+       beats, the record FIFO flushed, records being made are lost. The grid
+       RAM keeps its contents.
+     - the FIFO read side is flushed. A record already in the output buffer
+       is sent whole, and no later record is started until the pixel side
+       has left reset.
+   * - ``af_rst_n`` alone
+     - the FIFO write side is flushed. Every record made while the
+       autofocus domain is in reset, as seen on the pixel side, is dropped
+       and counted with ``AF_RESET_DROP``, including one that was being
+       written. Image beats are unaffected.
+     - ``af_rec_valid`` falls on the edge that starts the reset, and the
+       output buffer and FIFO read side are cleared. The record on the port
+       at that moment is cut.
+
+After a pixel reset, nothing is decoded until the first ``sen_eol`` (state
+``SYNC``). The frame in progress is dropped, and a frame whose ``sen_sof``
+comes less than 64 cycles after the beat that ended ``SYNC`` is dropped with
+``START_LATE``.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two writes to one register before the next ``sen_sof``
+     - the later one takes effect
+   * - a write, then a readback of the same register
+     - the readback returns the written value
+   * - a ``STATUS`` clear and an event on the same bit in one cycle
+     - the bit stays set
+   * - a ``DROP_COUNT`` write and a drop in one cycle
+     - the count becomes 0
+   * - a grid load while the gain unit primes row 0 from the grid
+     - the load is written first and priming starts again, so row 0 uses
+       the new word
+   * - a register write or grid load less than 64 cycles before
+       ``sen_sof``
+     - the frame is dropped with ``START_LATE``
+   * - several record sources ready in one cycle
+     - the priority above decides, and the order between types is free
+   * - a readback request while two wait
+     - the request is dropped with ``RB_DROP``
+   * - a zone drain still running at the next accepted ``sen_sof``
+     - the drain is abandoned with ``ZONE_OVERRUN``

@@ -1,0 +1,146 @@
+=================
+DPFE verification
+=================
+
+The block is verified against a bit-exact reference model written in Python
+from the interface specification. The model turns a test description into a
+cycle-by-cycle stimulus and the expected image beats and records. A
+self-checking SystemVerilog testbench, written from the specification and
+not from the RTL, drives the stimulus into ``dpfe`` and compares every image
+beat, marker and record word with the model's.
+
+Test vectors
+============
+
+Each test has a folder ``tests/cases/NAME/`` made by ``make vectors`` from
+``model/``. The files are generated and committed with their generator. Every
+file holds one 64-bit word per line in hexadecimal (16 digits), and its last
+line is the end marker ``FFFFFFFFFFFFFFFF``.
+
+``stim.hex`` holds commands. The cycle count starts at 0 with the first
+command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``[63:60]``
+     - Command
+     - Fields
+     - Cycles
+   * - 1
+     - beat
+     - ``[39:0]`` ``sen_data``, ``[40]`` ``sen_sol``, ``[41]`` ``sen_eol``,
+       ``[42]`` ``sen_sof``, ``[43]`` ``sen_eof``, with ``sen_valid`` high
+     - 1
+   * - 2
+     - idle
+     - ``[31:0]`` number of cycles with ``sen_valid`` low
+     - N
+   * - 3
+     - pixel reset level
+     - ``[0]`` the level of ``pix_rst_n`` from the next cycle on
+     - 0
+   * - 4
+     - autofocus reset level
+     - ``[0]`` the level of ``af_rst_n`` from the next cycle on, applied
+       at that time without regard to ``af_clk``
+     - 0
+   * - 5
+     - ready level
+     - ``[0]`` the level of ``af_rec_ready`` from the next ``af_clk`` edge on
+     - 0
+
+The bench drives a command's values just after the rising edge of
+``pix_clk`` that ends the previous cycle, so they are sampled at the edge that
+ends their own cycle. After the last command the bench keeps ``sen_valid``
+low and runs until every expected output has arrived or a watchdog expires.
+
+``img.hex`` holds the expected image beats in order: ``[63:32]`` the cycle
+of the line beat that gives it, ``[27:24]`` the markers (``[24]`` sol,
+``[25]`` eol, ``[26]`` sof, ``[27]`` eof) and ``[23:0]`` ``img_data``.
+
+``rec.hex`` holds the expected record words in ``[31:0]``, records whole, in
+an order that keeps each type's own order. The bench splits both streams by
+record type and compares each type separately, so the order between types
+is not checked, apart from the two rules of the interface specification.
+
+``info.txt`` says in words what the test does, and which checks allow for
+drops.
+
+Checks in every run
+===================
+
+* Every image beat equals the next expected one, data and markers.
+* The latency of every image beat, from the cycle of its line beat to the
+  cycle in which it is on the port, is the same in the whole run and at most
+  7. The run prints ``FIGURE latency_cycles N``.
+* No image beat and no record word is transferred while the logic behind its
+  port is in reset, and ``af_rec_data`` is stable while ``af_rec_valid`` waits.
+* Every received record is whole and equals an expected record of its type,
+  in that type's order. A record is missing only where the test allows drops,
+  and the missing window records then equal what ``DROP_COUNT`` and the
+  frame-end records report.
+* The zone records of a frame come after its last window record, and its
+  frame-end record after its last zone record.
+* The run ends with every expected image beat and record received, then
+  prints ``BENCH PASS`` as its last line. Any mismatch prints ``BENCH FAIL``
+  with the cycle and both values.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Review cases
+   * - ``workload``
+     - two full-rate frames 8,192 wide and 32 rows tall, minimum blanking,
+       ``af_rec_ready`` high. Prints ``FIGURE photosites_per_cycle`` and
+       gives the activity for power.
+     -
+   * - ``pix_reset``
+     - pixel reset in mid-row with pixel data shaped like a register write,
+       readback afterwards, ``sen_sof`` at 1 and at 64 cycles after the
+       first end marker, and a beat in the first cycle after release
+     - R5, R6, R7
+   * - ``af_reset``
+     - autofocus reset with records in flight and again during a zone drain,
+       and a record in the first cycle after release
+     - R2, R7
+   * - ``packets``
+     - register writes, grid loads in vertical and horizontal blanking,
+       readbacks, a write 10 cycles before ``sen_sof``, reserved opcodes and
+       a grid load cut by a line
+     - R1
+   * - ``new_set``
+     - a wide frame, then a 320 by 240 frame with new geometry, centers,
+       coefficients and grid written in the blanking between, row 0
+       compared with the model
+     - R1
+   * - ``geometry``
+     - 320 by 240, a width that is not a multiple of 64, and 8,192 wide
+     - R3
+   * - ``extremes``
+     - black above the raw value, the largest gains, a minimum at the first
+       and at the last lane, and a flat lane cost
+     -
+   * - ``ready_gap``
+     - ``af_rec_ready`` low long enough to drop window records, which are
+       counted, then high with readbacks during the zone drain
+     - R4
+   * - ``markers``
+     - marker errors against the programmed geometry
+     -
+   * - ``readback_queue``
+     - readback requests while two are waiting and the FIFO is full
+     -
+   * - ``zone_tail``
+     - a frame whose height is not a multiple of 16, so that its bottom
+       zones are written after the last window record
+     -
+
+Runs that allow records to be missing are ``pix_reset`` (records in the
+FIFO at the reset), ``af_reset``, ``ready_gap`` and ``readback_queue``. The
+others allow no drop.
