@@ -207,7 +207,11 @@ The first beat that disagrees aborts the frame. ``LINE_ERR`` is set when
 ``sen_eof`` disagrees. The aborting beat and every later beat of the frame
 give no image beat, no phase sample and no zone sum. Window records of bands
 completed before the abort are still sent, no zone record is sent, and the
-frame-end record is sent with its abort flag set.
+frame-end record is sent with its abort flag set. If the abort falls in the
+last phase row of a band, each window of that band is either sent whole or
+not at all, in order, and the bench accepts both. An aborting beat that has
+``sen_eol`` and ``sen_eof`` high also ends the frame, so the state goes
+straight to ``VBLANK``.
 
 Image path
 ==========
@@ -444,7 +448,8 @@ Registers
    * - 0x8
      - ``CENTER_L``
      - RW
-     - ``[13:0]`` ``cx``, ``[29:16]`` ``cy`` of the left side
+     - ``[13:0]`` ``cx``, ``[29:16]`` ``cy`` of the left side, each at most
+       8,191 (larger values are reserved)
      - ``0x007800A0``
    * - 0x9
      - ``CENTER_R``

@@ -52,7 +52,10 @@ command.
 
 The bench drives a command's values just after the rising edge of
 ``pix_clk`` that ends the previous cycle, so they are sampled at the edge that
-ends their own cycle. After the last command the bench keeps ``sen_valid``
+ends their own cycle. A level command takes effect from the cycle of the next
+beat or idle command. Before the first command ``pix_rst_n``, ``af_rst_n``
+and ``af_rec_ready`` are low. In idle cycles ``sen_valid`` is low and the
+other inputs keep the last beat's values. After the last command the bench keeps ``sen_valid``
 low and runs until every expected output has arrived or a watchdog expires.
 
 ``img.hex`` holds the expected image beats in order: ``[63:32]`` the cycle
@@ -60,22 +63,27 @@ of the line beat that gives it, ``[27:24]`` the markers (``[24]`` sol,
 ``[25]`` eol, ``[26]`` sof, ``[27]`` eof) and ``[23:0]`` ``img_data``.
 
 ``rec.hex`` holds the expected record words in ``[31:0]``, records whole, in
-an order that keeps each type's own order. The bench splits both streams by
+the order in which the model produces them, which keeps each type's own
+order and tells which frame each record belongs to. The bench splits both streams by
 record type and compares each type separately, so the order between types
 is not checked, apart from the two rules of the interface specification.
 
 ``info.txt`` says in words what the test does, and which checks allow for
-drops.
+drops. In a run that allows drops the fields that depend on them (the
+frame-end record's dropped-window count, ``STATUS`` bits 6 to 8 and
+``DROP_COUNT``) are checked against the records actually missing instead of
+the model's values.
 
 Checks in every run
 ===================
 
 * Every image beat equals the next expected one, data and markers.
 * The latency of every image beat, from the cycle of its line beat to the
-  cycle in which it is on the port, is the same in the whole run and at most
-  7. The run prints ``FIGURE latency_cycles N``.
+  cycle in which it is on the port, is exactly 7 in the whole run. The run prints ``FIGURE latency_cycles N``.
 * No image beat and no record word is transferred while the logic behind its
   port is in reset, and ``af_rec_data`` is stable while ``af_rec_valid`` waits.
+* ``img_valid`` and ``af_rec_valid`` change only at a rising edge of their
+  own clock, never when a reset input changes between edges.
 * Every received record is whole and equals an expected record of its type,
   in that type's order. A record is missing only where the test allows drops,
   and the missing window records then equal what ``DROP_COUNT`` and the

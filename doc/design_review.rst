@@ -1,0 +1,164 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had only the requirements and
+the plan. Every case below held for the plan as it then stood, and the plan
+and the interface specification were changed for it. The last column names
+the bench run, assertion, script or sign-off check that shows the case.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - An 8,192 by 6,144 frame, then a 320 by 240 frame with new geometry,
+       centers, coefficients and grid written in the blanking between. Row
+       0 was primed from the old set, so photosite 31 got a radial factor
+       of 1.99 in place of 1.78 and the wrong grid cell, and the
+       ``sen_sof`` beat used the old black level.
+     - high
+     - Row 0 is primed from the pending set in vertical blanking, again
+       after each write or grid load. The ``sen_sof`` beat uses the new set
+       in every stage. A frame whose ``sen_sof`` comes less than 64 cycles
+       after the previous beat is dropped with ``START_LATE``.
+     - bench ``new_set`` (row 0 against the model), bench ``packets``
+       (write 10 cycles before ``sen_sof``)
+   * - R2
+     - FIFO empty with both pointers at 5, then ``af_rst_n`` alone. The read
+       pointer went to 0 and the autofocus side sent 5 stale words starting
+       mid-record. A pixel reset alone showed 27 stale words.
+     - high
+     - Either reset flushes both pointers and both synchronizers, each
+       reset synchronized into its own domain. Whole records only cross,
+       and the autofocus side buffers a whole record before sending it.
+     - bench ``af_reset`` and ``pix_reset`` (no partial, repeated or stale
+       record, drops counted)
+   * - R3
+     - A 4,096-column phase row. Block 127 still needs 16 cycles of
+       blanking for the delayed right samples. A clock gate shut at
+       ``sen_eol`` summed 16 of 32 columns and skipped the band update, and
+       also stopped the last zone update, the zone drain and gain priming.
+     - high
+     - Each gate is enabled by its pipeline's busy state and never by
+       blanking.
+     - bench ``geometry`` and ``workload`` (rightmost window of every band
+       and all 192 zone records against the model)
+   * - R4
+     - 192 zone records of 3 words leave at one word per ``af_clk`` cycle
+       but arrived at one per ``pix_clk`` cycle, so a 16-word FIFO was full
+       25 cycles after ``sen_eof``. The frame's last window record was
+       dropped with ``af_rec_ready`` high.
+     - medium
+     - The drain starts after the last window record and moves a zone
+       record only while a window and a readback record still fit.
+       Readback records wait. The FIFO depth is derived in the plan.
+     - bench ``ready_gap`` and ``workload`` (no drop with ready high and
+       readbacks during the drain)
+   * - R5
+     - ``pix_rst_n`` pulsed at photosite 2,000 of a row. The rest of the row
+       was parsed as packets, and pixel data shaped like a header could
+       write registers or the grid.
+     - medium
+     - After a pixel reset nothing is decoded until the first ``sen_eol``
+       or ``sen_eof``, and the frame in progress is dropped.
+     - bench ``pix_reset`` (pixel data shaped like a register write, then a
+       readback shows no change)
+   * - R6
+     - ``sen_sof`` in the first cycle after a reset release found an empty
+       gain FIFO, and the 7-cycle latency allows no wait.
+     - low
+     - A frame whose ``sen_sof`` comes less than 64 cycles after the beat
+       that ended the wait after reset is dropped with ``START_LATE``.
+     - bench ``pix_reset`` (``sen_sof`` at 1 and at 64 cycles after that
+       beat)
+   * - R7
+     - ``af_rst_n`` asserted just after an ``af_clk`` edge with
+       ``af_rec_valid`` and ``af_rec_ready`` high. The port register
+       cleared only at the next edge, where the processor took a word.
+     - low
+     - The logic behind each port enters reset on the same clock edge as
+       its valid output, so no transfer is accepted while that logic is in
+       reset (see also S4).
+     - bench ``af_reset`` and ``pix_reset`` (no transfer while the logic
+       behind the port is in reset)
+   * - R8
+     - The plan allowed M6 and M7 straps up to 0.144 um wide between
+       reserved tracks 0.256 um apart, but the kit allows only 0.032, 0.16,
+       0.288 um and up, and wider wires need 0.072 um of spacing.
+     - medium
+     - M6 and M7 carry power only as 0.032 um wires on free tracks in the
+       via stacks from M5 to M8.
+     - routed-database rule check on reserved tracks, sign-off routing,
+       DRC and IR drop
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The write pointer was Gray-coded but published only at record ends,
+       so it jumped by three words (3 to 6 changes three bits). An
+       ``af_clk`` sample during the change could settle on 7, a word never
+       written, or on 1, a FIFO that looked almost full of stale words.
+       RTL simulation and a structural crossing check both passed it.
+     - high
+     - The pixel side publishes a Gray count of whole records that steps by
+       one per record. The autofocus side takes each record's length from
+       its header and returns a word read pointer that steps by one.
+     - assertion in ``u_afout`` that the published count changes at most
+       one bit per cycle, bench ``af_reset`` and ``ready_gap``, sign-off
+       ``crossings``
+   * - S2
+     - Clock gates closed during reset, so the synchronously reset flops
+       behind them saw no clock edge and kept their power-up values. A
+       valid bit in the gain pipeline that powered up as 1 pushed a false
+       gain into the FIFO, and the pixels of row 0 got wrong gains.
+     - high
+     - Every functional clock-gate enable includes the domain's reset, and
+       a reset is held for at least 100 ns.
+     - sign-off ``gatesim`` from random and all-ones starts, and the
+       four-state reset simulation
+   * - S3
+     - A 252-row frame with 21-row zones. The last window record comes at
+       row 239, and the drain sent the bottom zones with 9 of their 21 rows.
+     - medium
+     - The drain starts only when the frame is complete, its last zone sum
+       is written and its last window record has been produced.
+     - bench ``zone_tail``
+   * - S4
+     - ``af_rst_n`` forced ``af_rec_valid`` low through logic after the port
+       register, at any time, so it could fall inside the setup window of
+       a running autofocus processor. ``pix_rst_n`` did the same to
+       ``img_valid``.
+     - medium
+     - Reset assertion is synchronized too. Each valid output is a plain
+       register that falls on its clock edge, and the logic behind it
+       enters reset on the same edge.
+     - bench ``af_reset`` and ``pix_reset`` (valid outputs change only at
+       their clock edges), sign-off ``timing`` (no path from a reset input
+       to an output)
+   * - S5
+     - Firmware requested two registers while the FIFO was full, and the
+       plan gave no queue, limit or overflow rule, so the outcome depended
+       on the designer.
+     - medium
+     - Up to two readback requests wait. A further request is dropped whole
+       and sets ``RB_DROP``.
+     - bench ``readback_queue``

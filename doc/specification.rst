@@ -1,0 +1,374 @@
+==================================================
+Dual-pixel phase-detect front end (DPFE): the plan
+==================================================
+
+``dpfe`` sits between the sensor receiver and the demosaic stage of the ISP.
+Each ``pix_clk`` cycle it takes two photosites, each split into a left and a
+right half-photodiode value of 10 bits. It corrects both halves for black
+level, module calibration and lens falloff, sums them into 12-bit image
+pixels for the demosaic stage, and bins the corrected halves into a phase
+plane. A correlation unit searches the phase plane for the left/right
+disparity in 64 by 8 windows and sends one autofocus record per window to the
+autofocus processor. Per-zone sums go the same way at the end of each frame,
+so that firmware can refit the lens falloff for the next frame. The ISP
+carries two instances, one per main sensor port.
+
+The block is implemented flat on ASAP7 as one level, ``dpfe``, at 1.1 GHz,
+with about 48,000 instances and eight SRAM macros. What you can see at the
+ports, including every format and the arithmetic, is specified in the
+interface specification. The unit boundaries and their signals are in the
+unit description. This document gives the plan behind them: clocks, units,
+memories, timing budgets, floorplan, power grid, clock tree and sign-off.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``pix_clk``
+     - 0.909 ns (1.1 GHz)
+     - sensor input, all processing, image output, record producer side
+   * - ``af_clk``
+     - 2.5 ns (400 MHz), asynchronous to ``pix_clk``
+     - record FIFO read side and the autofocus port
+
+Each domain has its own active-low reset input. Both edges of a reset are
+synchronized by a two-flop synchronizer in every domain that uses it, and
+every other flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. Synchronizing the assertion too means that
+``img_valid`` and ``af_rec_valid`` fall on a clock edge of their own domain,
+never in the setup window of a neighbour that is still running. The logic
+behind a port enters reset on the same edge as its valid output, so no
+transfer is accepted while that logic is in reset. A reset must be held for
+at least 100 ns so that the slower domain sees it.
+
+The record FIFO is flushed by either reset. Each side of it is reset by its
+own domain's reset and by the other domain's reset synchronized into it, so
+that both pointers and both pointer synchronizers restart together. After a
+pixel reset the packet unit decodes nothing until it sees the first
+``sen_eol``, because it cannot tell a line from blanking. The frame in
+progress is dropped.
+
+There are two timing modes. In ``func`` both clocks run at their functional
+periods with ``scan_mode`` and ``scan_en`` low. In ``shift`` both clocks run
+at 10 ns from the same ports, ``scan_mode`` and ``scan_en`` are high, and
+every clock gate is open. Shift uses 75 ps of setup uncertainty on both
+clocks.
+
+Throughput and latency
+======================
+
+Within a line the block takes two photosites every cycle with no stall
+anywhere, which is 2.2 Gphotosite/s at 1.1 GHz. A 50 MP sensor at 30 fps
+needs 1.5 Gphotosite/s, so 32% of the time is left for blanking. Horizontal
+blanking is at least 64 cycles, and vertical blanking at least 4,096 cycles.
+
+The image latency is exactly 7 ``pix_clk`` cycles from a beat on ``sen_*``
+to its beat on ``img_*``, port registers included. The demosaic stage aligns
+the stream to the sensor's line timing without a buffer, so the latency must
+not depend on register values or valid gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Place
+   * - 0
+     - input port register
+     - west edge
+   * - 1
+     - black level subtract, gain taken from the gain FIFO
+     - west
+   * - 2, 3
+     - multiply by ``g``
+     - west of center
+   * - 4
+     - left plus right, pedestal, clip
+     - center
+   * - 5
+     - transport register
+     - east of center
+   * - 6
+     - output port register
+     - east edge
+
+Stage budget
+------------
+
+At the slow corner (SS, 0.63 V, 100 C) a ``pix_clk`` period of 909 ps leaves
+about 730 ps of logic per stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 909
+   * - setup uncertainty
+     - -27
+   * - scan flop clock to output
+     - -73 to -94
+   * - scan flop setup
+     - -22 to -31
+   * - 5% OCV on launch and capture clock paths and on the data path
+     - about -35
+   * - logic left
+     - about 730
+
+A RAM read leaves about 600 ps after the macro's clock to output of 218 ps
+with its 10% derate, so every RAM output is captured by a flop in the same
+stage and used in the next. A 16 by 16 multiply takes two stages.
+
+The input ports have 360 ps of external delay, which leaves about 494 ps
+inside the block to the stage 0 register. The image outputs have 410 ps,
+which leaves about 387 ps from the stage 6 register to the pins. The
+autofocus port has 1.25 ns of external delay on a 2.5 ns period, because the
+autofocus processor sits across the ISP. Port budgets are measured from the
+mean clock arrival at the port registers.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Work per cycle
+     - Memory
+   * - Packet
+     - ``u_packet``
+     - input port register, frame state, counters, packet decode, registers
+     -
+   * - Gain
+     - ``u_gain``
+     - gains for four samples, black level, one multiply per sample
+     - grid RAM
+   * - Combine
+     - ``u_combine``
+     - left plus right, output port register, 2 by 4 binning
+     - four phase RAMs
+   * - Statistics
+     - ``u_stats``
+     - zone sums, zone drain, frame-end record
+     - zone RAM
+   * - Correlation
+     - ``u_corr``
+     - ``SHIFTS`` lanes of absolute differences, band sums, window minimum,
+       subpixel fit, confidence
+     - two band RAMs
+   * - Record output
+     - ``u_afout``
+     - record arbiter, record FIFO across the clocks, autofocus port
+     -
+
+The sizing parameter is ``SHIFTS`` in ``dpfe_pkg``. It sets the number of
+correlation lanes and the disparity range, ``-SHIFTS/2`` to ``SHIFTS/2 - 1``
+phase columns. The plan allows 24 to 32. Trial synthesis sets it, as the
+value that comes nearest to 48,000 instances.
+
+Gain
+----
+
+The combined gain of a sample depends only on its position, so it is
+computed ahead of the pixels by a position pipeline of about 16 cycles and
+kept in a gain FIFO. The FIFO is refilled during horizontal blanking for the
+first beats of the next row, which keeps the position pipeline out of the
+7-cycle image latency. In vertical blanking the unit primes row 0 of the next
+frame from the pending register set and the grid RAM, and starts priming
+again after every register write or grid load. A frame whose ``sen_sof``
+comes less than 64 cycles after the previous beat is dropped, because row 0
+could then mix two register sets.
+
+The grid gain is bilinear in a 17 by 13 grid. The unit reads two grid words
+at each grid-column crossing, interpolates vertically once per crossing and
+horizontally for each sample. The radial gain is the weight of
+*Implementation of Adaptive Shading Correction System Supporting
+Multi-Resolution for Camera*, Section II.2, evaluated about each side's own
+optical center. Firmware refits its coefficients every frame and programs
+``1/dmax^2`` directly, so the hardware needs a square root but no divider.
+
+Correlation
+-----------
+
+Lane ``s`` compares each right phase sample with the left sample displaced
+by ``s - SHIFTS/2``. The right sample is delayed by ``SHIFTS/2`` columns and
+the left sample passes a ``SHIFTS``-deep delay line, so each right sample
+fans out to every lane. It reaches the lanes through a tree of registers,
+never through one net. Each lane sums 32 columns, and at every block end the
+lane sums are added into a band sum of four phase rows held in the two band
+RAMs. On the last row of a band each block's column sum is the current band
+plus the previous one, and a window is two adjacent column sums. The minimum
+over the lanes is found by a pipelined tree, and the parabola through the
+minimum and its neighbours is divided out by a serial divider within the 32
+cycles that each window allows.
+
+Record output
+-------------
+
+Window records have priority because nothing can hold them back. Zone
+records yield, since their drain is paced by the free space in the FIFO.
+Readback and frame-end records wait until they fit. The FIFO is a flop array
+of 64 words. The pixel side publishes the number of whole records as a Gray
+count that steps by one per record, so that the autofocus side never sees
+part of a record and never sees several pointer bits change at once. The
+autofocus side moves a whole record into its output buffer before it raises
+``af_rec_valid``.
+
+The FIFO depth follows from two cases. With ``af_rec_ready`` high the sources
+are paced and the autofocus side drains a word each ``af_clk`` cycle, so the
+FIFO never holds more than about 16 words. With ``af_rec_ready`` low only
+window records keep coming, at most one 3-word record every 32 ``pix_clk``
+cycles (29.1 ns). Sixty-four words hold 21 records, so a ready gap of up to
+580 ns loses nothing.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Size (um)
+     - Use
+   * - ``u_gain/u_grid_ram``
+     - ``fakeram_256x128``
+     - 16.72 by 84.0
+     - calibration grid, 221 words
+   * - ``u_combine/u_phase_ram_0`` to ``_3``
+     - ``fakeram_256x128``
+     - 16.72 by 84.0
+     - partial bins, 4,096 bins per side
+   * - ``u_stats/u_zone_ram``
+     - ``fakeram_256x64``
+     - 16.72 by 42.0
+     - zone sums, 192 words
+   * - ``u_corr/u_band_ram_0``, ``_1``
+     - ``fakeram7_256x256``
+     - 33.25 by 84.0
+     - band sums, 2 bands by 128 blocks
+
+Each RAM sits behind a wrapper (``dpfe_sram_256x128``, ``dpfe_sram_256x64``,
+``dpfe_sram_256x256``) that holds the macro as ``u_macro`` and a flop on each
+read data bit. The RAMs have a typical-only Liberty view, a clock to output
+of 218 ps before the 10% derate, 50 ps setup and hold, and no write mask.
+Read data is valid for one cycle only, so every read is registered directly
+after the RAM, with no logic between. Figures that rest on these views are
+estimates. The macro area is 13,310.6 um\ :sup:`2`.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The core area is the standard-cell area after scan replacement plus the
+13,311 um\ :sup:`2` of RAMs, divided by the starting utilization of 0.52. The
+outline is twice as wide as tall. At the planned 8,000 um\ :sup:`2` of cells
+this gives about 41,000 um\ :sup:`2`, or 286 by 143 um. The floorplan script
+computes the outline from the synthesized netlist until RTL freeze, when it
+is fixed.
+
+Placement of the RAMs
+---------------------
+
+Data flows from west to east, and the floorplan follows it. The eight RAMs
+stand in one row along the north edge, in the order grid, zone, phase 0 to 3,
+band 0 and 1, which puts each RAM above the logic that uses it. All their
+pins are on one edge, on M4, so each RAM is turned to face a channel of
+logic. Phase RAMs 0 and 1 face each other across one channel, phase RAMs 2
+and 3 across another, and the band RAMs across a channel that holds the 32
+band adders and the start of the minimum tree. The RAM row takes about 165
+of the 286 um of width and 84 of the 143 um of height. The strip below it
+holds the image path, from the input registers at the west edge to the output
+registers at the east edge, with the packet unit at the west end and the
+record output at the east end.
+
+Pins
+----
+
+``sen_*`` are on the west edge, and ``img_*``, ``af_rec_*``, ``af_clk`` and
+``af_rst_n`` on the east edge, all on M4. ``pix_clk``, ``pix_rst_n`` and the
+scan ports are on the south edge on M5, with ``pix_clk`` near the middle. No
+pin uses M6 or above, so that the reserved tracks stay free.
+
+Power grid
+==========
+
+M1 and M2 carry the standard-cell rails. M5 straps run north to south, over
+the RAMs too, and pick up their M4 supply pins. M6 and M7 carry power only as
+minimum-width wires (0.032 um) on tracks that are not reserved, with single
+cuts, in the via stacks between M5 and M8. The kit allows no width between
+0.032 and 0.16 um on these layers, and a wider wire needs 0.072 um of
+spacing, which does not fit between reserved tracks 0.256 um apart. M8 and M9
+carry a power-only mesh, and the M9 straps are the block's supply pins. With
+the reserved tracks and the power wires about 62% of the M6 and M7 tracks
+are left for signals.
+
+Static drop must stay within 3% of the supply per rail at the typical corner
+(21 mV at 0.7 V), with the RAMs at 4.0 mW (256x256), 2.5 mW (256x128) and
+1.5 mW (256x64), 22 mW in all, and the workload's power for the logic.
+
+Clock tree
+==========
+
+Each clock has one tree, with skew within 80 ps and insertion delay within
+350 ps. Across 250 um at the slow corner the insertion delay cannot be much
+below 290 ps, so ``pix_clk`` enters near the middle of the south edge and its
+trunk is planned. Clock nets above the last buffer level route on M5 and M6
+only, and leaf nets may use M2 to M4. The RAM clock pins are balanced with
+the register tree, not put on a separate macro tree.
+
+Clock gates (``ICGx1_ASAP7_75t_L``, with ``SE`` from ``scan_en``) stop the
+correlation lanes, the gain position pipeline and the statistics pipeline
+while they are idle. Each gate is enabled by its pipeline's busy state and by
+the reset, never by blanking. The lanes finish the delayed right samples and
+the last band update after a phase row ends, the gain pipeline primes the
+next row in blanking, and the statistics unit writes its last zone and drains
+in blanking. The reset term gives the gated flops clock edges while the
+reset is held, so that their synchronous reset takes effect.
+
+Flops and clock buffers are LVT. SLVT may be used for timing repair up to 28%
+of the instances.
+
+Manufacturability rules
+=======================
+
+A rule script applies three rules from the product's yield review at build
+time to a run-time copy of the platform, outside the repository. They only
+tighten the kit.
+
+* Clock nets above the last buffer level route on M5 and M6 only.
+* Cells with five or more signal pins, scan flops included, keep one empty
+  site on each side.
+* Every fourth M6 and M7 track stays free across the block, with no signal,
+  clock or supply metal on it, for the ISP top's own buses.
+
+A check on the routed database reports each rule's violations, and the work
+is done when it reports none.
+
+Scan
+====
+
+Every flop except those of the reset synchronizers is replaced by a scan flop
+after synthesis, by the project's own OpenROAD script, because
+``scan_replace`` fails on ASAP7. There are 16 chains, stitched by location
+after global placement. No chain mixes the two clock domains, and no chain
+ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted
+output, so the chains invert, and the shift simulation allows for it.
+
+Sign-off
+========
+
+The configuration is ``signoff/dpfe.toml``, which includes the specification's
+limits in ``signoff/dpfe.limits.toml``. The project's own scripts measure
+what the ``signoff`` command does not: the starting utilization and aspect
+ratio, clock skew and insertion delay, the SLVT share, the latency, the
+manufacturability rules, the scan chains and a four-state reset simulation.

@@ -1,0 +1,42 @@
+# DPFE sign-off configuration
+include = "signoff/dpfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpfe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds scan_en and scan_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "af_rst_n"]
+reason = "each reset input is taken through a two-flop synchronizer in every domain that uses it"
+
+[power]
+workload = "test=workload"
