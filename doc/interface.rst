@@ -8,7 +8,8 @@ arithmetic of every output value, the frame rules, and what each reset does.
 It is written so that a reference model and a testbench can be built from it
 without reading the RTL. Figures are exact unless marked otherwise.
 
-The sizing parameter ``SHIFTS`` is 32 in this release. Formats that depend on
+The sizing parameter ``SHIFTS`` is 24 in this release, set from trial
+synthesis. Formats that depend on
 it are written in terms of ``S = SHIFTS``.
 
 Ports
@@ -325,7 +326,8 @@ For each window:
   ``min(den, 65535)``, the curvature of the cost at its minimum.
 
 Windows are numbered in raster order and their records leave in that order.
-An 8,192 by 6,144 frame gives 127 by 383 windows.
+An 8,192 by 6,144 frame gives 127 by 383 windows. With ``SHIFTS`` at 24 the
+disparity range is -12 to 11 phase columns.
 
 Zone statistics
 ---------------
@@ -408,7 +410,7 @@ Registers
      - ``ID``
      - RO
      - ``[31:8]`` ``0x445046``, ``[7:0]`` ``SHIFTS``
-     - ``0x44504620``
+     - ``0x44504618``
    * - 0x1
      - ``STATUS``
      - W1C

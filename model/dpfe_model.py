@@ -3,7 +3,7 @@
 import math
 from collections import namedtuple
 
-SHIFTS = 32
+SHIFTS = 24
 
 # Frame states
 SYNC = "SYNC"

@@ -3,7 +3,7 @@
 package dpfe_pkg;
 
   // correlation lanes, 24 to 32, even
-  parameter int SHIFTS = 32;
+  parameter int SHIFTS = 24;
 
   localparam int COL_W = 12;
   localparam int ROW_W = 13;
