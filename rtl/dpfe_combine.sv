@@ -90,6 +90,7 @@ module dpfe_combine
 
   // column sums
   logic [1:0]              slot;
+  logic [31:0]             slot_word;
   logic [BIN_W-1:0]        partial_left;
   logic [BIN_W-1:0]        partial_right;
   logic [BIN_W-1:0]        sum_left;
@@ -243,17 +244,35 @@ module dpfe_combine
     end
   end
 
-  // add the new column to its partial sum
+  // pick the column's partial sums from the word
   assign slot = lane_col[3][1:0];
-  assign partial_left = (bin_group_row == 2'd0) ? 16'd0 : partial_word[32*slot +: 16];
-  assign partial_right = (bin_group_row == 2'd0) ? 16'd0 : partial_word[32*slot+16 +: 16];
+
+  always_comb begin
+    case (slot)
+      2'd0: slot_word = partial_word[31:0];
+      2'd1: slot_word = partial_word[63:32];
+      2'd2: slot_word = partial_word[95:64];
+      default: slot_word = partial_word[127:96];
+    endcase
+  end
+
+  // add the new column to its partial sum
+  assign partial_left = (bin_group_row == 2'd0) ? 16'd0 : slot_word[15:0];
+  assign partial_right = (bin_group_row == 2'd0) ? 16'd0 : slot_word[31:16];
   assign sum_left = partial_left + {3'd0, lane_left[3]};
   assign sum_right = partial_right + {3'd0, lane_right[3]};
 
-  // gather the word and write it back after rows 0 to 2
+  // Gather the word and write it back after rows 0 to 2. The slot is
+  // written through constant slices, because a variable part-select write
+  // becomes a shift that Verilator evaluates wrongly in the Yosys netlist.
   always_ff @(posedge clk) begin
     if (lane_valid[3]) begin
-      write_word[32*slot +: 32] <= {sum_right, sum_left};
+      case (slot)
+        2'd0: write_word[31:0] <= {sum_right, sum_left};
+        2'd1: write_word[63:32] <= {sum_right, sum_left};
+        2'd2: write_word[95:64] <= {sum_right, sum_left};
+        default: write_word[127:96] <= {sum_right, sum_left};
+      endcase
     end
   end
 

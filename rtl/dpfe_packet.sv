@@ -331,8 +331,15 @@ module dpfe_packet
     if (grid_header) begin
       grid_wr_addr <= in_data[7:0];
     end
+    // Select the word with constant slices. A variable part-select write
+    // becomes a shift that Verilator evaluates wrongly in the Yosys netlist.
     if (grid_payload) begin
-      grid_wr_data[32*grid_index +: 32] <= in_data[31:0];
+      case (grid_index)
+        2'd0: grid_wr_data[31:0] <= in_data[31:0];
+        2'd1: grid_wr_data[63:32] <= in_data[31:0];
+        2'd2: grid_wr_data[95:64] <= in_data[31:0];
+        default: grid_wr_data[127:96] <= in_data[31:0];
+      endcase
     end
   end
 
