@@ -1,0 +1,36 @@
+# Manufacturability rules and scan targets
+
+RULES_PLATFORM_DIR := build/platform/asap7
+RULES_BUILD_DIR := build/rules
+RULES_OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: platform rules-check rules-check-planted scan-shift
+
+# Copy the kit and tighten it
+platform: $(RULES_PLATFORM_DIR)/dpfe_rules.tcl
+
+$(RULES_PLATFORM_DIR)/dpfe_rules.tcl: flow/rules/platform.tcl flow/rules/rules.tcl
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "platform: FLOW_HOME does not hold the asap7 platform"; exit 1; }
+	rm -rf $(RULES_PLATFORM_DIR) $(RULES_PLATFORM_DIR).new
+	mkdir -p $(dir $(RULES_PLATFORM_DIR))
+	cp -a $(FLOW_HOME)/platforms/asap7 $(RULES_PLATFORM_DIR).new
+	RULES_PLATFORM_DIR=$(RULES_PLATFORM_DIR).new RULES_SOURCE=flow/rules/rules.tcl \
+	  $(RULES_OPENROAD) flow/rules/platform.tcl
+	mv $(RULES_PLATFORM_DIR).new $(RULES_PLATFORM_DIR)
+
+# Check a routed database, for example make rules-check ODB=.../6_final.odb
+rules-check:
+	@test -n "$(ODB)" || { echo "rules-check: give ODB=routed database"; exit 2; }
+	RULES_ODB=$(ODB) $(RULES_OPENROAD) scripts/check_rules.tcl
+
+# Plant one violation of each rule and require the check to fail on each
+rules-check-planted:
+	@test -n "$(ODB)" || { echo "rules-check-planted: give ODB=routed database"; exit 2; }
+	mkdir -p $(RULES_BUILD_DIR)
+	RULES_ODB=$(ODB) RULES_PLANTED=$(RULES_BUILD_DIR)/planted.odb \
+	  $(RULES_OPENROAD) tests/cases/rules_check/plant_violation.tcl
+
+# Shift a pattern through every chain of a stitched netlist
+scan-shift:
+	@test -n "$(NETLIST)" -a -n "$(CHAINS)" || { echo "scan-shift: give NETLIST=verilog CHAINS=chain record"; exit 2; }
+	scripts/scan_shift/run.sh $(NETLIST) $(CHAINS) $(RULES_BUILD_DIR)/scan_shift
