@@ -28,5 +28,15 @@ mutants:
 coverage:
 	$(SIGNOFF) run signoff/dpfe.toml --only coverage
 
+# continuous integration: function checks, flow through global placement, early sign-off
+CI_OUT := $(BUILD)/signoff/ci
+ci:
+	$(SIGNOFF) run signoff/dpfe.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function
+	$(PYTHON) model/selftest.py
+	$(MAKE) platform
+	$(MAKE) flow-ci
+	$(SIGNOFF) run signoff/dpfe.toml --early $(BUILD)/flow/6_place.odb -j 8 --out $(CI_OUT)/early
+	@echo "ci: 5 passed, 0 failed"
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

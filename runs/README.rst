@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+Each row is one run of the flow. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV, 27 ps of setup uncertainty on ``pix_clk`` and scan flops,
+estimated from placement parasitics with ideal clocks unless the stage says
+otherwise. Area is the standard-cell area reported by OpenROAD, RAMs
+excluded. The record of each run that decided something is in the ``.rst``
+file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - P1
+     - ``ca98c24`` with the gain and correlation units of ``1683c83`` before SHIFTS was set
+     - detailed placement
+     - -118.5
+     - -69,711
+     - not timed
+     - 0
+     - not routed
+     - about 110,000
+     - not recorded
+     - ``p1_trial.rst``
+   * - P2
+     - ``a907183``
+     - detailed placement
+     - -25.2
+     - -313.6
+     - not timed
+     - 0
+     - not routed
+     - 100,764 (106,131 instances with taps and RAMs)
+     - 14,351
+     - ``p2_shifts24.rst``
