@@ -72,7 +72,8 @@
       "+test=ready_gap",
       "+test=markers",
       "+test=readback_queue",
-      "+test=zone_tail"
+      "+test=zone_tail",
+      "+test=record_enables"
     ]
   },
   "spec": "doc/interface.rst",

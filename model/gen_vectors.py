@@ -200,6 +200,13 @@ def run_packets(shifts):
     readbacks(stimulus, range(16))
     scene = Scene(320, 32, 401, regions=split_regions(160, 32, [-4.2, 5.1, 11.6, -13.3]))
     registers = scene.registers()
+
+    # both levels of every bit of every pending register
+    for pattern in (0x5A5A5A5A, 0xA5A5A5A5):
+        for address, _ in registers:
+            stimulus.write(address, pattern)
+            readbacks(stimulus, [address])
+
     stimulus.configure(registers)
     control = dict(registers)[REG_CONTROL]
     stimulus.write(REG_CONTROL, 0xFFFFFFFF)
@@ -331,7 +338,16 @@ def run_geometry(shifts):
     stimulus.idle(300)
     program(stimulus, third, zone=(256, 2))
     next_frame(stimulus, end)
-    stimulus.frame(third)
+    end = stimulus.frame(third)
+
+    # grid steps away from the normal setting: fractions of a cell per beat, and no step down
+    for seed, step_x, step_y in ((604, 0x18000, 0x24924), (605, 0x24924, 0), (606, 0x2FFFF, 0x3FFFF)):
+        stepped = Scene(320, 32, seed, regions=split_regions(160, 32, [4.4, -8.3, 1.7, -0.9]))
+        stimulus.idle(300)
+        program(stimulus, stepped, grid=False, zone=(10, 2))
+        stimulus.configure([(REG_STEP_X, step_x), (REG_STEP_Y, step_y)])
+        next_frame(stimulus, end)
+        end = stimulus.frame(stepped)
     return stimulus
 
 
@@ -387,6 +403,26 @@ def run_extremes(shifts):
     ])
     next_frame(stimulus, end)
     end = stimulus.frame(flat)
+
+    # full width at the largest gains, so that zone and row sums reach their top bits
+    wide = Scene(8192, 16, 704, black=0, full=1400,
+                 regions=split_regions(4096, 16, [low, 5.2, None, -7.7, high, 2.6, -0.4, 9.9],
+                                       ["texture", "texture", "bright", "contrast", "texture", "bright",
+                                        "texture", "contrast"]))
+    stimulus.idle(300)
+    stimulus.configure([
+        (REG_GEOMETRY, 8192 | (16 << 16)),
+        (REG_BLACK_A, 0),
+        (REG_BLACK_B, 0),
+        (REG_CONTROL, 0x1000 | (7 << 16) | (3 << 24)),
+        (REG_STEP_X, (16 << 18) // 4096),
+        (REG_STEP_Y, (12 << 18) // 16),
+        (REG_CENTER_L, 8191 | (8191 << 16)),
+        (REG_CENTER_R, 0 | (8191 << 16)),
+        (REG_ZONE, 4095 | (16 << 16)),
+    ])
+    next_frame(stimulus, end)
+    end = stimulus.frame(wide)
     return stimulus
 
 
@@ -410,6 +446,39 @@ def run_ready_gap(shifts):
     program(stimulus, second, grid=False, zone=(10, 2))
     next_frame(stimulus, end)
     end = stimulus.frame(second)
+    stimulus.idle(2000)
+    readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
+
+    # with af_rec_ready low, window records fill the FIFO and a frame-end record waits for room
+    def fill(seed, last_beat):
+        wide = Scene(1000, 48, seed, regions=split_regions(500, 48, [-9.5, -2.4, 4.1, 11.3, 0.8]))
+        stimulus.idle(300)
+        program(stimulus, wide, grid=False, zone=(25, 4), zones=0)
+        next_frame(stimulus, last_beat)
+        stimulus.ready(0)
+        return stimulus.frame(wide)
+
+    # the next frame, with window records off, completes while that record still waits
+    end = fill(803, end)
+    complete = Scene(320, 32, 804, regions=split_regions(160, 32, [-7.0, 3.5, 0.5, 8.0]))
+    stimulus.idle(300)
+    program(stimulus, complete, grid=False, zone=(10, 2), windows=0)
+    next_frame(stimulus, end)
+    end = stimulus.frame(complete)
+    stimulus.idle(300)
+    stimulus.ready(1)
+
+    # again, with the next frame aborted by a short row
+    def release(s):
+        s.idle(300)
+        s.ready(1)
+
+    end = fill(805, end)
+    aborted = Scene(320, 48, 806)
+    stimulus.idle(300)
+    program(stimulus, aborted, grid=False, zone=(10, 4))
+    next_frame(stimulus, end)
+    stimulus.frame(aborted, row_beats={1: 90}, blanking={1: release})
     stimulus.idle(2000)
     readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
     return stimulus
@@ -518,6 +587,53 @@ def run_zone_tail(shifts):
     return stimulus
 
 
+def run_record_enables(shifts):
+    stimulus = Stimulus()
+    stimulus.start()
+    first = Scene(320, 48, 1201, regions=split_regions(160, 48, [-6.4, 3.9, 10.8, -1.6]))
+    program(stimulus, first, zone=(10, 4))
+    stimulus.idle(64)
+    end = stimulus.frame(first)
+
+    # program the next frame and its record switches in vertical blanking
+    def switch(scene, windows, zones, zone):
+        stimulus.idle(300)
+        program(stimulus, scene, grid=False, zone=zone, windows=windows, zones=zones)
+        readbacks(stimulus, [REG_CONTROL])
+
+    # zone records off, written while the first frame's zone drain runs
+    second = Scene(320, 40, 1202, regions=split_regions(160, 40, [7.1, -9.6, 0.3, 4.8]))
+    switch(second, 1, 0, (10, 4))
+    next_frame(stimulus, end)
+    end = stimulus.frame(second)
+
+    # window records off and zone records on, then both off
+    third = Scene(320, 48, 1203, regions=split_regions(160, 48, [2.2, -4.1, -11.0, 8.5]))
+    switch(third, 0, 1, (20, 4))
+    next_frame(stimulus, end)
+    end = stimulus.frame(third)
+
+    fourth = Scene(320, 32, 1204, regions=split_regions(160, 32, [-2.9, 5.7, 12.4, -8.1]))
+    switch(fourth, 0, 0, (10, 2))
+    next_frame(stimulus, end)
+    end = stimulus.frame(fourth)
+
+    # both on again
+    fifth = Scene(320, 48, 1205, regions=split_regions(160, 48, [9.3, 1.1, -5.2, -12.0]))
+    switch(fifth, 1, 1, (10, 4))
+    next_frame(stimulus, end)
+    end = stimulus.frame(fifth)
+
+    # zone records off for a frame that a short row aborts, with no frame after it
+    last = Scene(320, 48, 1206, regions=split_regions(160, 48, [-3.3, 6.6, -9.9, 3.3]))
+    switch(last, 1, 0, (10, 4))
+    next_frame(stimulus, end)
+    stimulus.frame(last, row_beats={21: 90})
+    stimulus.idle(300)
+    readbacks(stimulus, [REG_STATUS, REG_FRAME_COUNT])
+    return stimulus
+
+
 NO_DROPS = ()
 
 RUNS = {
@@ -559,21 +675,29 @@ blanking between, the last write 64 cycles before sen_sof. Row 0 of the second f
 new set.
 """),
     "geometry": (run_geometry, NO_DROPS, """
-Three frames: 320 by 240; 1,000 by 48, whose last correlation block has 20 columns and whose zone
-size leaves zone columns 13 to 15 and zone rows 10 and 11 without beats (their sums are 0); and
-8,192 by 32, whose rightmost window needs the blanking after each phase row.
+Frames of 320 by 240; 1,000 by 48, whose last correlation block has 20 columns and whose zone size
+leaves zone columns 13 to 15 and zone rows 10 and 11 without beats (their sums are 0); and 8,192 by
+32, whose rightmost window needs the blanking after each phase row. Then three 320 by 32 frames
+whose grid steps differ from the normal setting: STEP_X 0x18000 and STEP_Y 0x24924, STEP_X
+0x24924 and STEP_Y 0, and STEP_X 0x2FFFF and STEP_Y 0x3FFFF.
 """),
     "extremes": (run_extremes, NO_DROPS, """
 A 320 by 64 frame with windows at the first and last lane, a saturated flat area with equal lane
 costs, raw values below the black level, and a hard-edged texture whose confidence saturates. Then
 a 320 by 32 frame with every grid gain at 0xFFFF, the largest radial coefficients, distant centers
 and the most negative pedestal, and a 320 by 16 frame with black levels above every raw value and
-the largest pedestal.
+the largest pedestal. Last, an 8,192 by 16 frame at the same gains with a zone of 4,095 beats by 16
+rows, whose row sums pass 2^24 and whose zone sums pass 2^28.
 """),
     "ready_gap": (run_ready_gap, (WINDOW,), """
 af_rec_ready is low from row 20 to row 200 of a 320 by 240 frame, so window records are dropped and
 counted. With it high again, STATUS, DROP_COUNT and other registers are read back during the zone
-drain, DROP_COUNT is cleared, and a second frame runs with no drop.
+drain, DROP_COUNT is cleared, and a second frame runs with no drop. Then af_rec_ready is low through
+a 1,000 by 48 frame with zone records off, whose window records fill the FIFO, so that its frame-end
+record waits for room while the next frame (320 by 32, window records off) runs to its end.
+af_rec_ready rises 300 cycles later, and the zone records and frame-end record of the second of these
+frames must follow. The same is repeated with the next frame aborted by a short row in row 1. Every
+frame-end record must arrive with its own frame number.
 """),
     "markers": (run_markers, NO_DROPS, """
 A clean frame, then frames with a frame marker without its line marker (FRAME_ERR only), a short row
@@ -593,6 +717,12 @@ of three follow.
 Frames of 320 by 72 (zone size 9 by 6) and 320 by 88 (zone size 10 by 7). Neither height is a
 multiple of 16, so the last zone rows are written after the last window record, and the last zone
 column and row take the remainders.
+"""),
+    "record_enables": (run_record_enables, NO_DROPS, """
+Six 320-wide frames with the record switches of CONTROL changed in the vertical blanking between
+them: both on, zone records off (written while the first frame's zone drain runs), window records
+off, both off, both on, and zone records off for a last frame that a short row aborts in row 21.
+No frame follows, so the aborted frame's frame-end record must come without a later sen_sof.
 """),
 }
 

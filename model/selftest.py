@@ -282,7 +282,7 @@ def pending_and_active_sets():
     stimulus.readback(dm.REG_FRAME_COUNT)
     model, image, records = run(stimulus)
     assert readback_values(records) == [(dm.REG_BLACK_B, 0x03FF03FF), (dm.REG_CONTROL, 0x02000000),
-                                        (dm.REG_ID, 0x44504620), (dm.REG_FRAME_COUNT, 1)]
+                                        (dm.REG_ID, 0x44504600 | dm.SHIFTS), (dm.REG_FRAME_COUNT, 1)]
     assert model.active[dm.REG_BLACK_B] == dict(scene.registers())[dm.REG_BLACK_B]
 
 
@@ -349,7 +349,7 @@ def phase_plane_and_windows_of_a_known_frame():
     windows = [r.words for r in records if r.kind == dm.WINDOW]
     assert len(windows) == 1
     # bin = 8 * 100 = 800, q = 800 >> 4 = 50 on both sides
-    assert windows[0] == dm.window_words(0, 0, 1, -16, 0, 0, 0)
+    assert windows[0] == dm.window_words(0, 0, 1, -(dm.SHIFTS // 2), 0, 0, 0)
     zones = [r.words for r in records if r.kind == dm.ZONE]
     assert zones[0] == dm.zone_words(0, 4 * 2 * 200, 4 * 2 * 200)
     assert zones[191] == dm.zone_words(191, 10 * 4 * 200, 10 * 4 * 200)
