@@ -535,9 +535,12 @@ An event in the same cycle as the clearing write leaves the bit set.
    * - 8
      - ``AF_RESET_DROP``
      - a record is dropped because the autofocus domain is in reset
+   * - 9
+     - ``FEND_DROP``
+     - a frame-end record is dropped because the previous one still waits
 
-``DROP_COUNT`` counts the records dropped for ``WINDOW_DROP`` and
-``AF_RESET_DROP``. A write to it clears it, and an increment in the same
+``DROP_COUNT`` counts the records dropped for ``WINDOW_DROP``,
+``AF_RESET_DROP`` and ``FEND_DROP``. A write to it clears it, and an increment in the same
 cycle is lost.
 
 Autofocus records
@@ -576,7 +579,7 @@ header gives the type in ``[31:28]`` and the number of payload words in
      - ``[16]`` aborted, ``[15:0]`` frame number (``FRAME_COUNT`` after this
        frame's start)
      - ``[15:0]`` ``STATUS`` after the frame's last beat, ``[31:16]`` window
-       records of this frame that were dropped
+       records dropped since the previous frame-end record was taken
      -
 
 Bits not named are 0.
@@ -605,7 +608,9 @@ sources compete, a window record goes first, then a readback record, then a
 frame-end record, then a zone record.
 
 * A window record that does not fit is dropped and counted (``WINDOW_DROP``).
-* Readback and frame-end records wait until they fit.
+* Readback and frame-end records wait until they fit. One frame-end record
+  can wait. If another frame ends while one waits, the waiting record is
+  dropped and counted (``FEND_DROP``), and the new one waits in its place.
 * A zone record is moved only while at least 8 words are free, so that one
   window record and one readback record still fit behind it. The drain never
   starves them.
@@ -700,3 +705,7 @@ Where requests meet
      - the request is dropped with ``RB_DROP``
    * - a zone drain still running at the next accepted ``sen_sof``
      - the drain is abandoned with ``ZONE_OVERRUN``
+   * - a frame ends while its predecessor's frame-end record still waits
+     - the waiting record is dropped with ``FEND_DROP``
+   * - drops from two sources in one cycle
+     - ``DROP_COUNT`` adds both

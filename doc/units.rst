@@ -203,6 +203,9 @@ its clock gate.
    * - ``ev_zone_overrun``
      - out
      - a drain was abandoned at ``frame_start``
+   * - ``ev_fend_drop``
+     - out
+     - a waiting frame-end record was dropped because another frame ended
 
 The drain of a complete frame starts when the frame's last zone sum is
 written and ``corr_frame_done`` has been seen for the frame. For an aborted
