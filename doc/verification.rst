@@ -136,7 +136,10 @@ Runs
      -
    * - ``ready_gap``
      - ``af_rec_ready`` low long enough to drop window records, which are
-       counted, then high with readbacks during the zone drain
+       counted, then high with readbacks during the zone drain. A later
+       wait holds a frame-end record while two frames end, so the held
+       record of the first is dropped (``FEND_DROP``). In a third wait the
+       held record is sent at once because the next frame has started
      - R4
    * - ``markers``
      - marker errors against the programmed geometry
@@ -147,6 +150,11 @@ Runs
    * - ``zone_tail``
      - a frame whose height is not a multiple of 16, so that its bottom
        zones are written after the last window record
+     -
+   * - ``record_enables``
+     - the window and zone record switches changed between frames, and an
+       aborted last frame whose frame-end record comes with no later
+       ``sen_sof``
      -
 
 Runs that allow records to be missing are ``pix_reset`` (records in the

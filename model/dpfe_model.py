@@ -74,10 +74,11 @@ ZONE_OVERRUN = 1 << 5
 RB_DROP = 1 << 6
 WINDOW_DROP = 1 << 7
 AF_RESET_DROP = 1 << 8
-STATUS_MASK = 0x1FF
+FEND_DROP = 1 << 9
+STATUS_MASK = 0x3FF
 
 # Status bits set only by record drops, which the model does not predict
-DROP_STATUS = RB_DROP | WINDOW_DROP | AF_RESET_DROP
+DROP_STATUS = RB_DROP | WINDOW_DROP | AF_RESET_DROP | FEND_DROP
 
 # Record types
 WINDOW = 1

@@ -50,7 +50,7 @@ def readbacks(stimulus, addresses, spacing=8):
 def clear_status(stimulus):
     stimulus.readback(REG_STATUS)
     stimulus.idle(7)
-    stimulus.write(REG_STATUS, 0x1FF)
+    stimulus.write(REG_STATUS, 0x3FF)
     stimulus.idle(7)
 
 
@@ -458,9 +458,16 @@ def run_ready_gap(shifts):
         stimulus.ready(0)
         return stimulus.frame(wide)
 
-    # the next frame, with window records off, completes while that record still waits
+    # the next frame completes while that record still waits, and its window records are dropped
     end = fill(803, end)
-    complete = Scene(320, 32, 804, regions=split_regions(160, 32, [-7.0, 3.5, 0.5, 8.0]))
+    held = Scene(320, 32, 804, regions=split_regions(160, 32, [-7.0, 3.5, 0.5, 8.0]))
+    stimulus.idle(300)
+    program(stimulus, held, grid=False, zone=(10, 2), zones=0)
+    next_frame(stimulus, end)
+    end = stimulus.frame(held)
+
+    # a second frame ends during the wait, so the held frame-end record is dropped (FEND_DROP)
+    complete = Scene(320, 32, 807, regions=split_regions(160, 32, [5.3, -10.2, 2.9, -4.6]))
     stimulus.idle(300)
     program(stimulus, complete, grid=False, zone=(10, 2), windows=0)
     next_frame(stimulus, end)
@@ -478,7 +485,23 @@ def run_ready_gap(shifts):
     stimulus.idle(300)
     program(stimulus, aborted, grid=False, zone=(10, 4))
     next_frame(stimulus, end)
-    stimulus.frame(aborted, row_beats={1: 90}, blanking={1: release})
+    end = stimulus.frame(aborted, row_beats={1: 90}, blanking={1: release})
+    stimulus.idle(2000)
+    readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
+
+    # a frame ends during a third wait and the next one starts, so the held record is sent at once
+    # when af_rec_ready rises in that next frame
+    end = fill(808, end)
+    held = Scene(320, 32, 809, regions=split_regions(160, 32, [-1.4, 7.3, -9.6, 3.8]))
+    stimulus.idle(300)
+    program(stimulus, held, grid=False, zone=(10, 2), zones=0)
+    next_frame(stimulus, end)
+    end = stimulus.frame(held)
+    following = Scene(320, 32, 810, regions=split_regions(160, 32, [8.8, -2.7, 0.2, -6.9]))
+    stimulus.idle(300)
+    program(stimulus, following, grid=False, zone=(10, 2), windows=0)
+    next_frame(stimulus, end)
+    stimulus.frame(following, before={(4, 0): lambda s: s.ready(1)})
     stimulus.idle(2000)
     readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
     return stimulus
@@ -689,15 +712,20 @@ and the most negative pedestal, and a 320 by 16 frame with black levels above ev
 the largest pedestal. Last, an 8,192 by 16 frame at the same gains with a zone of 4,095 beats by 16
 rows, whose row sums pass 2^24 and whose zone sums pass 2^28.
 """),
-    "ready_gap": (run_ready_gap, (WINDOW,), """
+    "ready_gap": (run_ready_gap, (WINDOW, FRAME_END), """
 af_rec_ready is low from row 20 to row 200 of a 320 by 240 frame, so window records are dropped and
 counted. With it high again, STATUS, DROP_COUNT and other registers are read back during the zone
 drain, DROP_COUNT is cleared, and a second frame runs with no drop. Then af_rec_ready is low through
 a 1,000 by 48 frame with zone records off, whose window records fill the FIFO, so that its frame-end
-record waits for room while the next frame (320 by 32, window records off) runs to its end.
-af_rec_ready rises 300 cycles later, and the zone records and frame-end record of the second of these
-frames must follow. The same is repeated with the next frame aborted by a short row in row 1. Every
-frame-end record must arrive with its own frame number.
+record waits for room. Two 320 by 32 frames run to their end during the wait. The window records of
+the first are dropped and its frame-end record is held. The end of the second drops that held record
+(FEND_DROP, counted in DROP_COUNT), and the second frame's record waits in its place. af_rec_ready
+rises 300 cycles later, and the zone records and frame-end record of the second frame must follow.
+The wait is repeated with the next frame aborted by a short row in row 1, which drops nothing. In a
+third wait one frame ends and the next starts, and af_rec_ready rises in row 4 of that next frame,
+so the held frame-end record is sent at once. The window drops during a wait are reported by the
+frame-end record that was waiting, since the count runs from the previous frame-end record taken.
+STATUS and DROP_COUNT are read back after the second and third waits.
 """),
     "markers": (run_markers, NO_DROPS, """
 A clean frame, then frames with a frame marker without its line marker (FRAME_ERR only), a short row

@@ -96,6 +96,7 @@ module dpfe
   logic fend_ready;
 
   logic ev_zone_overrun;
+  logic ev_fend_drop;
   logic ev_rb_drop;
   logic ev_window_drop;
   logic ev_af_reset_drop;
@@ -166,6 +167,7 @@ module dpfe
     .rb_addr          (rb_addr),
     .rb_data          (rb_data),
     .ev_zone_overrun  (ev_zone_overrun),
+    .ev_fend_drop     (ev_fend_drop),
     .ev_rb_drop       (ev_rb_drop),
     .ev_window_drop   (ev_window_drop),
     .ev_af_reset_drop (ev_af_reset_drop),
@@ -256,7 +258,8 @@ module dpfe
     .fend_valid      (fend_valid),
     .fend_data       (fend_data),
     .fend_ready      (fend_ready),
-    .ev_zone_overrun (ev_zone_overrun)
+    .ev_zone_overrun (ev_zone_overrun),
+    .ev_fend_drop    (ev_fend_drop)
   );
 
   dpfe_corr u_corr (

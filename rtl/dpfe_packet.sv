@@ -42,6 +42,7 @@ module dpfe_packet
   output logic [31:0]       rb_data,
 
   input  logic              ev_zone_overrun,
+  input  logic              ev_fend_drop,
   input  logic              ev_rb_drop,
   input  logic              ev_window_drop,
   input  logic              ev_af_reset_drop,
@@ -126,7 +127,7 @@ module dpfe_packet
 
   cfg_t              pending;
   cfg_t              active;
-  logic [8:0]        status;
+  logic [9:0]        status;
   logic [15:0]       drop_count;
   logic [31:0]       frame_count;
 
@@ -165,9 +166,12 @@ module dpfe_packet
   logic              grid_cut;
   logic              reserved_op;
 
-  logic [8:0]        events;
-  logic [8:0]        status_clear;
+  logic [9:0]        events;
+  logic [9:0]        status_clear;
   logic              drop_clear;
+  logic [1:0]        drop_step;
+  logic [16:0]       drop_sum;
+  logic [9:0]        info_status;
   logic [31:0]       read_value;
 
   logic [12:0]       half_minus_two;
@@ -442,9 +446,10 @@ module dpfe_packet
     events[ST_RB_DROP] = ev_rb_drop;
     events[ST_WINDOW_DROP] = ev_window_drop;
     events[ST_AF_RESET_DROP] = ev_af_reset_drop;
+    events[ST_FEND_DROP] = ev_fend_drop;
   end
 
-  assign status_clear = (write_beat & (reg_addr == ADDR_STATUS)) ? reg_data[8:0] : 9'd0;
+  assign status_clear = (write_beat & (reg_addr == ADDR_STATUS)) ? reg_data[9:0] : 10'd0;
   assign drop_clear = write_beat & (reg_addr == ADDR_DROP_COUNT);
 
   // status, set wins over clear
@@ -456,14 +461,19 @@ module dpfe_packet
     end
   end
 
+  // Add both drop sources, since the record output and the statistics unit
+  // can each drop a record in one cycle. A carry out saturates the count.
+  assign drop_step = {1'b0, ev_drop_count} + {1'b0, ev_fend_drop};
+  assign drop_sum = {1'b0, drop_count} + {15'd0, drop_step};
+
   // dropped records, clear wins over count
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_count <= '0;
     end else if (drop_clear) begin
       drop_count <= '0;
-    end else if (ev_drop_count & (drop_count != 16'hFFFF)) begin
-      drop_count <= drop_count + 16'd1;
+    end else begin
+      drop_count <= drop_sum[15:0] | {16{drop_sum[16]}};
     end
   end
 
@@ -484,7 +494,7 @@ module dpfe_packet
         read_value = ID_VALUE;
       end
       ADDR_STATUS: begin
-        read_value[8:0] = status;
+        read_value[9:0] = status;
       end
       ADDR_GEOMETRY: begin
         read_value[13:0] = pending.width;
@@ -561,6 +571,10 @@ module dpfe_packet
     end
   end
 
+  // The statistics unit reports a frame-end record dropped by this frame's
+  // end one cycle late, so that event is added here to reach the record.
+  assign info_status = status | {ev_fend_drop, 9'd0};
+
   // frame-end information, taken one cycle after the last beat so that the
   // status holds that beat's events
   always_ff @(posedge clk) begin
@@ -579,7 +593,7 @@ module dpfe_packet
     end else if (info_due) begin
       frame_info.aborted <= info_aborted;
       frame_info.number <= frame_count[15:0];
-      frame_info.status <= {7'd0, status};
+      frame_info.status <= {6'd0, info_status};
     end
   end
 

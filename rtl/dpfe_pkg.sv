@@ -26,6 +26,7 @@ package dpfe_pkg;
   localparam int ST_RB_DROP = 6;
   localparam int ST_WINDOW_DROP = 7;
   localparam int ST_AF_RESET_DROP = 8;
+  localparam int ST_FEND_DROP = 9;
 
   // configuration register set
   typedef struct packed {

@@ -29,7 +29,8 @@ module dpfe_stats
   output logic [63:0]           fend_data,
   input  logic                  fend_ready,
 
-  output logic                  ev_zone_overrun
+  output logic                  ev_zone_overrun,
+  output logic                  ev_fend_drop
 );
 
   localparam int SUM_W = 25;
@@ -141,6 +142,13 @@ module dpfe_stats
   logic               overrun;
   logic               fend_from_start;
   logic               fend_taken;
+  logic               frame_over;
+  logic               hold_frame;
+  logic               fend_drop;
+  logic               next_frame;
+  logic               next_aborted;
+  logic               next_stale;
+  logic               next_zone_en;
 
   // The whole unit runs behind the gate, so its enable holds every source of
   // work (beats, frame events, the done pulse) and anything still in flight.
@@ -459,11 +467,26 @@ module dpfe_stats
   assign fend_from_start = frame_start & ((record_state == FLUSH) | (record_state == DRAIN) | (record_state == ABORT_WAIT));
   assign fend_taken = (record_state == FEND) & fend_ready;
 
+  // Hold a frame that ends while a record is offered, unless that record
+  // leaves in the same cycle with no frame held. Only one frame can be held,
+  // so a frame already held is dropped.
+  assign frame_over = frame_end | frame_abort;
+  assign hold_frame = frame_over & (fend_from_start | ((record_state == FEND) & (waiting | !fend_ready)));
+  assign fend_drop = frame_over & (record_state == FEND) & waiting & !fend_ready;
+
+  // frame that follows the offered record
+  assign next_frame = waiting | frame_over;
+  assign next_aborted = (waiting & waiting_aborted) | (!waiting & frame_abort);
+  assign next_stale = waiting & (waiting_stale | frame_start);
+  assign next_zone_en = (waiting & waiting_zone_en) | (!waiting & cfg_active.zone_en);
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       ev_zone_overrun <= 1'b0;
+      ev_fend_drop <= 1'b0;
     end else begin
       ev_zone_overrun <= overrun;
+      ev_fend_drop <= fend_drop;
     end
   end
 
@@ -498,11 +521,11 @@ module dpfe_stats
           end
         end
         FEND: begin
-          if (fend_ready & waiting & waiting_stale) begin
+          if (fend_ready & next_stale) begin
             record_state <= FEND;
-          end else if (fend_ready & waiting & waiting_aborted) begin
+          end else if (fend_ready & next_frame & next_aborted) begin
             record_state <= ABORT_WAIT;
-          end else if (fend_ready & waiting) begin
+          end else if (fend_ready & next_frame) begin
             record_state <= FLUSH;
           end else if (fend_ready) begin
             record_state <= IDLE;
@@ -521,8 +544,8 @@ module dpfe_stats
       frame_zone_en <= 1'b0;
     end else if ((record_state == IDLE) & frame_end) begin
       frame_zone_en <= cfg_active.zone_en;
-    end else if (fend_taken & waiting) begin
-      frame_zone_en <= waiting_zone_en;
+    end else if (fend_taken & next_frame) begin
+      frame_zone_en <= next_zone_en;
     end
   end
 
@@ -537,15 +560,14 @@ module dpfe_stats
     end
   end
 
-  // A frame that ends while the previous frame-end record still waits is
-  // held here, so one record may wait behind the port.
+  // frame held behind the offered record
   always_ff @(posedge gclk) begin
     if (rst) begin
       waiting <= 1'b0;
       waiting_aborted <= 1'b0;
       waiting_zone_en <= 1'b0;
       waiting_stale <= 1'b0;
-    end else if ((frame_end | frame_abort) & ((record_state == FEND) | fend_from_start)) begin
+    end else if (hold_frame) begin
       waiting <= 1'b1;
       waiting_aborted <= frame_abort;
       waiting_zone_en <= cfg_active.zone_en;
@@ -562,7 +584,7 @@ module dpfe_stats
   always_ff @(posedge gclk) begin
     if (rst) begin
       fend_valid <= 1'b0;
-    end else if (fend_from_start | (fend_taken & waiting & waiting_stale)) begin
+    end else if (fend_from_start | (fend_taken & next_stale)) begin
       fend_valid <= 1'b1;
     end else if (fend_taken) begin
       fend_valid <= 1'b0;

@@ -27,8 +27,14 @@ module dpfe_tb;
   localparam logic [3:0] StatusAddress = 4'h1;
   localparam logic [3:0] DropCountAddress = 4'hE;
 
-  // STATUS bits that depend on the record FIFO and the clock crossing: RB_DROP, WINDOW_DROP, AF_RESET_DROP
-  localparam logic [31:0] CrossingStatusBits = 32'h0000_01C0;
+  // STATUS bits that depend on the record FIFO and the clock crossing: RB_DROP, WINDOW_DROP, AF_RESET_DROP, FEND_DROP
+  localparam logic [31:0] CrossingStatusBits = 32'h0000_03C0;
+  localparam int FendDropBit = 9;
+
+  // Event and observation states in the drop checks
+  localparam int Absent = 0;
+  localparam int Present = 1;
+  localparam int Unknown = -1;
 
   typedef struct packed {
     logic [31:0] header;
@@ -97,13 +103,21 @@ module dpfe_tb;
   record_t     zone_records [$];
   record_t     readback_records [$];
   record_t     frame_end_records [$];
-  int          group_missing_windows [$];
-  bit          window_matched [$];
+  int          window_position [$];
+  int          frame_end_position [$];
+  int          frame_end_dropped [$];
+  bit          frame_end_drop_bit [$];
+  longint      readback_value [$];
   longint      request_cycles [$];
   logic [3:0]  request_addresses [$];
   longint      clear_cycles [$];
-  int          count_start_line [$];
+  longint      status_clear_cycles [$];
+  int          drop_clear_lower [$];
+  int          drop_clear_upper [$];
+  int          status_clear_lower [$];
+  int          status_clear_upper [$];
   int          group_count = 0;
+  int          received_records = 0;
 
   // Run settings
   string       test_name;
@@ -158,6 +172,8 @@ module dpfe_tb;
   int          reported_drops = 0;
   int          drop_counts_checked = 0;
   int          drop_counts_unchecked = 0;
+  int          drop_bits_checked = 0;
+  int          drop_bits_unchecked = 0;
 
   function automatic string type_name(int kind);
     case (kind)
@@ -302,7 +318,7 @@ module dpfe_tb;
       fail($sformatf("%s is missing or has no end marker within %0d lines", path, depth));
   endtask
 
-  // Decode the stimulus for line beats, resets, readback requests and DROP_COUNT writes
+  // Decode the stimulus for line beats, resets, readback requests, DROP_COUNT writes and FEND_DROP clears
   task automatic scan_stimulus();
     logic [63:0] command;
     longint      at;
@@ -351,7 +367,12 @@ module dpfe_tb;
             end
             else begin
               case (command[39:36])
-                4'h1: if (command[35:32] == 4'hE) clear_cycles.push_back(at);
+                4'h1: begin
+                  if (command[35:32] == DropCountAddress)
+                    clear_cycles.push_back(at);
+                  if (command[35:32] == StatusAddress && command[FendDropBit])
+                    status_clear_cycles.push_back(at);
+                end
                 4'h2: grid_left = 4;
                 4'h3: begin
                   request_cycles.push_back(at);
@@ -388,40 +409,39 @@ module dpfe_tb;
     end
   endtask
 
-  // Find where each DROP_COUNT readback starts counting
-  task automatic place_drop_counts();
+  // Place a DROP_COUNT or STATUS clear between the lines of the readbacks requested around it
+  task automatic place_clear(longint at, output int lower, output int upper);
     int requests_before;
+
+    requests_before = 0;
+    while (requests_before < request_cycles.size() && request_cycles[requests_before] < at)
+      requests_before++;
+    lower = (requests_before > 0) ? readback_records[requests_before - 1].line : 0;
+    upper = (requests_before < readback_records.size()) ? readback_records[requests_before].line : record_word_count + 1;
+  endtask
+
+  task automatic place_clears();
     int lower;
     int upper;
-    int start;
 
     readbacks_mapped = request_cycles.size() == readback_records.size();
     for (int k = 0; k < readback_records.size() && readbacks_mapped; k++)
       if (readback_records[k].header[3:0] != request_addresses[k])
         readbacks_mapped = 1'b0;
-    if (!readbacks_mapped)
-      $display("dpfe_tb: %0d readback requests decoded from stim.hex, %0d readback records in rec.hex, so DROP_COUNT readbacks are not compared with the drops",
+    if (!readbacks_mapped) begin
+      $display("dpfe_tb: %0d readback requests decoded from stim.hex, %0d readback records in rec.hex, so DROP_COUNT and FEND_DROP readbacks are not compared with the drops",
                request_cycles.size(), readback_records.size());
-
-    // A clear is placed after the last readback requested before it, unless window records lie between
-    for (int k = 0; k < readback_records.size(); k++) begin
-      start = 0;
-      if (readbacks_mapped) begin
-        foreach (clear_cycles[c]) begin
-          if (clear_cycles[c] < request_cycles[k]) begin
-            requests_before = 0;
-            while (requests_before < request_cycles.size() && request_cycles[requests_before] < clear_cycles[c])
-              requests_before++;
-            lower = (requests_before > 0) ? readback_records[requests_before - 1].line : 0;
-            upper = (requests_before < readback_records.size()) ? readback_records[requests_before].line : record_word_count + 1;
-            start = lower;
-            foreach (window_records[w])
-              if (window_records[w].line > lower && window_records[w].line < upper)
-                start = -1;
-          end
-        end
-      end
-      count_start_line.push_back(readbacks_mapped ? start : -1);
+      return;
+    end
+    foreach (clear_cycles[c]) begin
+      place_clear(clear_cycles[c], lower, upper);
+      drop_clear_lower.push_back(lower);
+      drop_clear_upper.push_back(upper);
+    end
+    foreach (status_clear_cycles[c]) begin
+      place_clear(status_clear_cycles[c], lower, upper);
+      status_clear_lower.push_back(lower);
+      status_clear_upper.push_back(upper);
     end
   endtask
 
@@ -497,10 +517,15 @@ module dpfe_tb;
       index += length + 1;
     end
     group_count++;
-    for (int i = 0; i < group_count; i++)
-      group_missing_windows.push_back(0);
     foreach (window_records[i])
-      window_matched.push_back(1'b0);
+      window_position.push_back(-1);
+    foreach (frame_end_records[i]) begin
+      frame_end_position.push_back(-1);
+      frame_end_dropped.push_back(0);
+      frame_end_drop_bit.push_back(1'b0);
+    end
+    foreach (readback_records[i])
+      readback_value.push_back(-1);
     if (restarts > 0)
       $display("dpfe_tb: %0d expected frame(s) end without a frame-end record", restarts);
   endtask
@@ -520,7 +545,7 @@ module dpfe_tb;
     if (test_name == "pix_reset" || test_name == "af_reset" || test_name == "readback_queue" || $test$plusargs("drops"))
       missing_allowed = 5'b11110;
     if (test_name == "ready_gap")
-      missing_allowed = 5'b00010;
+      missing_allowed = 5'b10010;
     drops_allowed = missing_allowed != '0;
 
     read_vectors("stim.hex", stimulus_count, StimulusDepth, 0);
@@ -529,7 +554,7 @@ module dpfe_tb;
     if (!finished) begin
       scan_stimulus();
       parse_records();
-      place_drop_counts();
+      place_clears();
     end
     for (int i = 1; i < image_count; i++)
       if (image_expected[i][63:32] <= image_expected[i - 1][63:32])
@@ -701,8 +726,6 @@ module dpfe_tb;
       return;
     end
     missing_count[kind]++;
-    if (kind == Window)
-      group_missing_windows[record.group]++;
   endtask
 
   // Close the window or zone records of every frame up to a group
@@ -718,7 +741,6 @@ module dpfe_tb;
     int      found;
     int      start;
     int      count;
-    int      missing;
     int      dropped;
     record_t received;
     record_t expected;
@@ -761,47 +783,240 @@ module dpfe_tb;
     next_expected[kind] = found + 1;
     received_count[kind]++;
     expected = expected_record(kind, found);
-    if (kind == Window)
-      window_matched[found] = 1'b1;
 
     // Zone records follow the frame's last window record, frame-end records its last zone record
     case (kind)
+      Window: window_position[found] = received_records;
       Zone: close_records(Window, expected.group, received);
       FrameEnd: begin
         close_records(Window, expected.group, received);
         close_records(Zone, expected.group, received);
-        missing = group_missing_windows[expected.group];
         dropped = int'(received.first[31:16]);
         reported_drops += dropped;
-        $display("dpfe_tb: cycle %0d: frame-end record, frame %0d, aborted %0d, status %04h, %0d window records dropped, %0d missing",
-                 cycle, received.header[15:0], received.header[16], received.first[15:0], dropped, missing);
-        if (dropped > missing)
-          fail($sformatf("frame-end record %s reports %0d dropped window records, only %0d are missing",
-                         record_text(received), dropped, missing));
-        if (dropped != missing && !midrun_pixel_reset && !midrun_af_reset)
-          fail($sformatf("frame-end record %s reports %0d dropped window records, %0d are missing",
-                         record_text(received), dropped, missing));
+        frame_end_position[found] = received_records;
+        frame_end_dropped[found] = dropped;
+        frame_end_drop_bit[found] = received.first[FendDropBit];
+        $display("dpfe_tb: cycle %0d: frame-end record, frame %0d, aborted %0d, status %04h, %0d window records dropped",
+                 cycle, received.header[15:0], received.header[16], received.first[15:0], dropped);
       end
-      Readback: begin
-        // DROP_COUNT counts the window records lost since its last clear
-        if (drops_allowed && received.header[3:0] == DropCountAddress) begin
-          if (midrun_pixel_reset || midrun_af_reset || count_start_line[found] < 0) begin
-            drop_counts_unchecked++;
-          end
-          else begin
-            missing = 0;
-            foreach (window_records[i])
-              if (window_records[i].line > count_start_line[found] && window_records[i].line < expected.line && !window_matched[i])
-                missing++;
-            if (int'(received.first[15:0]) != ((missing > 65535) ? 65535 : missing))
-              fail($sformatf("DROP_COUNT reads %0d, %0d window records made since its last clear are missing",
-                             received.first[15:0], missing));
-            drop_counts_checked++;
-          end
-        end
-      end
+      Readback: readback_value[found] = longint'(received.first);
       default: ;
     endcase
+    received_records++;
+  endtask
+
+  // Which of the missing window records each frame-end record counts. A missing window record was
+  // dropped after the window record received before it and before the one received after it, and
+  // before the frame-end record of its own frame or a later one. Each frame-end record counts the
+  // drops since the previous frame-end record was taken, so the counts share out the missing window
+  // records in order. Records lost at a reset are counted by none.
+  task automatic check_window_counts(bit exact);
+    int missing [$];
+    int lower [$];
+    int upper [$];
+    int received_ends [$];
+    int position;
+    int bound;
+    int cursor;
+
+    foreach (frame_end_position[k])
+      if (frame_end_position[k] >= 0)
+        received_ends.push_back(k);
+
+    // earliest frame-end record that can count each missing window record
+    position = -1;
+    foreach (window_records[i]) begin
+      if (window_position[i] >= 0) begin
+        position = window_position[i];
+      end
+      else begin
+        bound = 0;
+        while (bound < received_ends.size() && frame_end_position[received_ends[bound]] < position)
+          bound++;
+        missing.push_back(i);
+        lower.push_back(bound);
+      end
+    end
+
+    // latest one
+    position = received_records;
+    for (int i = window_records.size() - 1; i >= 0; i--) begin
+      if (window_position[i] >= 0) begin
+        position = window_position[i];
+      end
+      else begin
+        bound = 0;
+        while (bound < received_ends.size() && frame_end_position[received_ends[bound]] < position
+               && frame_end_records[received_ends[bound]].group < window_records[i].group)
+          bound++;
+        upper.push_front(bound);
+      end
+    end
+
+    cursor = 0;
+    foreach (received_ends[r]) begin
+      while (cursor < missing.size() && upper[cursor] < r) begin
+        if (exact) begin
+          fail($sformatf("window record %s (rec.hex line %0d) is missing, and the frame-end record after it does not count it",
+                         record_text(window_records[missing[cursor]]), window_records[missing[cursor]].line));
+          return;
+        end
+        cursor++;
+      end
+      for (int n = 0; n < frame_end_dropped[received_ends[r]]; n++) begin
+        if (cursor >= missing.size() || lower[cursor] > r) begin
+          fail($sformatf("frame-end record %s (rec.hex line %0d) reports %0d dropped window records, only %0d missing ones can fall after the previous frame-end record",
+                         record_text(frame_end_records[received_ends[r]]), frame_end_records[received_ends[r]].line,
+                         frame_end_dropped[received_ends[r]], n));
+          return;
+        end
+        cursor++;
+      end
+    end
+    if (exact && cursor < missing.size()) begin
+      fail($sformatf("%0d missing window records are counted by no frame-end record, the first %s (rec.hex line %0d)",
+                     missing.size() - cursor, record_text(window_records[missing[cursor]]), window_records[missing[cursor]].line));
+      return;
+    end
+    $display("dpfe_tb: %0d missing window records against the counts of %0d frame-end records, %0d lost to resets",
+             missing.size(), received_ends.size(), missing.size() - cursor);
+  endtask
+
+  // Whether a drop between rec.hex lines low and high still shows at an observation between lines
+  // first and last, given the clears placed between their lower and upper lines
+  function automatic int drop_state(int low, int high, int first, int last, bit status_clears);
+    int state;
+    int count;
+    int lower;
+    int upper;
+
+    if (low > last)
+      return Absent;
+    if (high > first)
+      return Unknown;
+    state = Present;
+    count = status_clears ? status_clear_lower.size() : drop_clear_lower.size();
+    for (int c = 0; c < count; c++) begin
+      lower = status_clears ? status_clear_lower[c] : drop_clear_lower[c];
+      upper = status_clears ? status_clear_upper[c] : drop_clear_upper[c];
+      if (lower >= last || upper < low)
+        continue;
+      if (upper <= first && lower > high)
+        return Absent;
+      state = Unknown;
+    end
+    return state;
+  endfunction
+
+  // Lines between which a missing frame-end record was dropped, from its own line to the line of the
+  // record of the frame whose end dropped it
+  function automatic int drop_line_after(int k);
+    return (k + 1 < frame_end_records.size()) ? frame_end_records[k + 1].line : record_word_count + 1;
+  endfunction
+
+  // DROP_COUNT readbacks and the FEND_DROP bit against the missing records
+  task automatic check_drop_readbacks();
+    int      expected_count;
+    int      unknown;
+    int      state;
+    int      bit_state;
+    record_t record;
+
+    // a frame-end record is dropped only by the end of a later frame
+    foreach (frame_end_position[k])
+      if (frame_end_position[k] < 0 && k + 1 >= frame_end_records.size()) begin
+        fail($sformatf("the last frame-end record %s (rec.hex line %0d) is missing, and no later frame ended to drop it",
+                       record_text(frame_end_records[k]), frame_end_records[k].line));
+        return;
+      end
+    if (!readbacks_mapped) begin
+      fail("the readback requests of stim.hex do not match the readback records of rec.hex, so DROP_COUNT and FEND_DROP cannot be compared");
+      return;
+    end
+
+    foreach (readback_records[r]) begin
+      record = readback_records[r];
+      if (readback_value[r] < 0 || (record.header[3:0] != DropCountAddress && record.header[3:0] != StatusAddress))
+        continue;
+
+      // DROP_COUNT adds the missing window and frame-end records since its last clear
+      if (record.header[3:0] == DropCountAddress) begin
+        expected_count = 0;
+        unknown = 0;
+        foreach (window_records[i])
+          if (window_position[i] < 0) begin
+            state = drop_state(window_records[i].line, window_records[i].line, record.line, record.line, 1'b0);
+            expected_count += (state == Present) ? 1 : 0;
+            unknown += (state == Unknown) ? 1 : 0;
+          end
+        foreach (frame_end_records[k])
+          if (frame_end_position[k] < 0) begin
+            state = drop_state(frame_end_records[k].line, drop_line_after(k), record.line, record.line, 1'b0);
+            expected_count += (state == Present) ? 1 : 0;
+            unknown += (state == Unknown) ? 1 : 0;
+          end
+        if (unknown > 0) begin
+          drop_counts_unchecked++;
+          continue;
+        end
+        if (expected_count > 65535)
+          expected_count = 65535;
+        if (readback_value[r] != longint'(expected_count)) begin
+          fail($sformatf("DROP_COUNT readback (rec.hex line %0d) reads %0d, %0d records made since its last clear are missing",
+                         record.line, readback_value[r], expected_count));
+          return;
+        end
+        drop_counts_checked++;
+        continue;
+      end
+
+      // FEND_DROP is set by every frame-end record missing since its last clear
+      bit_state = Absent;
+      foreach (frame_end_records[k])
+        if (frame_end_position[k] < 0) begin
+          state = drop_state(frame_end_records[k].line, drop_line_after(k), record.line, record.line, 1'b1);
+          if (state == Present || (state == Unknown && bit_state == Absent))
+            bit_state = state;
+        end
+      if (bit_state == Unknown) begin
+        drop_bits_unchecked++;
+        continue;
+      end
+      if (readback_value[r][FendDropBit] != (bit_state == Present)) begin
+        fail($sformatf("STATUS readback (rec.hex line %0d) reads %08h, FEND_DROP should be %0d from the missing frame-end records",
+                       record.line, readback_value[r], bit_state == Present));
+        return;
+      end
+      drop_bits_checked++;
+    end
+
+    // A frame-end record carries STATUS after its frame's last beat, which holds the drop that the end
+    // of its own frame causes
+    foreach (frame_end_records[j]) begin
+      if (frame_end_position[j] < 0)
+        continue;
+      bit_state = Absent;
+      for (int k = 0; k < j; k++)
+        if (frame_end_position[k] < 0) begin
+          if (k == j - 1)
+            state = Present;
+          else
+            state = drop_state(frame_end_records[k].line, drop_line_after(k), frame_end_records[j - 1].line,
+                               frame_end_records[j].line, 1'b1);
+          if (state == Present || (state == Unknown && bit_state == Absent))
+            bit_state = state;
+        end
+      if (bit_state == Unknown) begin
+        drop_bits_unchecked++;
+        continue;
+      end
+      if (frame_end_drop_bit[j] != (bit_state == Present)) begin
+        fail($sformatf("frame-end record %s (rec.hex line %0d) has FEND_DROP %0d, %0d expected from the missing frame-end records",
+                       record_text(frame_end_records[j]), frame_end_records[j].line, frame_end_drop_bit[j], bit_state == Present));
+        return;
+      end
+      drop_bits_checked++;
+    end
   endtask
 
   task automatic take_word(logic [31:0] word);
@@ -882,8 +1097,6 @@ module dpfe_tb;
 
   // Completion and watchdog
   task automatic finish_run();
-    int unreported;
-
     if (record_open) begin
       fail($sformatf("record %08h incomplete at the end, %0d words received", record_received[0], record_words_taken));
       return;
@@ -903,22 +1116,24 @@ module dpfe_tb;
     if (cut_records > 0)
       $display("dpfe_tb: %0d record(s) cut by an autofocus reset", cut_records);
 
-    // Window records lost without a reset must all be reported
-    if (drops_allowed && !midrun_pixel_reset && !midrun_af_reset) begin
-      if (missing_count[FrameEnd] > 0)
-        fail($sformatf("%0d frame-end record(s) missing in a run without resets", missing_count[FrameEnd]));
-      if (missing_count[Window] != reported_drops)
-        fail($sformatf("%0d window records missing, frame-end records report %0d dropped", missing_count[Window], reported_drops));
-    end
-    if (drops_allowed) begin
-      unreported = missing_count[Window] - reported_drops;
-      $display("dpfe_tb: window records missing %0d, reported dropped %0d, lost to resets %0d",
-               missing_count[Window], reported_drops, unreported);
-      $display("dpfe_tb: DROP_COUNT readbacks compared with the missing window records %0d, not compared %0d",
-               drop_counts_checked, drop_counts_unchecked);
-    end
+    // Window records lost without a reset must all be reported. Records lost to a reset are left
+    // out of DROP_COUNT and FEND_DROP, so those are compared only in runs without one.
+    check_window_counts(!midrun_pixel_reset && !midrun_af_reset);
     if (finished)
       return;
+    if (drops_allowed && (midrun_pixel_reset || midrun_af_reset)) begin
+      $display("dpfe_tb: %0d window records reported dropped, DROP_COUNT and FEND_DROP not compared after a mid-run reset",
+               reported_drops);
+    end
+    else if (drops_allowed) begin
+      check_drop_readbacks();
+      if (finished)
+        return;
+      $display("dpfe_tb: DROP_COUNT readbacks compared with the missing records %0d, not compared %0d",
+               drop_counts_checked, drop_counts_unchecked);
+      $display("dpfe_tb: FEND_DROP bits compared with the missing frame-end records %0d, not compared %0d",
+               drop_bits_checked, drop_bits_unchecked);
+    end
 
     if (image_next > 0)
       $display("FIGURE latency_cycles %0d", latency);
