@@ -609,8 +609,11 @@ frame-end record, then a zone record.
 
 * A window record that does not fit is dropped and counted (``WINDOW_DROP``).
 * Readback and frame-end records wait until they fit. One frame-end record
-  can wait. If another frame ends while one waits, the waiting record is
-  dropped and counted (``FEND_DROP``), and the new one waits in its place.
+  can be offered to the FIFO and one more can be held behind it. If a
+  further frame ends before the offered record is taken, the held record is
+  dropped and counted (``FEND_DROP``), and the new one is held in its place.
+  ``FEND_DROP`` counts as an event of the last beat of the frame whose end
+  caused the drop.
 * A zone record is moved only while at least 8 words are free, so that one
   window record and one readback record still fit behind it. The drain never
   starves them.

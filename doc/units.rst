@@ -121,8 +121,8 @@ the packet decoder and the register bank.
        every earlier beat
    * - ``ev_*``
      - in
-     - one-cycle status events from other units. ``ev_drop_count`` adds one
-       to ``DROP_COUNT``.
+     - one-cycle status events from other units. ``ev_drop_count`` and
+       ``ev_fend_drop`` each add one to ``DROP_COUNT``.
 
 u_gain
 ======

@@ -70,7 +70,7 @@ is not checked, apart from the two rules of the interface specification.
 
 ``info.txt`` says in words what the test does, and which checks allow for
 drops. In a run that allows drops the fields that depend on them (the
-frame-end record's dropped-window count, ``STATUS`` bits 6 to 8 and
+frame-end record's dropped-window count, ``STATUS`` bits 6 to 9 and
 ``DROP_COUNT``) are checked against the records actually missing instead of
 the model's values.
 
