@@ -122,9 +122,10 @@ Second review
      - The pixel side publishes a Gray count of whole records that steps by
        one per record. The autofocus side takes each record's length from
        its header and returns a word read pointer that steps by one.
-     - assertion in ``u_afout`` that the published count changes at most
-       one bit per cycle, bench ``af_reset`` and ``ready_gap``, sign-off
-       ``crossings``
+     - bench ``af_reset``, ``pix_reset`` and ``ready_gap`` (whole records
+       only, drops counted), sign-off ``crossings`` on the final netlist
+       (not run yet). The count register loads only ``count + 1`` in Gray
+       code or 0 in a flush, which the RTL shows directly.
    * - S2
      - Clock gates closed during reset, so the synchronously reset flops
        behind them saw no clock edge and kept their power-up values. A
@@ -133,8 +134,10 @@ Second review
      - high
      - Every functional clock-gate enable includes the domain's reset, and
        a reset is held for at least 100 ns.
-     - sign-off ``gatesim`` from random and all-ones starts, and the
-       four-state reset simulation
+     - bench on the RTL from random initial values, and on the RTL as
+       Yosys reads it in the mutants check; sign-off ``gatesim`` from random
+       and all-ones starts and the four-state reset simulation are not run
+       yet
    * - S3
      - A 252-row frame with 21-row zones. The last window record comes at
        row 239, and the drain sent the bottom zones with 9 of their 21 rows.
