@@ -145,6 +145,10 @@ if {$zone_south} {
   if {$spare < 0} {
     error "flow: the RAM row does not fit even without the zone RAM"
   }
+  set stacked [expr {[[[dict get $rams zone] getMaster] getHeight] + [[[dict get $rams grid] getMaster] getHeight] + 2 * $keepout + $channel_least}]
+  if {$stacked > $core_height} {
+    error "flow: the core is too low for the zone RAM below the north row"
+  }
 }
 
 # Share the spare width between the channels by weight, the rest to the last
