@@ -44,6 +44,41 @@ module dpfe_gain
   // in the blanking before it.
   localparam int GAIN_DEPTH = 16;
   localparam int LAST_STAGE = 11;
+  localparam int TREE_ROWS = 10;
+  localparam int TREE_W = 26;
+
+  // reduce the rows to a sum word and a carry word
+  function automatic logic [1:0][TREE_W-1:0] compress(input logic [TREE_ROWS-1:0][TREE_W-1:0] rows, input int used);
+    logic [TREE_ROWS-1:0][TREE_W-1:0] level;
+    logic [TREE_W-1:0] first;
+    logic [TREE_W-1:0] second;
+    logic [TREE_W-1:0] third;
+    int count;
+    int groups;
+    level = rows;
+    count = used;
+    for (int pass = 0; pass < TREE_ROWS; pass++) begin
+      if (count > 2) begin
+        groups = count / 3;
+        for (int group = 0; group < TREE_ROWS / 3; group++) begin
+          if (group < groups) begin
+            first = level[3 * group];
+            second = level[3 * group + 1];
+            third = level[3 * group + 2];
+            level[2 * group] = first ^ second ^ third;
+            level[2 * group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+          end
+        end
+        for (int rest = 0; rest < 2; rest++) begin
+          if (rest < count % 3) begin
+            level[2 * groups + rest] = level[3 * groups + rest];
+          end
+        end
+        count = 2 * groups + count % 3;
+      end
+    end
+    compress = {level[1], level[0]};
+  endfunction
 
   logic gclk;
   logic gate_enable;
@@ -81,8 +116,8 @@ module dpfe_gain
   logic sample_valid;
   logic [9:0] sample [4];
   logic [15:0] sample_gain [4];
-  logic [9:0] black_even;
-  logic [9:0] black_odd;
+  logic [9:0] black_level [8];
+  logic [3:0][9:0] black_free [4];
   logic sample_sol;
   logic sample_eol;
   logic sample_sof;
@@ -91,8 +126,12 @@ module dpfe_gain
   logic [ROW_W-1:0] sample_row;
 
   logic product_valid;
-  logic [17:0] product_low [4];
-  logic [17:0] product_high [4];
+  logic [TREE_ROWS-1:0][TREE_W-1:0] product_rows [4];
+  logic [1:0][TREE_W-1:0] product_words [4];
+  logic [8:0] product_low [4];
+  logic [1:0][17:0] product_high [4];
+  logic product_carry [4];
+  logic [17:0] product [4];
   logic product_sol;
   logic product_eol;
   logic product_sof;
@@ -248,21 +287,32 @@ module dpfe_gain
     end
   end
 
-  assign black_even = beat_row[0] ? cfg_beat.black[2] : cfg_beat.black[0];
-  assign black_odd = beat_row[0] ? cfg_beat.black[3] : cfg_beat.black[1];
+  // The accepted start beat takes the pending set and every other beat the active set, which is the set selection
+  // of the stage 0 register set. The four differences for both sets and both row parities are formed from registers,
+  // so the late frame start and row parity only pick one.
+  assign black_level = '{cfg_active.black[0], cfg_active.black[1], cfg_active.black[2], cfg_active.black[3],
+                         cfg_pending.black[0], cfg_pending.black[1], cfg_pending.black[2], cfg_pending.black[3]};
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [9:0] raw;
+      raw = beat_data[10*lane +: 10];
+      for (int choice = 0; choice < 4; choice++) begin
+        logic [9:0] black;
+        black = black_level[2 * choice + lane / 2];
+        black_free[lane][choice] = (raw > black) ? raw - black : 10'd0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [9:0] raw;
-      logic [9:0] black;
-      raw = beat_data[10*lane +: 10];
-      black = (lane / 2 == 0) ? black_even : black_odd;
-      sample[lane] <= (raw > black) ? raw - black : 10'd0;
+      sample[lane] <= black_free[lane][{frame_start, beat_row[0]}];
       sample_gain[lane] <= fifo_head[16*lane +: 16];
     end
   end
 
-  // form partial products (stage 2)
+  // sum the partial products as a carry-save tree (stage 2)
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
@@ -283,14 +333,26 @@ module dpfe_gain
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage 2 also takes the carry out of the low byte, so that stage 3 holds only an 18-bit add and its register can
+  // sit near u_combine.
+  always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      product_low[lane] <= sample[lane] * sample_gain[lane][7:0];
-      product_high[lane] <= sample[lane] * sample_gain[lane][15:8];
+      for (int row = 0; row < TREE_ROWS; row++) begin
+        product_rows[lane][row] = sample[lane][row] ? (TREE_W'(sample_gain[lane]) << row) : '0;
+      end
+      product_words[lane] = compress(product_rows[lane], 10);
+      product_low[lane] = {1'b0, product_words[lane][0][7:0]} + {1'b0, product_words[lane][1][7:0]};
     end
   end
 
-  // sum the corrected samples (stage 3)
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      product_high[lane] <= {product_words[lane][1][25:8], product_words[lane][0][25:8]};
+      product_carry[lane] <= product_low[lane][8];
+    end
+  end
+
+  // resolve the corrected samples (stage 3)
   always_ff @(posedge clk) begin
     if (rst) begin
       gc_valid <= 1'b0;
@@ -312,12 +374,14 @@ module dpfe_gain
   end
 
   // 1023 * 65535 >> 14 is 4091, so the product never needs the clamp at 4095.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [25:0] product;
-      product = {8'd0, product_low[lane]} + {product_high[lane], 8'd0};
-      gc_data[SAMPLE_W*lane +: SAMPLE_W] <= product[25:14];
+      product[lane] = product_high[lane][0] + product_high[lane][1] + 18'(product_carry[lane]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    gc_data <= {product[3][17:6], product[2][17:6], product[1][17:6], product[0][17:6]};
   end
 
 endmodule

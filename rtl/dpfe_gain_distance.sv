@@ -24,6 +24,8 @@ module dpfe_gain_distance (
   // down the frame. Each beat adds D = (4dx + 4)K to P and 8K to D. Each row end adds E = (2dy + 1)K to the row start
   // P and 2K to E. Lane order is left even, right even, left odd, right odd.
   localparam int LAST_STEP = 28;
+  localparam int TREE_ROWS = 16;
+  localparam int TREE_W = 32;
 
   // name the accumulate shifts
   localparam logic [1:0] SHIFT_0 = 2'd0;
@@ -31,13 +33,48 @@ module dpfe_gain_distance (
   localparam logic [1:0] SHIFT_2 = 2'd2;
   localparam logic [1:0] SHIFT_16 = 2'd3;
 
+  // reduce the rows to a sum word and a carry word
+  function automatic logic [1:0][TREE_W-1:0] compress(input logic [TREE_ROWS-1:0][TREE_W-1:0] rows, input int used);
+    logic [TREE_ROWS-1:0][TREE_W-1:0] level;
+    logic [TREE_W-1:0] first;
+    logic [TREE_W-1:0] second;
+    logic [TREE_W-1:0] third;
+    int count;
+    int groups;
+    level = rows;
+    count = used;
+    for (int pass = 0; pass < TREE_ROWS; pass++) begin
+      if (count > 2) begin
+        groups = count / 3;
+        for (int group = 0; group < TREE_ROWS / 3; group++) begin
+          if (group < groups) begin
+            first = level[3 * group];
+            second = level[3 * group + 1];
+            third = level[3 * group + 2];
+            level[2 * group] = first ^ second ^ third;
+            level[2 * group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+          end
+        end
+        for (int rest = 0; rest < 2; rest++) begin
+          if (rest < count % 3) begin
+            level[2 * groups + rest] = level[3 * groups + rest];
+          end
+        end
+        count = 2 * groups + count % 3;
+      end
+    end
+    compress = {level[1], level[0]};
+  endfunction
+
   logic [4:0] step;
   logic [15:0] operand_a;
   logic [15:0] operand_b;
   logic [2:0][3:0] operation;
-  logic [23:0] product_low;
-  logic [23:0] product_high;
-  logic [31:0] product;
+  logic [TREE_ROWS-1:0][TREE_W-1:0] product_rows;
+  logic [1:0][TREE_W-1:0] product_words;
+  logic [TREE_W-1:0] product;
+  logic [45:0] term;
+  logic term_carry;
   logic [45:0] accumulator;
 
   logic [44:0] p_beat [4];
@@ -52,11 +89,15 @@ module dpfe_gain_distance (
   logic next_negate;
   logic [1:0] next_shift;
   logic row_end;
-  logic [45:0] term;
+  logic [45:0] shifted_product;
   logic [45:0] accumulator_base;
-  logic [44:0] sum_base [4];
-  logic [44:0] sum_step [4];
-  logic [44:0] sum_next [4];
+  logic [23:0] row_low [4];
+  logic [44:0] row_start [4];
+  logic [17:0] e_low [2];
+  logic [32:0] e_next [2];
+  logic [15:0] beat_k [4];
+  logic [15:0] row_k;
+  logic [44:0] beat_next [4];
   logic [44:0] shifted [4];
 
   // sequence the init
@@ -167,36 +208,73 @@ module dpfe_gain_distance (
     operation[0] <= {next_clear, next_negate, next_shift};
     operation[1] <= operation[0];
     operation[2] <= operation[1];
-    product_low <= operand_a * operand_b[7:0];
-    product_high <= operand_a * operand_b[15:8];
-    product <= {8'd0, product_low} + {product_high, 8'd0};
   end
 
+  // sum the partial products as a carry-save tree
   always_comb begin
-    case (operation[2][1:0])
-      SHIFT_1: term = {13'd0, product, 1'b0};
-      SHIFT_2: term = {12'd0, product, 2'd0};
-      SHIFT_16: term = {product[29:0], 16'd0};
-      default: term = {14'd0, product};
+    for (int row = 0; row < TREE_ROWS; row++) begin
+      product_rows[row] = operand_b[row] ? (TREE_W'(operand_a) << row) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_words <= compress(product_rows, 16);
+  end
+
+  // resolve, shift and invert the product for the accumulator
+  // A subtraction adds the inverted term with a carry in.
+  assign product = product_words[0] + product_words[1];
+
+  always_comb begin
+    case (operation[1][1:0])
+      SHIFT_1: shifted_product = {13'd0, product, 1'b0};
+      SHIFT_2: shifted_product = {12'd0, product, 2'd0};
+      SHIFT_16: shifted_product = {product[29:0], 16'd0};
+      default: shifted_product = {14'd0, product};
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    term <= operation[1][2] ? ~shifted_product : shifted_product;
+    term_carry <= operation[1][2];
   end
 
   assign accumulator_base = operation[2][3] ? '0 : accumulator;
 
   always_ff @(posedge clk) begin
-    accumulator <= operation[2][2] ? accumulator_base - term : accumulator_base + term;
+    accumulator <= accumulator_base + term + 46'(term_carry);
   end
 
   // add for the next beat or the next row
-  // The operands are chosen by the last column alone, which is known early in the cycle, and a launch only enables the load.
+  // The next row start is summed ahead over two cycles, because P and E change only at a row end and rows are at
+  // least 32 beats apart. The last column then only selects between two finished sums.
   assign row_end = launch && col_last;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [44:0] e_wide;
+      e_wide = 45'($signed(e_row[lane%2]));
+      row_low[lane] <= {1'b0, p_row[lane][22:0]} + {1'b0, e_wide[22:0]};
+      row_start[lane] <= {p_row[lane][44:23] + e_wide[44:23] + 22'(row_low[lane][23]), row_low[lane][22:0]};
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      sum_base[lane] = col_last ? p_row[lane] : p_beat[lane];
-      sum_step[lane] = col_last ? 45'($signed(e_row[lane%2])) : 45'($signed(d_beat[lane]));
-      sum_next[lane] = sum_base[lane] + sum_step[lane];
+      beat_next[lane] = p_beat[lane] + 45'($signed(d_beat[lane]));
     end
+  end
+
+  // keep the steps of D and E beside their sums
+  // Each lane gets its own copy of K, kept apart from the others, so that no shared register drives all four adders.
+  (* keep *) always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      beat_k[lane] <= k_mant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_k <= k_mant;
   end
 
   // step P and D along the row
@@ -207,11 +285,11 @@ module dpfe_gain_distance (
         p_beat[lane] <= p_row[lane];
         d_beat[lane] <= d_row[lane];
       end else if (ready && row_end) begin
-        p_beat[lane] <= sum_next[lane];
+        p_beat[lane] <= row_start[lane];
         d_beat[lane] <= d_row[lane];
       end else if (ready && launch) begin
-        p_beat[lane] <= sum_next[lane];
-        d_beat[lane] <= d_beat[lane] + {15'd0, k_mant, 3'd0};
+        p_beat[lane] <= beat_next[lane];
+        d_beat[lane] <= d_beat[lane] + {15'd0, beat_k[lane], 3'd0};
       end else if (lane < 2 && step == 5'(6 + 2 * lane)) begin
         p_beat[lane] <= accumulator[44:0];
       end
@@ -222,17 +300,25 @@ module dpfe_gain_distance (
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (ready && row_end) begin
-        p_row[lane] <= sum_next[lane];
+        p_row[lane] <= row_start[lane];
       end else if (step == 5'(20 + 4 * (lane % 2) + 2 * (lane / 2))) begin
         p_row[lane] <= accumulator[44:0];
       end
     end
   end
 
+  // The next E is summed ahead over two cycles, like the row start.
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      e_low[side] <= {1'b0, e_row[side][16:0]} + {1'b0, row_k, 1'b0};
+      e_next[side] <= {e_row[side][32:17] + 16'(e_low[side][17]), e_low[side][16:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
       if (ready && row_end) begin
-        e_row[side] <= e_row[side] + {16'd0, k_mant, 1'b0};
+        e_row[side] <= e_next[side];
       end else if (step == 5'(10 + 2 * side)) begin
         e_row[side] <= accumulator[32:0];
       end

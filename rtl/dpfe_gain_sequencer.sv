@@ -37,6 +37,41 @@ module dpfe_gain_sequencer #(
   localparam logic [21:0] COL_LIMIT = 22'h3FFFFF;
   localparam logic [21:0] ROW_LIMIT = 22'h2FFFFF;
   localparam int CREDIT_W = $clog2(GAIN_DEPTH + 1);
+  localparam int TREE_ROWS = 9;
+  localparam int TREE_W = 24;
+
+  // reduce the rows to a sum word and a carry word
+  function automatic logic [1:0][TREE_W-1:0] compress(input logic [TREE_ROWS-1:0][TREE_W-1:0] rows, input int used);
+    logic [TREE_ROWS-1:0][TREE_W-1:0] level;
+    logic [TREE_W-1:0] first;
+    logic [TREE_W-1:0] second;
+    logic [TREE_W-1:0] third;
+    int count;
+    int groups;
+    level = rows;
+    count = used;
+    for (int pass = 0; pass < TREE_ROWS; pass++) begin
+      if (count > 2) begin
+        groups = count / 3;
+        for (int group = 0; group < TREE_ROWS / 3; group++) begin
+          if (group < groups) begin
+            first = level[3 * group];
+            second = level[3 * group + 1];
+            third = level[3 * group + 2];
+            level[2 * group] = first ^ second ^ third;
+            level[2 * group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+          end
+        end
+        for (int rest = 0; rest < 2; rest++) begin
+          if (rest < count % 3) begin
+            level[2 * groups + rest] = level[3 * groups + rest];
+          end
+        end
+        count = 2 * groups + count % 3;
+      end
+    end
+    compress = {level[1], level[0]};
+  endfunction
 
   logic run;
   logic [12:0] row;
@@ -59,6 +94,8 @@ module dpfe_gain_sequencer #(
   logic [15:0] column_base [4];
   logic [16:0] column_diff [4];
   logic pair_valid;
+  logic blend_valid;
+  logic [1:0][TREE_W-1:0] blend_words [2];
   logic [1:0][15:0] pair_low;
   logic push;
   logic [3:0][15:0] push_data;
@@ -67,6 +104,7 @@ module dpfe_gain_sequencer #(
   logic [3:0] grid_row;
   logic [7:0] fraction_y;
   logic [7:0] row_base;
+  logic [11:0] row_low;
   logic [22:0] row_sum;
   logic [21:0] row_position_next;
   logic [22:0] col_sum;
@@ -85,14 +123,14 @@ module dpfe_gain_sequencer #(
   logic [3:0][15:0] ram_fields;
   logic [1:0][15:0] blend_base;
   logic [1:0][16:0] blend_diff;
+  logic [TREE_ROWS-1:0][TREE_W-1:0] blend_rows [2];
+  logic [TREE_W-1:0] blend_sum [2];
   logic [1:0][15:0] blend;
 
   // advance the row position
   assign grid_row = row_position[21:18];
   assign fraction_y = row_position[17:10];
   assign row_base = {grid_row, 4'd0} + {4'd0, grid_row};
-  assign row_sum = {1'b0, row_position} + {5'd0, step_y};
-  assign row_position_next = (row_sum > {1'b0, ROW_LIMIT}) ? ROW_LIMIT : row_sum[21:0];
   assign row_last = ({1'b0, row} + 14'd1) == height;
 
   // advance the column position
@@ -125,16 +163,30 @@ module dpfe_gain_sequencer #(
     end
   end
 
-  // blend two lanes vertically per cycle
+  // blend two lanes vertically per cycle, the signed difference extended to the word
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      logic signed [25:0] product;
-      logic signed [25:0] sum;
+      blend_rows[pair] = '0;
       blend_base[pair] = pair_valid ? column_base[pair+2] : column_base[pair];
       blend_diff[pair] = pair_valid ? column_diff[pair+2] : column_diff[pair];
-      product = $signed(blend_diff[pair]) * $signed({1'b0, fraction_y});
-      sum = $signed({2'b00, blend_base[pair], 8'd0}) + product;
-      blend[pair] = sum[23:8];
+      for (int position = 0; position < 8; position++) begin
+        blend_rows[pair][position] = fraction_y[position] ? (TREE_W'($signed(blend_diff[pair])) << position) : '0;
+      end
+      blend_rows[pair][8] = {blend_base[pair], 8'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      blend_words[pair] <= compress(blend_rows[pair], 9);
+    end
+  end
+
+  // The blended value lies between the two gains, so the word sum is exact without the bits above bit 23.
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      blend_sum[pair] = blend_words[pair][0] + blend_words[pair][1];
+      blend[pair] = blend_sum[pair][23:8];
     end
   end
 
@@ -150,6 +202,14 @@ module dpfe_gain_sequencer #(
   end
 
   // step down the rows
+  // The next position is summed in two halves and clamped over three cycles ahead of its use, because it changes
+  // only at a row end.
+  always_ff @(posedge clk) begin
+    row_low <= {1'b0, row_position[10:0]} + {1'b0, step_y[10:0]};
+    row_sum <= {{1'b0, row_position[21:11]} + {5'd0, step_y[17:11]} + 12'(row_low[11]), row_low[10:0]};
+    row_position_next <= (row_sum > {1'b0, ROW_LIMIT}) ? ROW_LIMIT : row_sum[21:0];
+  end
+
   always_ff @(posedge clk) begin
     if (rst || prime_start) begin
       row <= '0;
@@ -216,13 +276,15 @@ module dpfe_gain_sequencer #(
       read2_valid <= 1'b0;
       column_valid <= 1'b0;
       pair_valid <= 1'b0;
+      blend_valid <= 1'b0;
       push <= 1'b0;
     end else begin
       read1_valid <= ram_grant;
       read2_valid <= read1_valid;
       column_valid <= read2_valid && read2_second;
       pair_valid <= column_valid;
-      push <= pair_valid;
+      blend_valid <= pair_valid;
+      push <= blend_valid;
     end
   end
 
@@ -285,6 +347,6 @@ module dpfe_gain_sequencer #(
   end
 
   // report work in progress to the clock gate
-  assign busy = (run && (credit || ram_request)) || read1_valid || read2_valid || column_valid || pair_valid || push || launch_valid;
+  assign busy = (run && (credit || ram_request)) || read1_valid || read2_valid || column_valid || pair_valid || blend_valid || push || launch_valid;
 
 endmodule
