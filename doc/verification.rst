@@ -160,3 +160,36 @@ Runs
 Runs that allow records to be missing are ``pix_reset`` (records in the
 FIFO at the reset), ``af_reset``, ``ready_gap`` and ``readback_queue``. The
 others allow no drop.
+
+Mutants and coverage
+====================
+
+``signoff`` draws mutants from the RTL and requires the runs to catch 26 of
+30 over all modules and 14 of 20 in control logic. Coverage must reach 90%
+of lines and branches. Both run in CI. The latest figures are in the README.
+
+Each surviving mutant was traced to the behaviour it changes. These
+survivors change no output that the specification defines, so no test can
+catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - a low bit of a coefficient partial product in a gain lane
+     - the low bits of the product are truncated before use and carry
+       nothing into the bits kept
+   * - ``pending_final`` stuck at 1 in the correlation unit
+     - only a short last block of a row can be pending, and that block is
+       always the row's last
+   * - the update term of the statistics unit's busy signal
+     - it only holds the statistics clock gate open, and the RAM and its
+       read flop are behind the same gate, so the unit keeps its state
+   * - the statistics clock gate held on
+     - it changes power only
+   * - the reset of a register that loads every cycle from a reset
+       register
+     - a reset lasts at least 100 ns, so the register is reset in any case
+   * - a ``fend_valid`` term in the zone grant
+     - zone and frame-end records are never offered in the same cycle
