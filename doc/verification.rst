@@ -168,9 +168,8 @@ Mutants and coverage
 30 over all modules and 14 of 20 in control logic. Coverage must reach 90%
 of lines and branches. Both run in CI. The latest figures are in the README.
 
-Each surviving mutant was traced to the behaviour it changes. These
-survivors change no output that the specification defines, so no test can
-catch them:
+Each surviving mutant was traced to the behaviour it changes. The table
+gives the reason that no run catches it:
 
 .. list-table::
    :header-rows: 1
@@ -192,4 +191,6 @@ catch them:
        register
      - a reset lasts at least 100 ns, so the register is reset in any case
    * - a ``fend_valid`` term in the zone grant
-     - zone and frame-end records are never offered in the same cycle
+     - no run offers a zone and a frame-end record in the same cycle. The
+       order rules should exclude it, but that was not proved, so this
+       survivor stays listed as a weakness of the runs
