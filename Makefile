@@ -7,7 +7,7 @@ BUILD := build
 
 .PHONY: all vectors model bench mutants coverage early ci signoff clean
 
-all: place
+all: detail
 
 include $(sort $(wildcard mk/*.mk))
 

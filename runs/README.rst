@@ -45,3 +45,14 @@ file named in the last column.
      - 100,764 (106,131 instances with taps and RAMs)
      - 14,351
      - ``p2_shifts24.rst``
+   * - P3
+     - ``a8341f6``
+     - detailed placement
+     - +69.5
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 94,280 (99,808 instances with taps and RAMs)
+     - 14,135
+     - ``p3_gain_pipelined.rst``
