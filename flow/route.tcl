@@ -1,0 +1,87 @@
+# DPFE global routing
+
+source $::env(DPFE_ROOT)/flow/util.tcl
+source $::env(DPFE_ROOT)/flow/corners.tcl
+dpfe_open_corners 10_cts_repair 1
+dpfe_rules
+set block [ord::get_db_block]
+set reports $::env(DPFE_BUILD)/reports
+
+# Stop when the reserved tracks are missing
+set reserved 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] in {M6 M7}} {
+    incr reserved
+  }
+}
+if {$reserved == 0} {
+  error "flow: the database has no reserved M6 or M7 tracks"
+}
+puts "flow: $reserved reserved tracks on M6 and M7 kept as obstructions"
+
+# Route signals on M2 to M7 and clock nets above the last buffer level on M5 and M6
+# The platform's routing script applies the clock rule. Every fourth M6 and M7 track is reserved
+# and the power wires take some of the rest, so those layers get a larger adjustment.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M6-M7 0.40
+set_dont_use [concat $::env(DONT_USE_CELLS) DFFHQN*]
+
+# Route, and keep the database for a look when the router gives up
+pin_access
+utl::teeStringBegin
+set failed [catch {global_route -congestion_iterations 30 -congestion_report_file $reports/11_groute.congestion.rpt -verbose} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  write_db $::env(DPFE_BUILD)/11_groute_rejected.odb
+  error "flow: global routing stopped: $message"
+}
+
+# Repair with global-route parasitics, then route the changed nets again
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set before [dpfe_report_corners 11_groute.before]
+repair_design
+global_route -start_incremental
+rules_padding
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/11_groute.incremental.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/11_groute.repair.rpt
+check_placement -verbose
+
+# Check antennas, for which the kit gives no rules and no diode
+set antennas [check_antennas -report_file $reports/11_groute.antenna.txt]
+if {$antennas > 0} {
+  error "flow: $antennas nets break the antenna rules, and the kit has no diode to repair them"
+}
+
+# Judge the route before detailed routing
+utl::teeStringBegin
+global_route -start_incremental
+global_route -end_incremental -verbose
+set overflow_log [utl::teeStringEnd]
+set overflow [lindex [regexp -inline -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)} $overflow_log] 1]
+if {$overflow eq ""} {
+  error "flow: the router printed no overflow total"
+}
+estimate_parasitics -global_routing
+set figures [dpfe_report_corners 11_groute]
+lassign [dict get $figures slow] setup tns
+lassign [dict get $figures fast] - - hold
+set summary [open $reports/11_groute.summary.txt w]
+puts $summary [format "overflow %d\nsetup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f" $overflow $setup $tns $hold]
+close $summary
+report_design_area
+
+# Keep a rejected route under another name, so that make never takes it for the stage's database
+if {$overflow > 0 || $setup < $::env(DPFE_ROUTE_SETUP_FLOOR)} {
+  write_db $::env(DPFE_BUILD)/11_groute_rejected.odb
+  error [format "flow: global route has overflow %d and setup WNS %.1f ps, so detailed routing would not converge; kept as 11_groute_rejected.odb" $overflow $setup]
+}
+puts [format "flow: global route has no overflow and setup WNS %.1f ps, ready for detailed routing" $setup]
+dpfe_write 11_groute
