@@ -56,3 +56,14 @@ file named in the last column.
      - 94,280 (99,808 instances with taps and RAMs)
      - 14,135
      - ``p3_gain_pipelined.rst``
+   * - T1
+     - working tree between P2 and P3, no commit
+     - clock tree, global route, detailed route started
+     - -60.0 after the tree, -71.9 after global route
+     - -1,444 after the tree
+     - +6.8 ps
+     - 0
+     - not finished
+     - not recorded
+     - not recorded
+     - ``t1_cts_trial.rst``

@@ -53,7 +53,14 @@ Closed:
   (`signoff --early`) on the placed database.
 
 Open (each miss is listed in `signoff/pending`):
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run.
+- Clock trees, routing, GDS, hand-off views and the whole sign-off run. The
+  stages are written (`mk/backend.mk`) and were tried on a development
+  database (run T1), where the stock tree missed the skew and insertion
+  targets for `pix_clk`; the trunk still has to be planned.
+- Gate-level simulation, equivalence, crossings and the scan shift
+  simulation on the final netlist. The scan shift simulation passed on an
+  earlier stitched placed netlist, and the four-state reset simulation
+  (`make xreset`) passes on the RTL.
 - The instance count is about twice the plan at `SHIFTS` 24, with no function
   cut.
 - The clock-layer rule: in trials on a small block the detailed router placed
