@@ -135,9 +135,9 @@ Second review
      - Every functional clock-gate enable includes the domain's reset, and
        a reset is held for at least 100 ns.
      - bench on the RTL from random initial values, and on the RTL as
-       Yosys reads it in the mutants check; sign-off ``gatesim`` from random
-       and all-ones starts and the four-state reset simulation are not run
-       yet
+       Yosys reads it in the mutants check; the four-state reset simulation
+       (``make xreset``); sign-off ``gatesim`` from random and all-ones
+       starts is not run yet
    * - S3
      - A 252-row frame with 21-row zones. The last window record comes at
        row 239, and the drain sent the bottom zones with 9 of their 21 rows.
