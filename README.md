@@ -52,7 +52,7 @@ Closed:
 - Placed timing at the slow corner (run P3), and the early sign-off checks
   (`signoff --early`) on the placed database.
 
-Open (each miss is listed in `signoff/pending`):
+Open (the measured misses are also listed in `signoff/pending`):
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run. The
   stages are written (`mk/backend.mk`) and were tried on a development
   database (run T1), where the stock tree missed the skew and insertion
