@@ -85,6 +85,7 @@ proc bins {iterms size max_size} {
   return $groups
 }
 
+# Nets take their own names, since a netlist shares one name space between nets and instances
 proc add_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -204,7 +205,7 @@ puts "flow: pix_clk drives [llength $gates] clock gates and [llength $registers]
 # A strong buffer at the pin keeps the port's own load small, since the sensor-side driver is weak.
 lassign [center [lindex [[$block findBTerm pix_clk] getBPins] 0]] pin_x pin_y
 set root [add_cell clock_root $root_master $pin_x $pin_y]
-set root_net [add_clock_net clock_root]
+set root_net [add_clock_net clock_root_net]
 connect $root A $port_net
 connect $root Y $root_net
 
@@ -291,7 +292,7 @@ dict for {name net} $branches {
   foreach group [bins $loads [dpfe_dbu $leaf_bin] $leaf_sinks] {
     lassign [centroid $group] x y
     set leaf [add_cell clock_${name}_leaf_$index $leaf_master $x $y]
-    set leaf_net [add_clock_net clock_${name}_leaf_$index]
+    set leaf_net [add_clock_net clock_${name}_leaf_${index}_net]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $leaf_net
@@ -307,7 +308,7 @@ dict for {name net} $branches {
   foreach group [bins $leaf_inputs [dpfe_dbu $region_bin] $region_leaves] {
     lassign [centroid $group] x y
     set region [add_cell clock_${name}_region_$index $region_master $x $y]
-    set region_net [add_clock_net clock_${name}_region_$index]
+    set region_net [add_clock_net clock_${name}_region_${index}_net]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $region_net
@@ -326,7 +327,7 @@ dict for {name net} $branches {
   foreach group [bins $region_inputs [dpfe_dbu $driver_bin] $driver_regions] {
     lassign [centroid $group] x y
     set driver_cell [add_cell clock_${name}_driver_$drivers $driver_master [expr {($x + $branch_x) / 2}] [expr {($y + $branch_y) / 2}]]
-    set driver_net [add_clock_net clock_${name}_driver_$drivers]
+    set driver_net [add_clock_net clock_${name}_driver_${drivers}_net]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $driver_net
@@ -356,7 +357,7 @@ for {set round 0} {$round < 12} {incr round} {
     set source [$input getNet]
     lassign [center [$input getInst]] x y
     set delay [add_cell clock_delay_$added $delay_master $x $y]
-    set delayed [add_clock_net clock_delay_$added]
+    set delayed [add_clock_net clock_delay_${added}_net]
     connect $delay A $source
     connect $delay Y $delayed
     $input disconnect
@@ -390,7 +391,7 @@ dict for {name nets} $ram_nets {
     }
   }
   set ram_buffer [add_cell clock_ram_[regsub -all {\W} $name _] [[$nearest getMaster] getName] $pin_x $pin_y]
-  set ram_net [add_clock_net clock_ram_[regsub -all {\W} $name _]]
+  set ram_net [add_clock_net clock_ram_[regsub -all {\W} $name _]_net]
   [$ram_buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$ram_buffer findITerm Y] connect $ram_net
   $pin connect $ram_net

@@ -14,6 +14,9 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
+# Keep the wires before fill, so that a failure later costs no routing
+write_db $::env(DPFE_BUILD)/12_route_unfilled.odb
+
 # Count what the router left
 set markers 0
 if {[file exists $reports/12_route.drc.rpt]} {
@@ -28,10 +31,11 @@ if {$antennas > 0} {
 }
 
 # Fill the padding sites first, then the remaining gaps
-# Fillers hold no metal but the rails, so they go in after the wires. Decaps are left out
+# Fillers hold no metal but the rails, so they go in after the wires. Both flavours are given,
+# since each row segment takes the threshold implant of its neighbours. Decaps are left out
 # because their first metal could break spacing to the routed wires.
 rules_fill_padding
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 dpfe_check_supplies

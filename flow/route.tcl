@@ -29,9 +29,7 @@ set_dont_use [concat $::env(DONT_USE_CELLS) DFFHQN*]
 
 # Route, and keep the database for a look when the router gives up
 pin_access
-utl::teeStringBegin
 set failed [catch {global_route -congestion_iterations 30 -congestion_report_file $reports/11_groute.congestion.rpt -verbose} message]
-set route_log [utl::teeStringEnd]
 if {$failed} {
   write_db $::env(DPFE_BUILD)/11_groute_rejected.odb
   error "flow: global routing stopped: $message"
@@ -48,7 +46,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_groute.incremental.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+# Repair hold with a margin for the routed clock tree
+# Extracted wires moved clock arrivals by up to 22 ps against the global route's estimate,
+# which left fast-corner hold at -12 ps on scan paths with a margin of 10 ps.
+repair_timing -hold -hold_margin 30 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_groute.repair.rpt

@@ -86,11 +86,11 @@ $(BACKEND_BUILD)/13_final.gds: $(BACKEND_BUILD)/13_final.odb
 	  --lef-files $(BACKEND_LEFS) --reference-dir $(BACKEND_BUILD) --use-relative-paths
 	@cd $(BACKEND_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dpfe \
 	  -rd in_def=13_final.def -rd in_files="$(BACKEND_GDS)" -rd seal_file="" \
-	  -rd out_file=$@.new -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -rd out_file=13_final.partial.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	  -r $(BACKEND_FLOW_HOME)/util/def2stream.py > $(BACKEND_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BACKEND_BUILD)/logs/gds.log; echo "backend: streaming failed"; exit 1; }
 	@if grep -E 'ERROR|No such file|cannot' $(BACKEND_BUILD)/logs/gds.log; then echo "backend: streaming reported errors"; exit 1; fi
-	@mv $@.new $@
+	@mv $(BACKEND_BUILD)/13_final.partial.gds $@
 	@grep -E 'INFO|WARNING' $(BACKEND_BUILD)/logs/gds.log | sort | uniq -c | sort -rn | head -5
 	@echo "backend: wrote $@"
 

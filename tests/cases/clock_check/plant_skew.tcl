@@ -40,7 +40,7 @@ for {set index 0} {$index < 6} {incr index} {
   set buffer [odb::dbInst_create $block $master plant_delay_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set next [odb::dbNet_create $block plant_delay_$index]
+  set next [odb::dbNet_create $block plant_delay_${index}_net]
   $next setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $next
