@@ -38,5 +38,30 @@ ci:
 	$(SIGNOFF) run signoff/dpfe.toml --early $(BUILD)/flow/6_place.odb -j 8 --out $(CI_OUT)/early
 	@echo "ci: 5 passed, 0 failed"
 
+# Whole sign-off from a clean checkout: layout to GDS and views, the signoff command,
+# then the project's own checks of what the command does not measure
+SIGNOFF_OUT := $(BUILD)/signoff/dpfe
+SIGNOFF_CHECKS := check-floorplan check-floorplan-bad rules-check-final rules-check-planted-final \
+  scan-shift-final check-clocks check-clocks-bad check-vt check-vt-bad xreset xreset-bad
+SIGNOFF_THREADS ?= 8
+signoff:
+	$(MAKE) platform
+	$(MAKE) views FLOW_THREADS=$(SIGNOFF_THREADS)
+	@mkdir -p $(BUILD)/signoff/checks
+	@failed=0; \
+	$(SIGNOFF) run signoff/dpfe.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/command.log; \
+	tail -1 $(BUILD)/signoff/command.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check, log in $(BUILD)/signoff/checks/$$check.log"; \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/checks/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  else \
+	    echo "FAIL  $$check"; tail -5 $(BUILD)/signoff/checks/$$check.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "signoff: command: $$(tail -1 $(BUILD)/signoff/command.log)"; \
+	echo "signoff: $$failed of $$(( $(words $(SIGNOFF_CHECKS)) + 1 )) parts failed"; \
+	test $$failed -eq 0
+
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

@@ -34,6 +34,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export DPFE_UTILIZATION = 0.52
 export DPFE_ASPECT = 2.0
 export DPFE_CORE_MARGIN = 1.08
+# Frozen outline: 14,034.7 um2 of standard cells after scan replacement and
+# 13,310.6 um2 of RAMs at 0.52, in whole rows and sites at 2:1
+export DPFE_CORE_SIZE = 324.540 162.270
 export DPFE_RAM_KEEPOUT = 2.16
 # Each channel beside RAM pins keeps this much logic width, and the spare width is
 # divided 2:3:3:4 between the grid and zone, the two phase pairs and the band pair.

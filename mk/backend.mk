@@ -43,7 +43,7 @@ $(eval $(call backend_stamp,final,$(BACKEND_ROOT)/flow/final.tcl $(BACKEND_UTIL)
 $(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC)))
 
 .PHONY: cts cts-repair groute route final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
-  check-vt-bad xreset xreset-bad backend-checks
+  check-vt-bad xreset xreset-bad
 
 cts: $(BACKEND_BUILD)/9_cts.odb
 $(BACKEND_BUILD)/9_cts.odb: $(BACKEND_BUILD)/8_detail.odb $(BACKEND_BUILD)/stamps/cts.sum
@@ -162,10 +162,13 @@ xreset-bad:
 	@grep -E '^xreset: [0-9]+ unknown|^XRESET' $(BACKEND_XRESET)/bad/simulate.log
 	@echo "xreset: rejects a run without reset, as it must"
 
-# Every check of the routed block that the project runs itself
-backend-checks: $(BACKEND_BUILD)/13_final.odb
-	$(MAKE) --no-print-directory rules-check ODB=$(BACKEND_BUILD)/13_final.odb
+# The project's own checks on the final database and netlist
+.PHONY: rules-check-final rules-check-planted-final scan-shift-final
+rules-check-final: $(BACKEND_BUILD)/13_final.odb
+	$(MAKE) --no-print-directory rules-check ODB=$<
+
+rules-check-planted-final: $(BACKEND_BUILD)/13_final.odb
+	$(MAKE) --no-print-directory rules-check-planted ODB=$<
+
+scan-shift-final: $(BACKEND_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BACKEND_BUILD)/13_final.v CHAINS=$(BACKEND_BUILD)/scan_chains.txt
-	$(MAKE) --no-print-directory check-clocks
-	$(MAKE) --no-print-directory check-vt
-	$(MAKE) --no-print-directory xreset

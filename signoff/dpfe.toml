@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/13_final.odb"
+gds = "build/flow/13_final.gds"
 
 [[mode]]
 name = "func"
