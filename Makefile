@@ -41,7 +41,7 @@ ci:
 # Whole sign-off from a clean checkout: layout to GDS and views, the signoff command,
 # then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/dpfe
-SIGNOFF_CHECKS := check-floorplan check-floorplan-bad rules-check-final rules-check-planted-final \
+SIGNOFF_CHECKS := power-sources-check check-floorplan check-floorplan-bad rules-check-final rules-check-planted-final \
   scan-shift-final check-clocks check-clocks-bad check-vt check-vt-bad xreset xreset-bad
 SIGNOFF_THREADS ?= 8
 signoff:

@@ -172,3 +172,17 @@ rules-check-planted-final: $(BACKEND_BUILD)/13_final.odb
 
 scan-shift-final: $(BACKEND_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BACKEND_BUILD)/13_final.v CHAINS=$(BACKEND_BUILD)/scan_chains.txt
+
+# Supply feed points for signoff, written once from the frozen layout and compared at each sign-off
+.PHONY: power-sources power-sources-check
+power-sources: $(BACKEND_BUILD)/13_final.odb
+	@cd $(BACKEND_ROOT) && DPFE_POWER_DB=$< DPFE_POWER_OUT=signoff/dpfe.power.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl 2>&1 | grep '^power_sources:'
+
+power-sources-check: $(BACKEND_BUILD)/13_final.odb
+	@mkdir -p $(BACKEND_BUILD)/power
+	@cd $(BACKEND_ROOT) && DPFE_POWER_DB=$< DPFE_POWER_OUT=$(BACKEND_BUILD)/power/dpfe.power.toml \
+	  openroad -no_splash -exit scripts/power_sources.tcl 2>&1 | grep '^power_sources:'
+	@diff $(BACKEND_ROOT)/signoff/dpfe.power.toml $(BACKEND_BUILD)/power/dpfe.power.toml \
+	  || { echo "power-sources-check: signoff/dpfe.power.toml does not match the final layout"; exit 1; }
+	@echo "power-sources-check: the feed points match the final layout"

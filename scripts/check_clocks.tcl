@@ -3,7 +3,7 @@
 namespace eval check {
   variable skew_limit_ps 80.0
   variable insertion_limit_ps 350.0
-  variable corners {slow fast}
+  variable corners {slow typical fast}
 }
 
 proc check::cannot_run {message} {
@@ -19,7 +19,7 @@ foreach name {DPFE_VARS DPFE_CHECK_DB} {
   }
 }
 source $::env(DPFE_VARS)
-foreach name {WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS SET_RC_TCL RCX_RULES} {
+foreach name {WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS SET_RC_TCL RCX_RULES} {
   if {![info exists ::env($name)]} {
     check::cannot_run "the flow settings do not give $name"
   }
@@ -29,9 +29,9 @@ if {![file exists $sdc_file]} {
   check::cannot_run "no constraints at $sdc_file"
 }
 
-# Read both corners and the database
+# Read the three corners and the database
 define_corners {*}$check::corners
-foreach corner $check::corners variable {WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES} {
+foreach corner $check::corners variable {WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES} {
   foreach lib [concat $::env($variable) $::env(ADDITIONAL_LIBS)] {
     read_liberty -corner $corner $lib
   }

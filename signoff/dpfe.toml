@@ -1,5 +1,5 @@
 # DPFE sign-off configuration
-include = "signoff/dpfe.limits.toml"
+include = ["signoff/dpfe.limits.toml", "signoff/dpfe.power.toml"]
 design = "design.json"
 
 [files]
@@ -37,6 +37,16 @@ reason = "scan flops and chains are inserted after synthesis; functional mode ho
 scheme = "reset"
 from = ["pix_rst_n", "af_rst_n"]
 reason = "each reset input is taken through a two-flop synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_afout.u_read.read_gray", "u_afout.u_write.record_gray"]
+reason = "Gray-coded count of whole records and word read pointer of the record FIFO, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_afout.u_write.fifo_words"]
+reason = "a FIFO word is read only after the synchronized record count shows its whole record written, and is not written again until the synchronized read pointer has passed it"
 
 [power]
 workload = "test=workload"
