@@ -75,3 +75,8 @@ The block is one supply domain (``VDD``, ``VSS``). Its static drop is held to
 3% of the supply inside the block, with the RAMs at 4.0, 2.5 and 1.5 mW each
 and the workload's power for the logic. The top's own grid drop comes on top
 of this and must be budgeted there.
+
+The drop is judged with the block fed only at both ends of each M9 strap,
+where the top's M9 mesh continues across the block's north and south edges.
+Continue every strap across both edges. A bump over the block only shortens
+the path, so the block's figure still holds.

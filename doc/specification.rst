@@ -273,8 +273,17 @@ The core area is the standard-cell area after scan replacement plus the
 13,311 um\ :sup:`2` of RAMs, divided by the starting utilization of 0.52. The
 outline is twice as wide as tall. At the planned 8,000 um\ :sup:`2` of cells
 this gives about 41,000 um\ :sup:`2`, or 286 by 143 um. The floorplan script
-computes the outline from the synthesized netlist until RTL freeze, when it
-is fixed.
+computed the outline from the synthesized netlist until RTL freeze.
+
+The outline is now frozen. At freeze the synthesized netlist held
+14,034.7 um\ :sup:`2` of standard cells after scan replacement, which with
+13,310.6 um\ :sup:`2` of RAMs gives 52,587 um\ :sup:`2` at 0.52. In whole rows
+(0.270 um) and sites (0.054 um) at 2:1 the core is 324.540 by 162.270 um
+(52,663.1 um\ :sup:`2`, starting utilization 51.93%). With a margin of
+2.16 um at the west and east edges and 1.08 um at the south and north edges
+the die is 328.860 by 164.430 um, or 54,074 um\ :sup:`2`. The floorplan
+settings give this core size (``DPFE_CORE_SIZE``), so a later netlist no
+longer moves the outline.
 
 Placement of the RAMs
 ---------------------
@@ -315,6 +324,13 @@ are left for signals.
 Static drop must stay within 3% of the supply per rail at the typical corner
 (21 mV at 0.7 V), with the RAMs at 4.0 mW (256x256), 2.5 mW (256x128) and
 1.5 mW (256x64), 22 mW in all, and the workload's power for the logic.
+
+The ISP continues each M9 strap across the block's north and south edges and
+places no bump over the block, so each strap is fed at its two ends only.
+This is the weakest feed the block can see at the top, and the drop is
+judged with it. The feed points are written from the final layout by
+``make power-sources`` into ``signoff/dpfe.power.toml``, and each sign-off
+compares them with the layout again.
 
 Clock tree
 ==========

@@ -33,7 +33,7 @@ lassign [dict get $before fast] - - hold_before
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 dpfe_read_sdc
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100

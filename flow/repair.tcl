@@ -11,8 +11,13 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 dpfe_read_sdc
 
+# Buffer every data port
+# Scan inputs and af_rec_ready reached logic directly, and sign-off wants a buffer at each
+# port that switches. The clock ports keep their own tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # Repair slew, capacitance and fanout, then setup
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 global_connect
 

@@ -2,7 +2,7 @@
 
 source $::env(DPFE_ROOT)/flow/util.tcl
 source $::env(DPFE_ROOT)/flow/corners.tcl
-dpfe_open_corners 10_cts_repair 1
+dpfe_open_corners 10_shift_hold 1
 dpfe_rules
 set block [ord::get_db_block]
 set reports $::env(DPFE_BUILD)/reports
@@ -39,7 +39,10 @@ if {$failed} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set before [dpfe_report_corners 11_groute.before]
-repair_design
+
+# Repair slew with a margin for the extracted wires
+# Extraction put ten pins up to 26 ps over the 320 ps limit after a repair without margin.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 rules_padding
 detailed_placement
@@ -48,9 +51,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 
 # Repair hold with a margin for the routed clock tree
-# Extracted wires moved clock arrivals by up to 22 ps against the global route's estimate,
-# which left fast-corner hold at -12 ps on scan paths with a margin of 10 ps.
-repair_timing -hold -hold_margin 30 -allow_setup_violations
+# At 30 ps over 17,000 endpoints fell under the margin, nearly every scan path, so the margin
+# is kept at 15 ps and the last misses are left to the routed database.
+repair_timing -hold -hold_margin 15 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_groute.repair.rpt

@@ -37,12 +37,13 @@ endef
 
 $(eval $(call backend_stamp,cts,$(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
 $(eval $(call backend_stamp,cts_repair,$(BACKEND_ROOT)/flow/cts_repair.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
+$(eval $(call backend_stamp,shift_hold,$(BACKEND_ROOT)/flow/shift_hold.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,route,$(BACKEND_ROOT)/flow/route.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
 $(eval $(call backend_stamp,detail_route,$(BACKEND_ROOT)/flow/detail_route.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,final,$(BACKEND_ROOT)/flow/final.tcl $(BACKEND_UTIL) $(BACKEND_SDC)))
 $(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC)))
 
-.PHONY: cts cts-repair groute route final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
+.PHONY: cts cts-repair shift-hold groute route final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
   check-vt-bad xreset xreset-bad
 
 cts: $(BACKEND_BUILD)/9_cts.odb
@@ -53,10 +54,15 @@ cts-repair: $(BACKEND_BUILD)/10_cts_repair.odb
 $(BACKEND_BUILD)/10_cts_repair.odb: $(BACKEND_BUILD)/9_cts.odb $(BACKEND_BUILD)/stamps/cts_repair.sum
 	$(call backend_stage,cts_repair)
 
+# Hold in shift mode, which the functional constraints do not time at the scan ports
+shift-hold: $(BACKEND_BUILD)/10_shift_hold.odb
+$(BACKEND_BUILD)/10_shift_hold.odb: $(BACKEND_BUILD)/10_cts_repair.odb $(BACKEND_BUILD)/stamps/shift_hold.sum
+	$(call backend_stage,shift_hold)
+
 # Global route stops without a database for detailed routing when it has overflow or
 # setup worse than BACKEND_SETUP_FLOOR
 groute: $(BACKEND_BUILD)/11_groute.odb
-$(BACKEND_BUILD)/11_groute.odb: $(BACKEND_BUILD)/10_cts_repair.odb $(BACKEND_BUILD)/stamps/route.sum
+$(BACKEND_BUILD)/11_groute.odb: $(BACKEND_BUILD)/10_shift_hold.odb $(BACKEND_BUILD)/stamps/route.sum
 	$(call backend_stage,route)
 
 # Detailed routing takes an hour or more at this size
