@@ -41,15 +41,17 @@ ci:
 # Whole sign-off from a clean checkout: layout to GDS and views, the signoff command,
 # then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/dpfe
-SIGNOFF_CHECKS := power-sources-check check-floorplan check-floorplan-bad rules-check-final rules-check-planted-final \
+SIGNOFF_CHECKS := power-sources-check power-sources-check-bad check-floorplan check-floorplan-bad rules-check-final rules-check-planted-final \
   scan-shift-final check-clocks check-clocks-bad check-vt check-vt-bad xreset xreset-bad
 SIGNOFF_THREADS ?= 8
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) platform
 	$(MAKE) views FLOW_THREADS=$(SIGNOFF_THREADS)
 	@mkdir -p $(BUILD)/signoff/checks
 	@failed=0; \
-	$(SIGNOFF) run signoff/dpfe.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/command.log; \
+	$(SIGNOFF) run signoff/dpfe.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/command.log; \
 	tail -1 $(BUILD)/signoff/command.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check, log in $(BUILD)/signoff/checks/$$check.log"; \

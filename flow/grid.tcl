@@ -111,7 +111,7 @@ foreach net_name {VDD VSS} {
   set missed 0
   set drawn {}
   foreach upper [straps $net M8] {
-    lassign $upper - upper_bottom - upper_top
+    lassign $upper upper_left upper_bottom upper_right upper_top
 
     # Spread the cuts over free M6 tracks inside the M8 strap, one cut pitch apart at least
     set rows {}
@@ -143,6 +143,13 @@ foreach net_name {VDD VSS} {
         if {abs($candidate - $middle) < abs($column - $middle)} {
           set column $candidate
         }
+      }
+
+      # Skip M5 straps beyond the ends of the M8 strap
+      # pdngen ends each M8 strap at its last M9 via, so a stack outside it would leave
+      # an M8 pad of its own below the minimum area.
+      if {$column - $pad < $upper_left || $column + $pad > $upper_right} {
+        continue
       }
       if {[dict exists $drawn $column,[lindex $chosen 0]]} {
         continue

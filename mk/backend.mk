@@ -180,15 +180,25 @@ scan-shift-final: $(BACKEND_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BACKEND_BUILD)/13_final.v CHAINS=$(BACKEND_BUILD)/scan_chains.txt
 
 # Supply feed points for signoff, written once from the frozen layout and compared at each sign-off
-.PHONY: power-sources power-sources-check
+.PHONY: power-sources power-sources-check power-sources-check-bad
 power-sources: $(BACKEND_BUILD)/13_final.odb
 	@cd $(BACKEND_ROOT) && DPFE_POWER_DB=$< DPFE_POWER_OUT=signoff/dpfe.power.toml \
 	  openroad -no_splash -exit scripts/power_sources.tcl 2>&1 | grep '^power_sources:'
 
+POWER_SOURCES ?= $(BACKEND_ROOT)/signoff/dpfe.power.toml
 power-sources-check: $(BACKEND_BUILD)/13_final.odb
 	@mkdir -p $(BACKEND_BUILD)/power
 	@cd $(BACKEND_ROOT) && DPFE_POWER_DB=$< DPFE_POWER_OUT=$(BACKEND_BUILD)/power/dpfe.power.toml \
 	  openroad -no_splash -exit scripts/power_sources.tcl 2>&1 | grep '^power_sources:'
-	@diff $(BACKEND_ROOT)/signoff/dpfe.power.toml $(BACKEND_BUILD)/power/dpfe.power.toml \
-	  || { echo "power-sources-check: signoff/dpfe.power.toml does not match the final layout"; exit 1; }
+	@diff $(POWER_SOURCES) $(BACKEND_BUILD)/power/dpfe.power.toml \
+	  || { echo "power-sources-check: $(POWER_SOURCES) does not match the final layout"; exit 1; }
 	@echo "power-sources-check: the feed points match the final layout"
+
+# A feed point moved off its strap must fail the comparison
+power-sources-check-bad: $(BACKEND_BUILD)/13_final.odb
+	@mkdir -p $(BACKEND_BUILD)/power
+	@sed -E '0,/\["M9", [0-9.]+,/s//["M9", 0.000,/' $(BACKEND_ROOT)/signoff/dpfe.power.toml > $(BACKEND_BUILD)/power/moved.toml
+	@if $(MAKE) --no-print-directory power-sources-check POWER_SOURCES=$(BACKEND_BUILD)/power/moved.toml > /dev/null 2>&1; then \
+	  echo "power-sources-check: passed moved feed points, which it must fail"; exit 1; \
+	fi
+	@echo "power-sources-check: rejects moved feed points, as it must"
