@@ -202,3 +202,10 @@ power-sources-check-bad: $(BACKEND_BUILD)/13_final.odb
 	  echo "power-sources-check: passed moved feed points, which it must fail"; exit 1; \
 	fi
 	@echo "power-sources-check: rejects moved feed points, as it must"
+
+# Layout picture for the README from the final GDS, with the RAM outlines from their LEFs
+.PHONY: picture
+picture: $(BACKEND_BUILD)/13_final.gds
+	python3 scripts/layout_picture.py $< runs/layout.png 900 \
+	  $(BACKEND_PLATFORM)/lef/fakeram_256x128.lef $(BACKEND_PLATFORM)/lef/fakeram_256x64.lef \
+	  $(BACKEND_PLATFORM)/lef/fakeram7_256x256.lef

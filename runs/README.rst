@@ -67,3 +67,14 @@ file named in the last column.
      - not recorded
      - not recorded
      - ``t1_cts_trial.rst``
+   * - R1
+     - ``a8341f6``
+     - final and GDS, detailed route with 0 markers and fill
+     - +39.8 after extraction, clock-tree wires not annotated
+     - 0
+     - -12.3 ps at the fast corner, +4.9 ps at the slow
+     - 0
+     - 0 router markers, DRC deck not run
+     - 100,196 (105,723 instances with taps and RAMs)
+     - 14,748
+     - ``r1_first_route.rst``
