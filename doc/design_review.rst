@@ -124,8 +124,8 @@ Second review
        its header and returns a word read pointer that steps by one.
      - bench ``af_reset``, ``pix_reset`` and ``ready_gap`` (whole records
        only, drops counted), sign-off ``crossings`` on the final netlist
-       (not run yet). The count register loads only ``count + 1`` in Gray
-       code or 0 in a flush, which the RTL shows directly.
+       (passed in run R2). The count register loads only ``count + 1`` in
+       Gray code or 0 in a flush, which the RTL shows directly.
    * - S2
      - Clock gates closed during reset, so the synchronously reset flops
        behind them saw no clock edge and kept their power-up values. A
@@ -136,8 +136,8 @@ Second review
        a reset is held for at least 100 ns.
      - bench on the RTL from random initial values, and on the RTL as
        Yosys reads it in the mutants check; the four-state reset simulation
-       (``make xreset``); sign-off ``gatesim`` from random and all-ones
-       starts is not run yet
+       (``make xreset``); sign-off ``gatesim`` on the final netlist from
+       random and all-ones starts (passed in run R2)
    * - S3
      - A 252-row frame with 21-row zones. The last window record comes at
        row 239, and the drain sent the bottom zones with 9 of their 21 rows.

@@ -388,3 +388,10 @@ limits in ``signoff/dpfe.limits.toml``. The project's own scripts measure
 what the ``signoff`` command does not: the starting utilization and aspect
 ratio, clock skew and insertion delay, the SLVT share, the latency, the
 manufacturability rules, the scan chains and a four-state reset simulation.
+
+``make signoff`` rebuilds everything from a clean checkout: synthesis, the
+layout stages to the final database, GDS and the hand-off views, then runs
+the ``signoff`` command in both modes at the slow, typical and fast corners,
+then the project's own checks, each with its test on a bad input. It takes
+a little over three hours on 8 threads, with 35 GB at its peak in detailed
+routing. Each miss stands in ``signoff/pending`` with its figure.

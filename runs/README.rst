@@ -78,3 +78,14 @@ file named in the last column.
      - 100,196 (105,723 instances with taps and RAMs)
      - 14,748
      - ``r1_first_route.rst``
+   * - R2
+     - ``4b31af0`` (RTL of ``a8341f6``), whole ``make signoff`` from a clean clone
+     - final, GDS, views and the whole sign-off run
+     - +39.0 after extraction (signoff: +39.0)
+     - 0
+     - +3.4 ps functional at the fast corner; -62.8 ps in shift mode at 8 scan inputs (signoff)
+     - 0
+     - 0 router markers; signoff DRC passed on 113 of 561 windows
+     - 102,034
+     - 14,721.6 (signoff's count)
+     - ``r2_first_signoff.rst``
