@@ -116,6 +116,20 @@ M9. R1 measured 2.41% on the same grid when every M9 strap was fed along its
 whole length, so about half of the drop is in the M9 straps and half below
 them. The grid needs more stacks over the RAMs and wider M8 and M9 straps.
 
+A second ``make signoff`` at commit ``115c334``, in the same checkout after
+``git pull``, rebuilt nothing of the layout, since no input of a stage had
+changed, and ran the command and the project's checks again. With the
+misses listed in ``signoff/pending`` and the figures in
+``runs/signoff.csv`` the command gave:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN dpfe (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks gave the same results as in the first make run, so
+the second make run also ended with ``signoff: 2 of 14 parts failed``.
+
 Project checks
 ==============
 

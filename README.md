@@ -22,7 +22,9 @@ M8 and M9 supply mesh in blue and grey.
 The `signoff` command passed 26 checks and failed two, `slack` (shift-mode
 hold at eight scan inputs) and `ir` (static drop), and the project's rule
 check fails on clock layers. Each miss stands in `signoff/pending` with its
-figure. Every figure below names the run that made it. The RTL has not
+figure. A second `make signoff` at commit `115c334` on the same checkout
+rebuilt nothing of the layout and gave SIGNOFF OPEN (27 passed; open: `ir`,
+`slack`). Every figure below names the run that made it. The RTL has not
 changed since commit `a8341f6`.
 
 **RTL freeze.** The RTL is frozen at the content of commit `a8341f6`. The
