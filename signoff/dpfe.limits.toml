@@ -1,7 +1,7 @@
 # Dual-pixel phase-detect front end, specification limits
 kind = "block"
 kit = "asap7"
-cells = 96000                      # ceiling: twice the planned 48,000 instances
+cells = 96000                      # planned size after trial synthesis at SHIFTS 24 (first estimate about 48,000)
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +77,8 @@ max = 7
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 328.86 x 164.43 um, 2:1, 52% starting utilization
+min = 54070
+max = 54080
