@@ -332,6 +332,68 @@ judged with it. The feed points are written from the final layout by
 ``make power-sources`` into ``signoff/dpfe.power.toml``, and each sign-off
 compares them with the layout again.
 
+Grid sizing
+-----------
+
+The grid is sized from the current it must carry. The workload's 60.3 mW of
+logic and the 22 mW of the RAMs draw 117.5 mA from each rail. Current enters
+only at the strap ends, so M9 carries it north and south, and M8, the via
+stacks, M5 and the rails carry it down to the cells. Of the 21 mV allowed,
+12 mV is given to M9 and 9 mV to everything below it.
+
+A strap of length L and width W, fed at both ends and loaded evenly with a
+current I, drops I x R / 8 at its middle, where R = 0.40 ohm a square x L / W.
+With VDD and VSS straps alternating at a pitch P, each strap carries
+117.5 mA x P / 328.9 um, so over the 162.3 um of core height the M9 drop is
+about 2.9 mV x P / W. The first grid (W = 1.6 um, P = 14.4 um) gives 26 mV
+from M9 alone, more than the whole budget. The kit limits M8 and M9 to
+2.0 um of width and wants 1.0 um between long wires on them, so the densest
+single-strap pattern is W = 2.0 um at P = 6.0 um, which gives 8.8 mV for an
+even load. The west half of the block draws about 1.3 times the mean, which
+takes M9 to about 11.5 mV, inside its 12 mV.
+
+M8 is 1.6 um wide at the same 6.0 um pitch. An M8 wire of 1.805 um or more
+needs two cuts from the layer below, and the stacks from M7 have one, so M8
+stays narrower than M9. The finer pitch gives 2.5 times as many crossings
+with the M5 straps as the first grid, 1,480 on each rail. Each crossing has
+four stacks of 28.2 ohm (V5, V6 and V7), 7.1 ohm in parallel, and carries
+about 80 uA, so the stacks add about 0.6 mV. The M5 straps (0.216 um at a
+pair pitch of 5.376 um) and the rails between them add well under 1 mV. Over a 256x256 RAM about 80 crossings share its 5.7 mA.
+
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pair pitch (um)
+   * - M1, M2
+     - cell rails
+     - 0.018
+     - 0.54
+   * - M5
+     - straps north to south, over the RAMs too
+     - 0.216
+     - 5.376
+   * - M6, M7
+     - single-cut stacks, four per M5 and M8 crossing
+     - 0.032
+     - at each crossing
+   * - M8
+     - straps west to east
+     - 1.6
+     - 6.0
+   * - M9
+     - straps north to south, the supply pins
+     - 2.0
+     - 6.0
+
+A drop estimate (``scripts/ir_estimate.tcl``) solves one rail with the
+instance powers of a sign-off power report, the RAM powers above and the same
+strap-end feed. On the placement of run R2 it gave 5.06% on VDD and 3.99% on
+VSS for the first grid, against sign-off's 5.07% and 4.00%, and 1.74% and
+1.58% for this grid.
+
 Clock tree
 ==========
 

@@ -49,8 +49,10 @@ export DPFE_TAP_DISTANCE = 25
 # Power grid
 export DPFE_M5_WIDTH = 0.216
 export DPFE_M5_PITCH = 5.376
-export DPFE_M89_WIDTH = 1.6
-export DPFE_M89_PITCH = 14.4
+# M8 stays below 1.805 um, where the single-cut stacks from M7 would break the two-cut rule.
+export DPFE_M8_WIDTH = 1.6
+export DPFE_M9_WIDTH = 2.0
+export DPFE_M89_PITCH = 6.0
 export DPFE_STACKS = 4
 
 # Placement

@@ -27,11 +27,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width [dpfe_microns $m5_width] -spacing [dpfe_microns $m5_spacing] \
   -pitch [dpfe_microns $m5_pitch] -offset [dpfe_microns $m5_offset]
-set mesh_width $::env(DPFE_M89_WIDTH)
 set mesh_pitch $::env(DPFE_M89_PITCH)
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+foreach layer {M8 M9} {
+  set width $::env(DPFE_${layer}_WIDTH)
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$mesh_pitch / 2 - $width}] \
+    -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
