@@ -1,8 +1,10 @@
 # DPFE slow and fast corners
 
 # Read both corners, the RAM views in each, then a stage database with its timing
-# The RAMs have one typical view, so the same file serves both corners.
-proc dpfe_open_corners {stage built} {
+# The RAMs have one typical view, so the same file serves both corners. A stage that estimates
+# or extracts wires reads the constraints after that, since the port budgets take the register
+# nearest the mean clock arrival at the time they are read.
+proc dpfe_open_corners {stage built {constraints 1}} {
   define_corners slow fast
   foreach corner {slow fast} variable {WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES} {
     foreach lib [concat $::env($variable) $::env(ADDITIONAL_LIBS)] {
@@ -12,7 +14,9 @@ proc dpfe_open_corners {stage built} {
   read_db $::env(DPFE_BUILD)/$stage.odb
   source $::env(SET_RC_TCL)
   set ::clock_tree_built $built
-  dpfe_read_sdc
+  if {$constraints} {
+    dpfe_read_sdc
+  }
   puts "flow: opened $stage at the slow and fast corners"
 }
 

@@ -2,13 +2,14 @@
 
 source $::env(DPFE_ROOT)/flow/util.tcl
 source $::env(DPFE_ROOT)/flow/corners.tcl
-dpfe_open_corners 9_cts 1
+dpfe_open_corners 9_cts 1 0
 dpfe_rules
 set block [ord::get_db_block]
 
 # Estimate clock wires on M5, where the rule puts them above the last buffer level
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+dpfe_read_sdc
 
 # Keep flops, clock gates and the tree as they are
 # Flops stay LVT, and the repair works on the logic between them.

@@ -7,11 +7,12 @@ source $::env(DPFE_ROOT)/flow/corners.tcl
 # The functional constraints bound the scan ports as static and have no hold check on them,
 # so the paths from scan_in to the first flop of each chain are repaired here.
 set ::env(SDC_FILE) $::env(DPFE_ROOT)/constraints/dpfe_shift.sdc
-dpfe_open_corners 10_cts_repair 1
+dpfe_open_corners 10_cts_repair 1 0
 dpfe_rules
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+dpfe_read_sdc
 
 # Keep flops, clock gates and the tree as they are
 set_dont_use [concat $::env(DONT_USE_CELLS) DFFHQN*]
