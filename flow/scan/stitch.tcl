@@ -2,7 +2,7 @@
 
 namespace eval scan {
   variable chain_count 16
-  variable band_height_um 5.0
+  variable band_width_um 5.0
   variable clock_ports {}
 }
 
@@ -120,18 +120,59 @@ proc scan::distance { a b } {
   return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
 
-# Order one strip of flops as a serpentine of horizontal bands
+# Name the clock gate in front of a flop, or free for the ungated tree
+proc scan::clock_branch { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
+    set driver [scan::driver $net]
+    if { $driver == "NULL" || [string match "*dbBTerm*" $driver] } {
+      break
+    }
+    set cell [$driver getInst]
+    if { [string match ICG* [[$cell getMaster] getName]] } {
+      return [$cell getName]
+    }
+    set net [[lindex [scan::input_iterms $cell] 0] getNet]
+  }
+  return free
+}
+
+# Order flops as a serpentine of vertical bands, from west to east
 proc scan::serpentine { flops band } {
   set keyed {}
   foreach inst $flops {
     lassign [scan::center $inst] x y
-    set row [expr { $y / $band }]
-    set key [expr { $row % 2 == 0 ? $x : -$x }]
-    lappend keyed [list $row $key $inst]
+    set column [expr { $x / $band }]
+    set key [expr { $column % 2 == 0 ? $y : -$y }]
+    lappend keyed [list $column $key $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Order one strip branch by branch, west to east within each
+# Hold repair put about 2.5 buffers on each scan link between two branches of the clock
+# tree and 0.07 on a link inside one, so a chain changes branch only between whole groups.
+# The vertical bands cross each boundary between the tree's free strips once.
+proc scan::order_strip { flops band } {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [scan::clock_branch $inst] $inst
+  }
+  set keyed {}
+  dict for {branch members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [scan::center $inst] 0]
+    }
+    lappend keyed [list [expr { $sum / [llength $members] }] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[scan::serpentine [lindex $item 1] $band]
   }
   return $ordered
 }
@@ -246,7 +287,7 @@ proc scan::chain_file {} {
 
 proc scan::stitch {} {
   variable chain_count
-  variable band_height_um
+  variable band_width_um
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -309,7 +350,7 @@ proc scan::stitch {} {
   }
 
   # Cut each domain into strips by x and order each strip
-  set band [expr { int($band_height_um * $dbu) }]
+  set band [expr { int($band_width_um * $dbu) }]
   set index 0
   set chains {}
   foreach item $order {
@@ -322,7 +363,7 @@ proc scan::stitch {} {
     set start 0
     for { set strip 0 } { $strip < $share } { incr strip } {
       set length [expr { $size / $share + ($strip < $size % $share ? 1 : 0) }]
-      lappend strips [scan::serpentine [lmap pair [lrange $by_x $start [expr { $start + $length - 1 }]] { lindex $pair 1 }] $band]
+      lappend strips [scan::order_strip [lmap pair [lrange $by_x $start [expr { $start + $length - 1 }]] { lindex $pair 1 }] $band]
       incr start $length
     }
 
@@ -368,6 +409,7 @@ proc scan::stitch {} {
   # Connect each chain from its input port to its output port
   set record [open [scan::chain_file].tmp w]
   set lengths {}
+  set crossings 0
   for { set number 0 } { $number < $chain_count } { incr number } {
     lassign [dict get $chains $number] port chain
     set previous [scan::input_net "scan_in\[$number\]"]
@@ -381,6 +423,14 @@ proc scan::stitch {} {
 
     # Each flop gives only QN, so a bit is inverted once per flop.
     set length [llength $chain]
+    set branch ""
+    foreach inst $chain {
+      set next [scan::clock_branch $inst]
+      if { $branch ne "" && $next ne $branch } {
+        incr crossings
+      }
+      set branch $next
+    }
     puts $record "chain $number scan_in\[$number\] scan_out\[$number\] $port $length [expr { $length % 2 }]"
     set position 0
     foreach inst $chain {
@@ -393,6 +443,7 @@ proc scan::stitch {} {
   close $record
   file rename -force [scan::chain_file].tmp [scan::chain_file]
   puts "scan: $total flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [dict size $stages] synchronizer first stages kept from chain ends"
+  puts "scan: $crossings links between flops behind different clock gates"
   puts "scan: chains written to [scan::chain_file]"
 }
 
