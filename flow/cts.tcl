@@ -353,9 +353,23 @@ for {set round 0} {$round < 12} {incr round} {
     if {$target - $late < $balance_margin} {
       continue
     }
+
+    # Add the buffer at the head of the chain, against the cell it drives
+    # A chain net lies above the last buffer level but is only a micron long, and the router
+    # joined such nets on M2 to M4 beyond the reach allowed at a pin, so the cells abut.
     set input [[[[dict get $regions $name] getFirstOutput] getInst] findITerm A]
+    while {[string match clock_delay_* [[[[$input getNet] getFirstOutput] getInst] getName]]} {
+      set input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+    }
     set source [$input getNet]
-    lassign [center [$input getInst]] x y
+    set box [[$input getInst] getBBox]
+    lassign [center $input] pin_x y
+    set width [[master $delay_master] getWidth]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+      set x [expr {[$box xMin] - $width / 2}]
+    } else {
+      set x [expr {[$box xMax] + $width / 2}]
+    }
     set delay [add_cell clock_delay_$added $delay_master $x $y]
     set delayed [add_clock_net clock_delay_${added}_net]
     connect $delay A $source

@@ -2,7 +2,7 @@
 
 source $::env(DPFE_ROOT)/flow/util.tcl
 source $::env(DPFE_ROOT)/flow/corners.tcl
-dpfe_open_corners 10_shift_hold 1
+dpfe_open_corners 10_shift_hold 1 0
 dpfe_rules
 set block [ord::get_db_block]
 set reports $::env(DPFE_BUILD)/reports
@@ -36,8 +36,9 @@ if {$failed} {
 }
 
 # Repair with global-route parasitics, then route the changed nets again
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+dpfe_read_sdc
+set_propagated_clock [all_clocks]
 set before [dpfe_report_corners 11_groute.before]
 
 # Repair slew with a margin for the extracted wires
@@ -64,6 +65,57 @@ set antennas [check_antennas -report_file $reports/11_groute.antenna.txt]
 if {$antennas > 0} {
   error "flow: $antennas nets break the antenna rules, and the kit has no diode to repair them"
 }
+
+# Route the trunk nets that also feed clock gates on M5 and M6
+# The router counts a clock gate's CLK as a register clock pin, takes such a net (clock_trunk)
+# for a leaf net and gives it the signal layers. It reads a net's layers when the net is made,
+# and reconnecting a pin does not mark the net, so each is moved to a new net while the signal
+# range is narrowed, and the clock cells lose dont_touch for the move.
+set mixed_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set clock_pins 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      incr clock_pins
+    }
+  }
+  if {$buffers > 0 && $clock_pins > 0} {
+    lappend mixed_nets $net
+  }
+}
+global_route -start_incremental
+set_routing_layers -signal M5-M6
+foreach net $mixed_nets {
+  set name [$net getName]
+  set moved [odb::dbNet_create $block ${name}_moved]
+  $moved setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $moved
+    $inst setDoNotTouch $kept
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $moved
+  }
+  odb::dbNet_destroy $net
+  $moved rename $name
+  puts "flow: $name routed again on M5 and M6"
+}
+global_route -end_incremental -congestion_report_file $reports/11_groute.clock.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Judge the route before detailed routing
 utl::teeStringBegin
