@@ -9,11 +9,18 @@ RULES_OPENROAD := openroad -no_init -no_splash -exit
 # Copy the kit and tighten it
 platform: $(RULES_PLATFORM_DIR)/dpfe_rules.tcl
 
-$(RULES_PLATFORM_DIR)/dpfe_rules.tcl: flow/rules/platform.tcl flow/rules/rules.tcl
+# The clock gates' CLK to GCLK arcs hold when : "(ENA) + (!ENA * SE)", which the timer drops
+# when scan_en is held high, so every gated register went untimed in shift mode. The copy
+# times the arcs without the condition, as sign-off does.
+$(RULES_PLATFORM_DIR)/dpfe_rules.tcl: flow/rules/platform.tcl flow/rules/rules.tcl mk/rules.mk
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "platform: FLOW_HOME does not hold the asap7 platform"; exit 1; }
 	rm -rf $(RULES_PLATFORM_DIR) $(RULES_PLATFORM_DIR).new
 	mkdir -p $(dir $(RULES_PLATFORM_DIR))
 	cp -a $(FLOW_HOME)/platforms/asap7 $(RULES_PLATFORM_DIR).new
+	for lib in $(RULES_PLATFORM_DIR).new/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib; do \
+	  sed -i '/timing_type : combinational_/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$lib; \
+	  test $$(grep -c 'when : "(ENA) + (!ENA \* SE)"' $$lib) -eq 30 || { echo "platform: clock gate arcs of $$lib not as expected"; exit 1; }; \
+	done
 	RULES_PLATFORM_DIR=$(RULES_PLATFORM_DIR).new RULES_SOURCE=flow/rules/rules.tcl \
 	  $(RULES_OPENROAD) flow/rules/platform.tcl
 	mv $(RULES_PLATFORM_DIR).new $(RULES_PLATFORM_DIR)
