@@ -28,21 +28,11 @@ mutants:
 coverage:
 	$(SIGNOFF) run signoff/dpfe.toml --only coverage
 
-# continuous integration: function checks, flow through global placement, early sign-off
-CI_OUT := $(BUILD)/signoff/ci
-ci:
-	$(SIGNOFF) run signoff/dpfe.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function
-	$(PYTHON) model/selftest.py
-	$(MAKE) platform
-	$(MAKE) flow-ci
-	$(SIGNOFF) run signoff/dpfe.toml --early $(BUILD)/flow/6_place.odb -j 8 --out $(CI_OUT)/early
-	@echo "ci: 5 passed, 0 failed"
-
 # Whole sign-off from a clean checkout: layout to GDS and views, the signoff command,
 # then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/dpfe
 SIGNOFF_CHECKS := power-sources-check power-sources-check-bad check-floorplan check-floorplan-bad rules-check-final rules-check-planted-final \
-  scan-shift-final check-clocks check-clocks-bad check-vt check-vt-bad xreset xreset-bad
+  scan-shift-final check-clocks check-clocks-bad check-vt check-vt-bad xreset xreset-bad check-lef check-lef-bad
 SIGNOFF_THREADS ?= 8
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
