@@ -14,8 +14,6 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-# Keep the wires before fill, so that a failure later costs no routing
-write_db $::env(DPFE_BUILD)/12_route_unfilled.odb
 
 # Count what the router left
 set markers 0
@@ -30,20 +28,5 @@ if {$antennas > 0} {
   error "flow: $antennas nets break the antenna rules"
 }
 
-# Fill the padding sites first, then the remaining gaps
-# Fillers hold no metal but the rails, so they go in after the wires. Both flavours are given,
-# since each row segment takes the threshold implant of its neighbours. Decaps are left out
-# because their first metal could break spacing to the routed wires.
-rules_fill_padding
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-dpfe_check_supplies
-
-# Save the layout before any extraction, which drops the router's patches
-dpfe_write 12_route
-write_def $::env(DPFE_BUILD)/12_route.def
-puts "flow: wrote $::env(DPFE_BUILD)/12_route.def"
-if {$markers > 0} {
-  puts "flow: detailed routing left $markers markers, see $reports/12_route.drc.rpt"
-}
+# Keep the wires before the change stage and fill
+dpfe_write 12_route_unfilled

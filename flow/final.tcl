@@ -2,7 +2,7 @@
 
 source $::env(DPFE_ROOT)/flow/util.tcl
 source $::env(DPFE_ROOT)/flow/corners.tcl
-dpfe_open_corners 12_route 1
+dpfe_open_corners 12_route 1 0
 set block [ord::get_db_block]
 set build $::env(DPFE_BUILD)
 set reports $build/reports
@@ -36,14 +36,19 @@ write_spef $build/13_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/13_final.spef
 }
+dpfe_read_sdc
 set figures [dpfe_report_corners 13_final]
 report_clock_latency -scenes slow > $reports/13_final.latency.txt
 report_clock_latency -scenes fast >> $reports/13_final.latency.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/13_final.electrical.txt
 
 # Router markers and utilization
+# The change stage routes again only when it changed something, and leaves its own report then.
 set markers 0
 set drc_report $reports/12_route.drc.rpt
+if {[file exists $reports/12_eco.drc.rpt]} {
+  set drc_report $reports/12_eco.drc.rpt
+}
 if {[file exists $drc_report]} {
   set report [open $drc_report]
   set markers [regexp -all -line {^violation type:} [read $report]]

@@ -41,9 +41,10 @@ $(eval $(call backend_stamp,shift_hold,$(BACKEND_ROOT)/flow/shift_hold.tcl $(BAC
 $(eval $(call backend_stamp,route,$(BACKEND_ROOT)/flow/route.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
 $(eval $(call backend_stamp,detail_route,$(BACKEND_ROOT)/flow/detail_route.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,final,$(BACKEND_ROOT)/flow/final.tcl $(BACKEND_UTIL) $(BACKEND_SDC)))
-$(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC)))
+$(eval $(call backend_stamp,eco,$(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_spef.tcl $(BACKEND_ROOT)/flow/clock_reroute.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
+$(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC) $(BACKEND_RULES)))
 
-.PHONY: cts cts-repair shift-hold groute route final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
+.PHONY: cts cts-repair shift-hold groute route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
   check-vt-bad xreset xreset-bad
 
 cts: $(BACKEND_BUILD)/9_cts.odb
@@ -65,10 +66,17 @@ groute: $(BACKEND_BUILD)/11_groute.odb
 $(BACKEND_BUILD)/11_groute.odb: $(BACKEND_BUILD)/10_shift_hold.odb $(BACKEND_BUILD)/stamps/route.sum
 	$(call backend_stage,route)
 
-# Detailed routing takes an hour or more at this size
-route: $(BACKEND_BUILD)/12_route.odb
-$(BACKEND_BUILD)/12_route.odb: $(BACKEND_BUILD)/11_groute.odb $(BACKEND_BUILD)/stamps/detail_route.sum
+# Detailed routing takes about an hour at this size
+route: $(BACKEND_BUILD)/12_route_unfilled.odb
+$(BACKEND_BUILD)/12_route_unfilled.odb: $(BACKEND_BUILD)/11_groute.odb $(BACKEND_BUILD)/stamps/detail_route.sum
 	$(call backend_stage,detail_route)
+
+# Change stage on the routed wires: shift-mode hold with extracted wires, clock nets
+# rerouted where they leave M5 and M6, then fill
+eco: $(BACKEND_BUILD)/12_route.odb
+$(BACKEND_BUILD)/12_route.odb: $(BACKEND_BUILD)/12_route_unfilled.odb $(BACKEND_BUILD)/stamps/eco.sum
+	$(call backend_stage,eco_spef)
+	$(call backend_stage,eco)
 
 final: $(BACKEND_BUILD)/13_final.odb
 $(BACKEND_BUILD)/13_final.odb: $(BACKEND_BUILD)/12_route.odb $(BACKEND_BUILD)/stamps/final.sum
