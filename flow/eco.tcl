@@ -154,6 +154,21 @@ puts "flow: $total clock layer pieces left on [dict size $left] trunk nets"
 # since each row segment takes the threshold implant of its neighbours. Decaps are left out
 # because their first metal could break spacing to the routed wires.
 rules_fill_padding
+
+# Let the legalizer read the rows again, with every cell locked
+# It keeps the rows it read for the new buffers, so filler placement would put its fillers
+# over the padding fillers (DPL-0005).
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
