@@ -37,7 +37,7 @@ ci:
 	function_part=$$!; \
 	\
 	step platform $(MAKE) --no-print-directory platform \
-	  && step flow $(MAKE) --no-print-directory flow-ci FLOW_THREADS=$(CI_FLOW_THREADS) \
+	  && step flow $(MAKE) --no-print-directory flow-ci FLOW_THREADS=$(CI_FLOW_THREADS) FLOW_PLACE_MODE=quick \
 	  && step early $(SIGNOFF) run signoff/dpfe.toml --early $(BUILD)/flow/6_place.odb \
 	    -j $(CI_EARLY_THREADS) --out $(CI_OUT)/early; \
 	wait $$function_part; \

@@ -7,6 +7,8 @@ FLOW_PLATFORM ?= $(FLOW_ROOT)/build/platform/asap7
 FLOW_RULES ?= $(FLOW_PLATFORM)/dpfe_rules.tcl
 FLOW_SCAN ?= $(FLOW_ROOT)/flow/scan
 FLOW_THREADS ?= 4
+# CI places without the timing-driven and routability passes, which take most of its time
+FLOW_PLACE_MODE ?= full
 FLOW_CONFIG := $(FLOW_ROOT)/flow/config.mk
 FLOW_SDC := $(FLOW_ROOT)/constraints/dpfe_func.sdc
 FLOW_RTL = $(FLOW_ROOT)/rtl/dpfe_pkg.sv $(filter-out %/dpfe_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
@@ -23,6 +25,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 # Own stages, each an openroad run that saves one database
 FLOW_RUN = cd $(FLOW_ROOT) && DPFE_ROOT=$(FLOW_ROOT) DPFE_VARS=$(FLOW_VARS) DPFE_BUILD=$(FLOW_BUILD) DPFE_NETLIST=$(FLOW_NETLIST) \
   DPFE_SCAN_DIR=$(FLOW_SCAN) DPFE_RULES=$(FLOW_RULES) SCAN_CHAINS_FILE=$(FLOW_BUILD)/scan_chains.txt \
+  DPFE_PLACE_MODE=$(FLOW_PLACE_MODE) \
   openroad -threads $(FLOW_THREADS) -no_splash -exit
 
 # Run a stage script, keep its log and show its tail if it fails
@@ -47,7 +50,14 @@ $(eval $(call flow_stamp,floorplan,$(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_UTIL) 
 $(eval $(call flow_stamp,taps,$(FLOW_ROOT)/flow/taps.tcl $(FLOW_UTIL) $(FLOW_CONFIG)))
 $(eval $(call flow_stamp,reserve,$(FLOW_ROOT)/flow/reserve.tcl $(FLOW_UTIL) $(FLOW_RULES)))
 $(eval $(call flow_stamp,grid,$(FLOW_ROOT)/flow/grid.tcl $(FLOW_UTIL) $(FLOW_CONFIG) $(FLOW_RULES)))
-$(eval $(call flow_stamp,place,$(FLOW_ROOT)/flow/place.tcl $(FLOW_UTIL) $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_RULES) $(FLOW_SCAN)/stitch.tcl))
+$(eval $(call flow_stamp,place,$(FLOW_ROOT)/flow/place.tcl $(FLOW_UTIL) $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_RULES) $(FLOW_SCAN)/stitch.tcl $(FLOW_BUILD)/stamps/place.mode))
+
+# The placement mode joins the place stamp, so a quick placement is never taken for a full one
+$(FLOW_BUILD)/stamps/place.sum: $(FLOW_BUILD)/stamps/place.mode
+$(FLOW_BUILD)/stamps/place.mode: FORCE
+	@mkdir -p $(@D)
+	@echo "$(FLOW_PLACE_MODE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call flow_stamp,repair,$(FLOW_ROOT)/flow/repair.tcl $(FLOW_UTIL) $(FLOW_SDC)))
 $(eval $(call flow_stamp,detail,$(FLOW_ROOT)/flow/detail.tcl $(FLOW_UTIL) $(FLOW_SDC) $(FLOW_RULES)))
 
