@@ -89,3 +89,36 @@ file named in the last column.
      - 102,034
      - 14,721.6 (signoff's count)
      - ``r2_first_signoff.rst``
+   * - G1
+     - R2's databases, grid of ``3eed8b4`` drawn over R2's placement
+     - power grid and drop estimate; global route of R2's tree
+     - not timed
+     - not timed
+     - not timed
+     - 0 on both grids
+     - not routed
+     - R2's
+     - R2's
+     - ``c1_closure_trials.rst``
+   * - E1
+     - R2's routed database, change stage of ``e76d08c`` with R2's Liberty
+     - change stage; detailed route stopped by hand at 20% of its first pass
+     - +434.2 shift mode
+     - 0
+     - +15.3 ps shift mode (gated registers untimed)
+     - not reached
+     - not finished
+     - R2's and 7 buffers
+     - R2's
+     - ``c1_closure_trials.rst``
+   * - E2
+     - as E1 with the clock gates' arcs timed unconditionally
+     - change stage, detailed route with 0 markers; stopped at fill (DPL-0005)
+     - +434.2 shift mode
+     - 0
+     - -60.6 ps shift mode before the change
+     - not reached
+     - 0 router markers
+     - R2's and 142 buffers
+     - R2's
+     - ``c1_closure_trials.rst``
