@@ -122,3 +122,14 @@ file named in the last column.
      - R2's and 142 buffers
      - R2's
      - ``c1_closure_trials.rst``
+   * - R3
+     - ``e76d08c`` with ``flow/eco.tcl`` of ``d56ddee`` (RTL of ``a8341f6``), whole ``make signoff`` from a clean clone
+     - final, GDS, views and the whole sign-off run
+     - +38.7 after extraction (signoff: +38.7)
+     - 0
+     - +7.7 ps at FF in both modes (signoff); shift mode -4.1 ps on the routed wires before the change stage
+     - 0
+     - 0 router markers; signoff DRC passed on 113 of 561 windows
+     - 102,321
+     - 14,746.6 (signoff's count)
+     - ``r3_closing.rst``

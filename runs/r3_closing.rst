@@ -199,3 +199,56 @@ layout. Its verdict was SIGNOFF FAIL only because the pending list of
 
 The drop estimate of the grid trial (1.74% and 1.58%) was within 0.02
 points of sign-off.
+
+A second ``signoff run`` on R3's layout (``-j 12``, 30 min), from the clone
+with the two stale rows removed from the pending list, gave::
+
+   PASS  slack        36 of 36 items passed, 1157 s
+   PASS  ir           2 of 2 items passed, 1609 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Project's checks
+================
+
+``make signoff`` ended ``signoff: 3 of 16 parts failed`` after 4 h 19 min:
+the command (for the two stale rows above), ``rules-check-final`` (232
+clock-layer pieces, padding 0, reserved tracks 0) and
+``rules-check-planted-final``. The last failure was caused here, not by the
+layout. To run the command again with the corrected pending list, later
+commits were pulled into R3's clone while its checks ran. They changed the
+place stage's stamp, so the sub-make of ``rules-check-planted-final``
+started placement again. It was stopped within two minutes, the three flow
+files were put back to ``d56ddee`` and the stamp to its content; no
+database had been written, but R3's placement log was overwritten. The
+check was then run again on its own on R3's final database and passed::
+
+   plant: reserved tracks: 0 violations before, 1 after planting
+   plant: PASS, the check fails on each planted violation
+
+The other checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R3
+   * - feed points against the layout, and a moved point rejected
+     - pass
+   * - floorplan, utilization 51.93%, 2:1, and two bad cases rejected
+     - pass
+   * - scan shift through all 16 chains of the final netlist
+     - pass
+   * - clock skew / insertion, ``pix_clk`` SS, TT, FF
+     - 60.7 / 306.6, 38.7 / 233.0, 30.7 / 191.0 ps
+   * - clock skew / insertion, ``af_clk`` SS, TT, FF
+     - 9.4 / 136.9, 7.7 / 100.8, 7.4 / 81.1 ps
+   * - SLVT share, and a bad case rejected
+     - 3.3% (3,420 cells)
+   * - four-state reset simulation, and a bad case rejected
+     - pass
+   * - abstract: reserved tracks, M9 supply pins, pin edges, size; two
+       planted cases rejected
+     - pass
+
+``make picture`` drew the layout picture from R3's GDS.

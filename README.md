@@ -11,80 +11,83 @@ each frame end, to the autofocus processor. It is implemented flat on ASAP7 at
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final layout of run R2 (see `runs/`): RAMs in amber along
+The picture is the final layout of run R3 (see `runs/`): RAMs in amber along
 the north edge, logic in grey, M5 to M7 wires in red, green and violet, the
 M8 and M9 supply mesh in blue and grey.
 
 ## Status
 
-**Not signed off.** One `make signoff` from a clean clone of commit `4b31af0`
-(run R2) built the block to GDS and the hand-off views and ran every check.
-The `signoff` command passed 26 checks and failed two, `slack` (shift-mode
-hold at eight scan inputs) and `ir` (static drop), and the project's rule
-check fails on clock layers. Each miss stands in `signoff/pending` with its
-figure. A second `make signoff` at commit `115c334` on the same checkout
-rebuilt nothing of the layout and gave SIGNOFF OPEN (27 passed; open: `ir`,
-`slack`). Every figure below names the run that made it. The RTL has not
-changed since commit `a8341f6`.
+**Not signed off.** Release 1.0 is the block as run R3 built it: one `make
+signoff` from a clean clone of commit `e76d08c`, with `flow/eco.tcl` of
+`d56ddee` pulled in before the change stage ran. The `signoff` command
+passed every check in both modes at SS, TT and FF; its verdict was SIGNOFF
+FAIL only because `signoff/pending` still held rows for shift-mode hold and
+static drop, which R3 closed. A second `signoff run` on R3's layout with
+those rows removed gave SIGNOFF PASS (29 passed, record included). The project's routed-database rule
+check still fails on the clock-layer rule (232 pieces), so the block is not
+signed off. That item stands in `signoff/pending` after three attempts. The
+release notes in `doc/` list what 1.0 holds and what is open.
 
 **RTL freeze.** The RTL is frozen at the content of commit `a8341f6`. The
-outline follows from its synthesized netlist (14,034.7 um2 of standard cells
-after scan replacement and 13,310.6 um2 of RAMs, at 0.52 and 2:1) and is
-fixed in the floorplan settings: core 324.54 by 162.27 um, die 328.86 by
-164.43 um, 54,074 um2. After freeze an RTL change needs a reason from a
-report, a review finding or a failing test.
+outline follows from its synthesized netlist and is fixed in the floorplan
+settings: core 324.54 by 162.27 um, die 328.86 by 164.43 um, 54,074 um2,
+which the locked limits now hold as a goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 2.0 photosites per cycle | 2.000 | R2, signoff bench `workload` |
-| Image latency | constant, at most 7 cycles | 7 in all 12 runs | R2, signoff bench and goals |
-| Setup, `pix_clk` 1.1 GHz, SS, extracted | no violation | +39.0 ps, TNS 0 | R2, signoff |
-| Hold, both modes, SS/TT/FF | no violation | functional met; shift -62.8 ps at 8 scan inputs | R2, signoff (open) |
-| Clock skew / insertion, `pix_clk` | 80 / 350 ps at every corner | 54.0 / 308.7 ps at SS (45.2 / 238.5 TT, 42.4 / 201.8 FF) | R2, `make check-clocks` |
-| Clock skew / insertion, `af_clk` | 80 / 350 ps at every corner | 10.2 / 138.7 ps at SS | R2, `make check-clocks` |
-| Static IR drop | 3% per rail | 5.07% VDD, 4.00% VSS, fed at the M9 strap ends | R2, signoff (open) |
-| Manufacturability rules | zero violations on the routed database | clock layers 172, padding 0, reserved tracks 0 | R2, `make rules-check-final` (open) |
-| DRC, LVS, routing, antenna | signoff's checks | DRC, LVS and routing pass; the kit has no antenna rules | R2, signoff |
-| Starting utilization | 52% | 51.93% | R2, `make check-floorplan` |
-| Outline | 2:1 | core 324.54 by 162.27 um, die 54,074 um2 | R2 |
-| Macro area | holds all eight RAMs (13,310 um2) | 13,310.6 um2 | R2 |
-| SLVT share | at most 28% of instances | 3.3% | R2, `make check-vt` |
-| Instances | about 48,000 | 102,034 standard cells | R2 (open) |
-| Power, workload | not limited | 82.3 mW, an estimate (typical-only RAM views) | R2, signoff |
-| Coverage | 90% of lines and branches | 99.87% and 99.84% | R2, signoff coverage (also in CI) |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20 | R2, signoff mutants |
+| Throughput | at least 2.0 photosites per cycle | 2.000 | R3, signoff bench `workload` |
+| Image latency | constant, at most 7 cycles | 7 in all runs | R3, signoff bench and goals |
+| Setup, `pix_clk` 1.1 GHz, SS, extracted | no violation | +38.7 ps, TNS 0 | R3, signoff |
+| Hold, functional, SS/TT/FF | no violation | +18.5 / +12.1 / +7.7 ps | R3, signoff |
+| Hold, shift, SS/TT/FF | no violation | +18.5 / +11.9 / +7.7 ps | R3, signoff |
+| Clock skew / insertion, `pix_clk` | 80 / 350 ps at every corner | 60.7 / 306.6 ps at SS (38.7 / 233.0 TT, 30.7 / 191.0 FF) | R3, `make check-clocks` |
+| Clock skew / insertion, `af_clk` | 80 / 350 ps at every corner | 9.4 / 136.9 ps at SS (7.7 / 100.8 TT, 7.4 / 81.1 FF) | R3, `make check-clocks` |
+| Static IR drop | 3% per rail | 1.76% VDD, 1.59% VSS, fed at the M9 strap ends | R3, signoff |
+| Manufacturability rules | zero violations on the routed database | clock layers 232 (114 before the change stage), padding 0, reserved tracks 0 | R3, `make rules-check-final` (open) |
+| DRC, LVS, routing, antenna | signoff's checks | DRC (113 of 561 windows), LVS and routing pass; the kit has no antenna rules | R3, signoff |
+| Starting utilization | 52% | 51.93% | R3, `make check-floorplan` |
+| Outline | 2:1, die 54,070 to 54,080 um2 | 54,074 um2 | R3, signoff goals |
+| Macro area | holds all eight RAMs (13,310 um2) | 13,310.6 um2 | R3 |
+| SLVT share | at most 28% of instances | 3.3% | R3, `make check-vt` |
+| Instances | about 96,000 planned after trial synthesis (first estimate 48,000) | 96,669 synthesized, 102,321 placed | R3, signoff |
+| Power, workload | not limited | 82.2 mW, an estimate (typical-only RAM views) | R3, signoff |
+| Coverage | 90% of lines and branches | 99.87% and 99.84% | R3, signoff coverage (also in CI) |
+| Mutants | 85% and 70% caught | 93.3% and 95.0% | R3, signoff mutants |
+| CI time | about 20 minutes | 19 min 15 s | CI1, `.ci/run` in a clean clone |
+
+The planned size was corrected from about 48,000 to 96,000 cells after
+trial synthesis at `SHIFTS` 24, and no function was cut.
 
 ## Closed and open
 
 Closed:
-- Specification (`doc/`), reference model (`model/`), RTL (`rtl/`) and a
-  self-checking testbench (`tb/`) with twelve runs, all passing on the RTL
-  and on the final netlist (signoff gatesim).
-- Mutants and coverage above their bars, both in CI.
-- Constraints for modes `func` and `shift`, the flow from synthesis to GDS
-  and views on the designed floorplan, with scan replacement and stitching,
-  the planned `pix_clk` tree, the manufacturability rule script and the
-  shift-mode hold stage.
-- In R2: equivalence with synthesis and with the RTL, crossings, structure,
-  electrical, parasitics, functional setup and hold at three corners, clocks,
-  port budgets, power grid, routing, DRC (on signoff's windows) and LVS; the
-  scan shift simulation through all 16 chains of the final netlist; the clock,
-  Vt and floorplan checks; the four-state reset simulation.
+- Specification, reference model, RTL and a self-checking testbench, passing
+  on the RTL and on the final netlist (signoff gatesim).
+- Every `signoff` check in R3: setup and hold in both modes at three
+  corners, static drop, crossings, equivalence, electrical, parasitics,
+  clocks, port budgets, power grid, routing, DRC on signoff's windows, LVS.
+- The supply grid sized from its current in the specification, the
+  constraints read after the wires are estimated, the clock gates' arcs
+  timed in shift mode, a change stage on the routed database, the hand-off
+  abstract with the reserved tracks open and its check, CI under 20 minutes.
+- The project's own checks on R3: feed points, floorplan, scan shift through
+  all 16 chains, clock skew and insertion at three corners, SLVT share,
+  four-state reset simulation and the abstract check, each with its bad
+  input rejected, and the rule check's planted violations found.
 
-Open (each stands in `signoff/pending`):
-- Shift-mode hold at eight scan inputs (-62.8 ps). The shift-mode repair read
-  its constraints before estimating parasitics and so timed these ports
-  against another reference register. An ECO on the routed database, or a
-  repair that reads the constraints after the estimate, will close it.
-- Static drop 5.07% against 3%, with the supplies fed only at the ends of the
-  M9 straps. The grid needs more stacks over the RAMs and wider M8 and M9
-  straps.
-- Clock-layer rule: 172 short wires of nets above the last buffer level on M2
-  to M4 or M7, where the detailed router joins adjacent clock cells or reaches
-  a pin. A trial that routed those nets on M5 and M6 alone ran out of memory.
-- The instance count is about twice the plan at `SHIFTS` 24, with no
-  function cut.
-- CI takes about 29 minutes against an aim of 20.
+Open:
+- Clock-layer rule: 232 pieces of clock metal off M5 and M6 on the final
+  database, 114 before the change stage rerouted them. The detailed router
+  leaves the M5/M6 guides within about a micron of the pins, most often on
+  M4, and puts some pieces on M7. The change stage's reroute made the figure
+  worse on R3 and should be taken out of the flow.
+- Hold buffers: 6,846 in R3 against 6,625 in R2. Stitching the chains by
+  branch cut the links between branches from 1,215 to 25, but the links
+  inside a branch now span leaf and region buffers. Stitching by leaf buffer
+  after the tree was not tried.
+- Figures that rest on the RAMs' typical-only views are estimates, DRC ran on
+  signoff's 113 of 561 windows, and flat timing with two copies at the ISP
+  top was not run.
 
 ## Manufacturability rules
 
@@ -104,6 +107,9 @@ calls.
   M6 and M7 wires.
 - Clock layers: `rules_clock_layers` restricts clock nets above the last
   buffer level to M5 and M6 in global routing.
+- Clock gates: the copy's Liberty times the clock gates' `CLK` to `GCLK` arcs
+  without their `when` condition, as sign-off does, so that shift mode times
+  the registers behind them.
 - Check: `make rules-check ODB=<routed database>` counts the violations of
   each rule and exits non-zero on any, or when it cannot run.
   `make rules-check-planted ODB=...` plants one violation of each rule in a
@@ -128,7 +134,8 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make rules-check ODB=...` | the manufacturability rule check on a routed database |
 | `make views` | everything to the final database, GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
-| `make signoff` | a whole rebuild from a clean checkout, the `signoff` command and the project's own checks (3 h 9 min on 8 threads in R2, 35 GB at its peak) |
+| `make check-lef` | the abstract against the die, the reserved tracks, the supply straps and the pin edges |
+| `make signoff` | a whole rebuild from a clean checkout, the `signoff` command and the project's own checks (4 h 19 min on 8 threads in R3, 40 GB at its peak) |
 | `make picture` | the layout picture from the final GDS |
 | `make ci` | what CI runs (see below) |
 
