@@ -1,6 +1,6 @@
-==========================================
+===========================================
 C1: trials on R2's databases before closure
-==========================================
+===========================================
 
 These runs were made on the databases of run R2 (commit ``4b31af0``), each
 in a scratch folder, to find the cause of each miss before the closing run
