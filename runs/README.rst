@@ -133,3 +133,14 @@ file named in the last column.
      - 102,321
      - 14,746.6 (signoff's count)
      - ``r3_closing.rst``
+   * - CI1
+     - ``795416f``, ``.ci/run`` in a clean clone, quick placement
+     - global placement (no timing-driven or routability passes) and the early check
+     - not judged
+     - not judged
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - ``c1_closure_trials.rst``

@@ -33,6 +33,9 @@ outline follows from its synthesized netlist and is fixed in the floorplan
 settings: core 324.54 by 162.27 um, die 328.86 by 164.43 um, 54,074 um2,
 which the locked limits now hold as a goal.
 
+Each figure below names its run. R3 ran at commit `e76d08c`, with
+`flow/eco.tcl` of `d56ddee`; CI1 ran `.ci/run` at commit `795416f`.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 2.0 photosites per cycle | 2.000 | R3, signoff bench `workload` |
