@@ -1,10 +1,15 @@
-# DPFE detailed routing and fill
+# DPFE detailed routing
 
 source $::env(DPFE_ROOT)/flow/util.tcl
-read_db $::env(DPFE_BUILD)/11_groute.odb
+source $::env(DPFE_ROOT)/flow/clock_nets.tcl
+read_db $::env(DPFE_BUILD)/11_clock_route.odb
 dpfe_rules
 set block [ord::get_db_block]
 set reports $::env(DPFE_BUILD)/reports
+
+# Hold the routed trunk nets, which the router would otherwise rip up and route again
+set trunks [trunk_nets $block]
+set held [hold_wires $trunks]
 
 # Route on the guides of the global route, with the layer ranges and the clock rule in place
 source $::env(FASTROUTE_TCL)
@@ -13,7 +18,7 @@ detailed_route \
   -output_maze $::env(DPFE_BUILD)/12_route.maze.log \
   -drc_report_iter_step 5 \
   -verbose 1
-
+release_wires $held
 
 # Count what the router left
 set markers 0
@@ -27,6 +32,7 @@ set antennas [check_antennas -report_file $reports/12_route.antenna.txt]
 if {$antennas > 0} {
   error "flow: $antennas nets break the antenna rules"
 }
+report_clock_layers $trunks
 
 # Keep the wires before the change stage and fill
 dpfe_write 12_route_unfilled

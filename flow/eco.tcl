@@ -2,6 +2,7 @@
 
 source $::env(DPFE_ROOT)/flow/util.tcl
 source $::env(DPFE_ROOT)/flow/corners.tcl
+source $::env(DPFE_ROOT)/flow/clock_nets.tcl
 set build $::env(DPFE_BUILD)
 set reports $build/reports
 file delete -force $reports/12_eco.drc.rpt
@@ -36,13 +37,26 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells $clock_cells]
 
-# Lock every placed cell, so that legalization moves only new buffers
+# Run a step with every placed cell locked, then unlock the same cells
+# A cell that was locked before the step stays locked, and a new cell keeps its own status.
+proc with_cells_locked {script} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  uplevel 1 $script
+  foreach name $locked {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+}
+
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
 }
 
 # Route with the flow's layer ranges and adjustments
@@ -50,9 +64,13 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M6-M7 0.40
 
-# Repair shift-mode hold at both corners with new buffers
+# Repair shift-mode hold at both corners with new buffers, and place only those
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+with_cells_locked {
+  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  rules_padding
+  detailed_placement
+}
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} {
@@ -60,15 +78,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "flow: [llength $added] hold buffers added on the routed database"
-
-# Place the new buffers, then let every other cell move again later
-rules_padding
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement -verbose
 
 # Drop the wires of every net on a new buffer, so that those nets are routed afresh
@@ -90,14 +99,16 @@ dict for {name net} $changed {
 global_route -end_incremental -congestion_report_file $reports/12_eco.congestion.rpt
 puts "flow: [dict size $changed] nets to route again for hold"
 
-# Reroute the clock nets that leave M5 and M6
-source $::env(DPFE_ROOT)/flow/clock_reroute.tcl
+# Hold the trunk nets as routed in the main route
+# The router sweeps the whole die even for a few changed nets, and would rip them up.
+set trunks [trunk_nets $block]
+set held [hold_wires $trunks]
 
 # Route the changed nets, and repeat once a pin has no access point
 # An untouched net can stop the router with DRT-1231, so its wires are removed as well and
 # the router runs again with its guides.
 set markers 0
-if {[llength $added] || [dict size $breakers]} {
+if {[llength $added]} {
   set attempts 3
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -135,19 +146,13 @@ if {[llength $added] || [dict size $breakers]} {
 } else {
   puts "flow: nothing changed, so the routed wires stand"
 }
+release_wires $held
 set antennas [check_antennas -report_file $reports/12_eco.antenna.txt]
 if {$antennas > 0} {
   error "flow: $antennas nets break the antenna rules"
 }
 
-# Count the clock layer pieces left
-set left [rule_breakers [trunk_nets $block] $reach_x $reach_y]
-set total 0
-dict for {name entry} $left {
-  incr total [lindex $entry 1]
-  puts "flow: $name still has [lindex $entry 1] pieces off M5 and M6"
-}
-puts "flow: $total clock layer pieces left on [dict size $left] trunk nets"
+report_clock_layers $trunks
 
 # Fill the padding sites first, then the remaining gaps
 # Fillers hold no metal but the rails, so they go in after the wires. Both flavours are given,
@@ -158,16 +163,8 @@ rules_fill_padding
 # Let the legalizer read the rows again, with every cell locked
 # It keeps the rows it read for the new buffers, so filler placement would put its fillers
 # over the padding fillers (DPL-0005).
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+with_cells_locked {
+  detailed_placement
 }
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -39,12 +39,13 @@ $(eval $(call backend_stamp,cts,$(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_UTIL) $(B
 $(eval $(call backend_stamp,cts_repair,$(BACKEND_ROOT)/flow/cts_repair.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
 $(eval $(call backend_stamp,shift_hold,$(BACKEND_ROOT)/flow/shift_hold.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,route,$(BACKEND_ROOT)/flow/route.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
-$(eval $(call backend_stamp,detail_route,$(BACKEND_ROOT)/flow/detail_route.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
+$(eval $(call backend_stamp,clock_route,$(BACKEND_ROOT)/flow/clock_route.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
+$(eval $(call backend_stamp,detail_route,$(BACKEND_ROOT)/flow/detail_route.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,final,$(BACKEND_ROOT)/flow/final.tcl $(BACKEND_UTIL) $(BACKEND_SDC)))
-$(eval $(call backend_stamp,eco,$(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_spef.tcl $(BACKEND_ROOT)/flow/clock_reroute.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
+$(eval $(call backend_stamp,eco,$(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_spef.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC) $(BACKEND_RULES)))
 
-.PHONY: cts cts-repair shift-hold groute route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
+.PHONY: cts cts-repair shift-hold groute clock-route route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
   check-vt-bad xreset xreset-bad
 
 cts: $(BACKEND_BUILD)/9_cts.odb
@@ -66,13 +67,16 @@ groute: $(BACKEND_BUILD)/11_groute.odb
 $(BACKEND_BUILD)/11_groute.odb: $(BACKEND_BUILD)/10_shift_hold.odb $(BACKEND_BUILD)/stamps/route.sum
 	$(call backend_stage,route)
 
-# Detailed routing takes about an hour at this size
+# The trunk nets route first and alone, then the rest around them, which takes about an hour
+clock-route: $(BACKEND_BUILD)/11_clock_route.odb
+$(BACKEND_BUILD)/11_clock_route.odb: $(BACKEND_BUILD)/11_groute.odb $(BACKEND_BUILD)/stamps/clock_route.sum
+	$(call backend_stage,clock_route)
+
 route: $(BACKEND_BUILD)/12_route_unfilled.odb
-$(BACKEND_BUILD)/12_route_unfilled.odb: $(BACKEND_BUILD)/11_groute.odb $(BACKEND_BUILD)/stamps/detail_route.sum
+$(BACKEND_BUILD)/12_route_unfilled.odb: $(BACKEND_BUILD)/11_clock_route.odb $(BACKEND_BUILD)/stamps/detail_route.sum
 	$(call backend_stage,detail_route)
 
-# Change stage on the routed wires: shift-mode hold with extracted wires, clock nets
-# rerouted where they leave M5 and M6, then fill
+# Change stage on the routed wires: shift-mode hold with extracted wires, then fill
 eco: $(BACKEND_BUILD)/12_route.odb
 $(BACKEND_BUILD)/12_route.odb: $(BACKEND_BUILD)/12_route_unfilled.odb $(BACKEND_BUILD)/stamps/eco.sum
 	$(call backend_stage,eco_spef)

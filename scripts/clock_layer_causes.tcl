@@ -12,6 +12,9 @@ namespace eval causes {
   }
 }
 
+set causes::script_dir [file dirname [file normalize [info script]]]
+source [file join $causes::script_dir .. flow clock_nets.tcl]
+
 proc causes::fail { message } {
   puts "clock_layer_causes: FAIL: $message"
   exit 2
@@ -19,137 +22,6 @@ proc causes::fail { message } {
 
 proc causes::microns { dbu } {
   return [expr { double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron] }]
-}
-
-# Clock cells: a buffer or inverter passes its one input, a clock gate its CLK
-proc causes::tree_input { inst } {
-  set master [$inst getMaster]
-  if { [$master findMTerm GCLK] != "NULL" && [$master findMTerm CLK] != "NULL" } {
-    return [$inst findITerm CLK]
-  }
-  set inputs {}
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    switch [$mterm getSigType] {
-      POWER - GROUND { continue }
-      CLOCK { return "NULL" }
-    }
-    if { [$mterm getIoType] == "INPUT" } {
-      lappend inputs $iterm
-    } elseif { [$mterm getIoType] == "OUTPUT" } {
-      incr outputs
-    }
-  }
-  if { [llength $inputs] == 1 && $outputs == 1 } {
-    return [lindex $inputs 0]
-  }
-  return "NULL"
-}
-
-proc causes::output_net { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getIoType] == "OUTPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-# Nets above the last buffer level, found as the rule check finds them
-proc causes::trunk_nets { block } {
-  set clock_nets {}
-  set work {}
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if { [$mterm getSigType] == "CLOCK" && [$mterm getIoType] == "INPUT" && [$iterm getNet] != "NULL" } {
-        lappend work [$iterm getNet]
-      }
-    }
-  }
-  while { [llength $work] } {
-    set net [lindex $work end]
-    set work [lrange $work 0 end-1]
-    if { [dict exists $clock_nets [$net getName]] } {
-      continue
-    }
-    dict set clock_nets [$net getName] $net
-    foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] == "OUTPUT" } {
-        set input [causes::tree_input [$iterm getInst]]
-        if { $input != "NULL" && [$input getNet] != "NULL" } {
-          lappend work [$input getNet]
-        }
-      }
-    }
-  }
-  set trunks {}
-  dict for {name net} $clock_nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm getIoType] != "INPUT" || [[$inst getMaster] findMTerm GCLK] != "NULL"
-           || [causes::tree_input $inst] == "NULL" } {
-        continue
-      }
-      set output [causes::output_net $inst]
-      if { $output != "NULL" && [dict exists $clock_nets [$output getName]] } {
-        lappend trunks $net
-        break
-      }
-    }
-  }
-  return [list [dict size $clock_nets] $trunks]
-}
-
-# Routing-layer boxes of a net's wires and vias
-proc causes::wire_boxes { net } {
-  set boxes {}
-  set wire [$net getWire]
-  if { $wire == "NULL" } {
-    return $boxes
-  }
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $iterator begin $wire
-  while { [$iterator getNextPath $path] } {
-    while { [$iterator getNextShape $path_shape] } {
-      set shape [$path_shape cget -shape]
-      if { ![$shape isVia] } {
-        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        continue
-      }
-      set via [$shape getTechVia]
-      if { $via == "NULL" } {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if { $layer != "NULL" && [$layer getType] == "ROUTING" } {
-          lappend boxes [list [$layer getName] [expr { [$box xMin] + $x }] [expr { [$box yMin] + $y }] \
-                           [expr { [$box xMax] + $x }] [expr { [$box yMax] + $y }]]
-        }
-      }
-    }
-  }
-  return $boxes
-}
-
-proc causes::pin_boxes { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return $pins
 }
 
 # Routing cells that a pin box touches, as column,row keys
@@ -335,7 +207,7 @@ if { [info exists ::env(CAUSES_GUIDES)] && $::env(CAUSES_GUIDES) ne "" } {
 }
 
 # Find the trunk nets and the routing grid
-lassign [causes::trunk_nets $block] clock_count trunks
+set trunks [trunk_nets $block]
 if { [llength $trunks] == 0 } {
   causes::fail "no clock net above the last buffer level"
 }
@@ -347,7 +219,7 @@ set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 set reach_x [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
 set reach_y [expr { [lindex $grid_y 1] - [lindex $grid_y 0] }]
-puts "clock_layer_causes: $clock_count clock nets, [llength $trunks] above the last buffer level"
+puts "clock_layer_causes: [llength $trunks] clock nets above the last buffer level"
 
 # Count trunk nets with guides off M5 and M6 outside their pin cells
 set guided 0
@@ -366,7 +238,7 @@ foreach net $trunks {
   if { [$net getWire] != "NULL" } {
     incr routed
   }
-  set cells [causes::pin_cells [causes::pin_boxes $net] $grid_x $grid_y]
+  set cells [causes::pin_cells [pin_boxes $net] $grid_x $grid_y]
   dict set net_cells [$net getName] $cells
   foreach guide $guides {
     if { [lindex $guide 0] ni $causes::clock_layers && ![causes::in_pin_cells $guide $cells $grid_x $grid_y] } {
@@ -398,12 +270,13 @@ set layer_counts {}
 set net_counts {}
 set upper_on_guide 0
 set class_nets {}
+set causes_pieces {}
 set total 0
 foreach net $trunks {
   set name [$net getName]
   set guides [dict get $net_guides $name]
   set cells [dict get $net_cells $name]
-  set pins [causes::pin_boxes $net]
+  set pins [pin_boxes $net]
   set upper_guided 0
   foreach guide $guides {
     if { [lindex $guide 0] in $causes::clock_layers } {
@@ -411,7 +284,7 @@ foreach net $trunks {
       break
     }
   }
-  foreach box [causes::wire_boxes $net] {
+  foreach box [net_boxes $net] {
     set layer [lindex $box 0]
     if { $layer in $causes::clock_layers } {
       continue
@@ -444,6 +317,7 @@ foreach net $trunks {
     dict incr layer_counts $class,$layer
     dict incr net_counts $class,$name
     dict set class_nets $class $name $net
+    lappend causes_pieces [list $class $net $box]
     incr total
   }
 }
@@ -468,4 +342,9 @@ foreach {class text} $causes::classes {
     puts [format "clock_layer_causes:   %s %s, %d pieces, driver %s, loads %s, farthest load %.1f um" $class $name \
             [dict get $net_counts $class,$name] $driver $loads $distance]
   }
+}
+
+# Read the routing cell at the pin of each piece
+if { [info exists ::env(CAUSES_SITES)] && $::env(CAUSES_SITES) } {
+  source [file join $causes::script_dir clock_sites.tcl]
 }

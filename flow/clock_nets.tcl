@@ -1,0 +1,334 @@
+# DPFE clock trunk nets
+
+set clock_layers {M5 M6}
+set upper_layers {M7 M8 M9 Pad}
+
+# Clock cells: a buffer or inverter passes its one input, a clock gate its CLK
+proc tree_input {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] != "NULL" && [$master findMTerm CLK] != "NULL"} {
+    return [$inst findITerm CLK]
+  }
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    switch [$mterm getSigType] {
+      POWER - GROUND { continue }
+      CLOCK { return "NULL" }
+    }
+    if {[$mterm getIoType] == "INPUT"} {
+      lappend inputs $iterm
+    } elseif {[$mterm getIoType] == "OUTPUT"} {
+      incr outputs
+    }
+  }
+  if {[llength $inputs] == 1 && $outputs == 1} {
+    return [lindex $inputs 0]
+  }
+  return "NULL"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] == "OUTPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Nets above the last buffer level: clock nets that feed a buffer or inverter of the tree
+proc trunk_nets {block} {
+  set clock_nets {}
+  set work {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] == "CLOCK" && [$mterm getIoType] == "INPUT" && [$iterm getNet] != "NULL"} {
+        lappend work [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    dict set clock_nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] == "OUTPUT"} {
+        set input [tree_input [$iterm getInst]]
+        if {$input != "NULL" && [$input getNet] != "NULL"} {
+          lappend work [$input getNet]
+        }
+      }
+    }
+  }
+  set trunks {}
+  dict for {name net} $clock_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] != "INPUT" || [[$inst getMaster] findMTerm GCLK] != "NULL"
+          || [tree_input $inst] == "NULL"} {
+        continue
+      }
+      set output [output_net $inst]
+      if {$output != "NULL" && [dict exists $clock_nets [$output getName]]} {
+        lappend trunks $net
+        break
+      }
+    }
+  }
+  if {![llength $trunks]} {
+    error "flow: no clock net above the last buffer level"
+  }
+  return $trunks
+}
+
+# Routing-layer boxes of a net's wires, vias and special wires
+proc via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer != "NULL" && [$layer getType] == "ROUTING"} {
+      lappend boxes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                       [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+    }
+  }
+  return $boxes
+}
+
+# Shapes of a routed wire: {layer x0 y0 x1 y1} for a segment, {via x y} for a via
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via == "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend shapes [list $via {*}[$shape getViaXY]]
+    }
+  }
+  return $shapes
+}
+
+proc net_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    foreach shape [wire_shapes $wire] {
+      if {[llength $shape] == 3} {
+        lappend boxes {*}[via_boxes {*}$shape]
+      } else {
+        lassign $shape layer x0 y0 x1 y1
+        lappend boxes [list [$layer getName] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via == "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend boxes {*}[via_boxes $via {*}[$box getViaXY]]
+      } else {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc pin_boxes {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $pins
+}
+
+# Metal off M5 and M6 that is not pin access within one routing cell of a pin
+proc clock_layer_pieces {net reach_x reach_y} {
+  global clock_layers upper_layers
+  set pins [pin_boxes $net]
+  set count 0
+  foreach box [net_boxes $net] {
+    lassign $box layer x0 y0 x1 y1
+    if {$layer in $clock_layers} {
+      continue
+    }
+    set near 0
+    if {$layer ni $upper_layers} {
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        if {$x0 >= $px0 - $reach_x && $x1 <= $px1 + $reach_x
+            && $y0 >= $py0 - $reach_y && $y1 <= $py1 + $reach_y} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Count the pieces on each trunk net, with one routing cell as the reach around a pin
+proc report_clock_layers {trunks} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid == "NULL"} {
+    error "flow: the database has no global routing grid"
+  }
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set reach_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set reach_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set total 0
+  set nets 0
+  foreach net $trunks {
+    if {[$net getWire] == "NULL"} {
+      error "flow: trunk net [$net getName] has no wire"
+    }
+    set count [clock_layer_pieces $net $reach_x $reach_y]
+    if {$count > 0} {
+      puts "flow: [$net getName] has $count pieces off M5 and M6"
+      incr total $count
+      incr nets
+    }
+  }
+  puts "flow: $total clock layer pieces on $nets of [llength $trunks] trunk nets"
+  return $total
+}
+
+# Patches of a routed wire, which the path iterator leaves out
+# The router writes each patch as a path of its own: the layer, one point and the rectangle
+# around it. Any other form stops the flow, since a patch that is not held could be crowded.
+proc wire_patches {wire} {
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    dict set layers [$layer getId] $layer
+  }
+  set patches {}
+  set layer ""
+  set simple 0
+  set count [$wire length]
+  for {set index 0} {$index < $count} {incr index} {
+    set data [$wire getData $index]
+    switch [expr {[$wire getOpcode $index] & 31}] {
+      0 {
+        set layer [dict get $layers $data]
+        set x ""
+        set y ""
+        set simple 1
+      }
+      4 { set x $data }
+      5 { set y $data }
+      1 - 2 - 7 - 8 - 13 { set simple 0 }
+      14 {
+        if {!$simple || $x eq "" || $y eq "" || $index + 3 >= $count} {
+          error "flow: [[$wire getNet] getName] has a patch at wire entry $index that is not a path of its own"
+        }
+        set offsets [list $data]
+        for {set operand 1} {$operand <= 3} {incr operand} {
+          if {([$wire getOpcode [expr {$index + $operand}]] & 31) != 11} {
+            error "flow: [[$wire getNet] getName] has a patch at wire entry $index without its four offsets"
+          }
+          lappend offsets [$wire getData [expr {$index + $operand}]]
+        }
+        lassign $offsets x0 y0 x1 y1
+        lappend patches [list $layer [expr {$x + min($x0, $x1)}] [expr {$y + min($y0, $y1)}] \
+                           [expr {$x + max($x0, $x1)}] [expr {$y + max($y0, $y1)}]]
+        incr index 3
+      }
+    }
+  }
+  return $patches
+}
+
+# Hold routed nets as special wires, which the detailed router keeps and routes around
+# Fixed or dont_touch wires are still ripped up by the router, so each net is made special,
+# its shapes are copied to special wires and its own wire is kept aside, unattached.
+proc hold_wires {nets} {
+  set held {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+      error "flow: [$net getName] has no wire to hold"
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape [concat [wire_shapes $wire] [wire_patches $wire]] {
+      odb::dbSBox_create $special {*}$shape NONE
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire]
+  }
+  puts "flow: [llength $held] nets held as special wires"
+  return $held
+}
+
+# Give the held nets their own wires back
+proc release_wires {held} {
+  foreach entry $held {
+    lassign $entry net wire
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+  puts "flow: [llength $held] held nets routed as before"
+}
+
+# Set nets aside from a detailed route, which routes only nets with guides
+# Each net's guides are kept here and drawn again afterwards.
+proc set_aside {nets} {
+  set saved {}
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    lappend saved [list $net $guides]
+  }
+  puts "flow: [llength $saved] nets set aside"
+  return $saved
+}
+
+proc bring_back {saved} {
+  foreach entry $saved {
+    lassign $entry net guides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper term
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $term
+    }
+  }
+  puts "flow: [llength $saved] nets brought back with their guides"
+}
