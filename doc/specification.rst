@@ -404,6 +404,14 @@ trunk is planned. Clock nets above the last buffer level route on M5 and M6
 only, and leaf nets may use M2 to M4. The RAM clock pins are balanced with
 the register tree, not put on a separate macro tree.
 
+The trunk nets are routed before the signal nets, in a detailed route of
+their own on their M5 and M6 guides with M6 as the top layer. Their wiring
+is then held as special wiring while the other nets route around it, in the
+main route and in the change stage on the routed database, and the nets get
+their own wires back before the database is saved. Routed together with the
+signal nets, the trunk nets were ripped up and routed again with them, and
+took short M7 jogs where M6 was busy.
+
 Clock gates (``ICGx1_ASAP7_75t_L``, with ``SE`` from ``scan_en``) stop the
 correlation lanes, the gain position pipeline and the statistics pipeline
 while they are idle. Each gate is enabled by its pipeline's busy state and by

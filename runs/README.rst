@@ -144,3 +144,36 @@ file named in the last column.
      - not recorded
      - not recorded
      - ``c1_closure_trials.rst``
+   * - R3b
+     - ``b156d28``, ``make route`` in a clean clone (R3 rebuilt)
+     - detailed route, 0 markers, 114 clock-layer pieces as R3
+     - +10.7 at global route
+     - 0
+     - +7.4 ps at global route, fast corner
+     - 0
+     - 0 router markers
+     - as R3
+     - as R3
+     - ``c2_clock_first.rst``
+   * - K1
+     - R3b's global route with ``flow/clock_route.tcl`` as first committed after ``b156d28`` (the run's copy differed only in a comment)
+     - trunk nets routed alone, 0 markers, 105 clock-layer pieces, none on M7
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - as R3
+     - as R3
+     - ``c2_clock_first.rst``
+   * - G2
+     - K1's database, global route of every other net around the trunk wires
+     - global route, no repair
+     - +18.3
+     - 0
+     - -10.2 ps, fast corner, before repair
+     - 0
+     - not routed
+     - as R3
+     - as R3
+     - ``c2_clock_first.rst``

@@ -1,0 +1,205 @@
+=====================================================
+C2: the clock-layer rule, trials on R3's rebuilt route
+=====================================================
+
+Run R3 left 114 pieces of trunk-net metal off M5 and M6 on its routed
+database before the change stage, and the change stage's reroute raised the
+count to 232. These trials looked for the cause of the largest class on a
+rebuild of R3 and tried the fix on the same database. None of them is a
+flow run.
+
+R3 was rebuilt from a clean clone of commit ``b156d28`` with
+``make platform`` and ``make route`` on 8 threads. Every stage reproduced
+R3's figures (``9_cts`` setup WNS -35.5 ps and hold -48.7 ps, global route
+without overflow at +10.7 ps, detailed routing with 0 markers at a peak of
+37.4 GB), and ``scripts/clock_layer_causes.tcl`` found the same 114 pieces.
+On this machine detailed routing took 1 h 58 min of routing against R3's
+56 min.
+
+What stood at the detour pins (S1)
+==================================
+
+``scripts/clock_layer_causes.tcl`` with ``CAUSES_SITES=1`` (the new
+``scripts/clock_sites.tcl``) takes each lower piece to serve the pin of its
+net that lies nearest and reads that pin's routing cell on the routed
+database: other nets' M2 to M4 metal over the pin, the supply grid's M2 to
+M5 via stacks in the cell and at the pin, and the fill of each layer with
+signal, supply and reserved-track metal. The 1,146 pins of trunk nets that
+no piece serves are the baseline. All 90 detours and all 18 M7 pieces were
+read, not a sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Another net over the pin on M2 to M4
+     - Supply stacks a cell
+     - Stack at the pin
+     - M4 fill
+     - M5 fill
+     - M6 fill
+   * - detour
+     - 90
+     - 78.9%
+     - 0.9
+     - 16.7%
+     - 20%
+     - 8%
+     - 30%
+   * - pin access beyond the reach
+     - 6
+     - 100%
+     - 0.5
+     - 0%
+     - 22%
+     - 7%
+     - 30%
+   * - baseline
+     - 1,146
+     - 90.4%
+     - 0.6
+     - 10.5%
+     - 16%
+     - 7%
+     - 28%
+
+The routed database does not tell the detour pins from the others. Nine in
+ten trunk pins have another net's M2 to M4 metal over them at the end of
+routing, the detour pins a little fewer, and a supply stack at the pin or a
+fuller M4 is only slightly more common. M6 is not full over them: with the
+reserved tracks and the supply pads counted, it is 30% full there against
+28% at the other pins. The detours sit
+mostly at leaf-buffer inputs (56 at ``BUFx12f``, 26 at ``BUFx24``, 4 each at
+``BUFx16f`` and ``BUFx2``), 52 on M4, 22 on M2 and 16 on M3, a median of
+0.89 um beyond the pin.
+
+The 18 M7 pieces are six jogs of 0.22 to 0.42 um, each with its two via
+landings, on six nets. Under them M5 is 8% full and M6 38% (28% along the
+trunk nets' M5 wires elsewhere), so the router stepped over M6 metal on M7
+where it could have used M5. Three of the 18 lie on an M7 guide: global
+routing gave one net (``clock_stats_driver_3_net``) a short M7 jog.
+
+The end state is not what the router saw, since the trunk nets were routed
+together with every other net. The test of the cause is to route them first
+and alone.
+
+Trunk nets first (K1)
+=====================
+
+``flow/clock_route.tcl``, a new stage between global and detailed routing,
+took R3's ``11_groute.odb``, set every other net aside (their guides kept in
+memory and cleared, since the router leaves a net without guides unrouted)
+and routed the 224 trunk nets alone on 12 threads with M6 as the top layer.
+One trunk net (``clock_stats_driver_3_net``) had a short M7 guide from
+global routing, which that layer range refuses (DRT-0155), so the stage
+moves such a guide to M5 or M6 by its direction. The route took 31 min (pin
+access 9 min of it), peaked at 28.9 GB and left 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Detours
+     - Pin access beyond the reach
+     - M7
+     - Total (rule check)
+   * - R3 rebuilt, before the change stage
+     - 90 (M2 22, M3 16, M4 52)
+     - 6
+     - 18
+     - 114
+   * - K1, trunk nets routed alone
+     - 98 (M2 35, M3 20, M4 43)
+     - 7
+     - 0
+     - 105
+
+The project's rule check (``make rules-check``) on K1's database counted
+the same 105 pieces, with padding and reserved tracks at 0. The M7 class is
+gone, because a route of the trunk nets alone can be held to M6. The
+detours are not: with no signal wire anywhere on the die, the router still
+leaves the M5/M6 guides within about a micron of 65 pins (a median of
+0.94 um beyond the pin). Other nets' wires over the pins are therefore not
+the cause. Two detours read one by one show the router coming up to M5
+0.2 to 0.7 um beside the pin and joining it on M4 (``clock_delay_94/A``, up
+east of an M5 supply strap, whose M5-to-M8 stack puts M6 pads every
+0.384 um on the trunk's M6 row; ``clock_stats_leaf_56/A``, up 0.7 um to the
+south-west). A count over all trunk pins did not single out the supply
+straps, though: 37% of K1's detour pins lie within 0.3 um of an M5 strap,
+against 35% of all 1,205 trunk pins. The cause of the detour class is
+still open.
+
+Global route of the rest around the trunk wires (G2)
+====================================================
+
+On K1's database, a global route of every other net with the flow's layer
+adjustments counted the trunk wires as blockage: no overflow, 705,401 um of
+wire (R3's global route: 710,279 um after its repairs), setup WNS +18.3 ps
+at the slow corner and hold -10.2 ps at the fast, from global-route
+parasitics before any repair (R3's stage, after its repairs: +10.7 ps and
++7.4 ps). The flow does not route the other nets globally again: it keeps
+the guides, repairs and hold margins of the global-route stage, on which
+the trunk wires were planned in the first place.
+
+Holding the trunk wires
+=======================
+
+The router's source shows that it may rip up any routed net whose wire type
+is not ``FIXED``, and this machine's tool notes report that ``FIXED`` wires
+stall the router (not tried here), so the flow holds the trunk nets as
+special nets: ``hold_wires`` in ``flow/clock_nets.tcl`` copies each net's
+segments, vias and patches (read from the wire's own entries, since the
+path iterator leaves patches out) into special wiring, sets the wire aside
+unattached and marks the net special. The router neither routes nor rips up
+a special net, and it keeps the other nets' wires clear of that wiring
+(through its routing costs and its own rule check). ``release_wires``
+removes the special wiring and attaches each net's own wire again, so that
+the saved database holds ordinary routed nets. On the small test design
+``gcd`` of the flow scripts, the trunk nets routed alone and then held
+through a detailed route of the rest came back with every segment and via
+unchanged, and the router's check of that layout found 3 markers against 5
+on a plain route of the same design (both from ``drt::check_drc``, which
+the router itself did not report). Given a database without wires,
+``hold_wires`` and ``report_clock_layers`` stop with "has no wire".
+
+The detailed route of the rest (``flow/detail_route.tcl``) and the change
+stage (``flow/eco.tcl``) hold the trunk nets this way. The change stage's
+router still sweeps the whole die for its few changed nets, since the
+router has no way to route a region only, but it can no longer rip up or
+reroute a trunk net. A detailed route of the rest on K1's database was
+started and had not finished when this record was written, so no figure of
+the held route on this design exists yet.
+
+The change stage
+================
+
+The clock reroute step is out of ``flow/eco.tcl`` and
+``flow/clock_reroute.tcl`` is gone. Its two loops that locked every placed
+cell around a legalization and then unlocked every locked cell are one
+procedure, ``with_cells_locked``, which unlocks exactly the cells it locked,
+so a cell that was locked before the stage stays locked and a new buffer
+keeps the status that legalization gave it.
+
+The trial that ran out of memory
+================================
+
+An earlier trial, in run R1's record, rerouted 86 trunk nets with M5 and M6
+as the router's only layers and the guides of every other net cleared, and
+the kernel stopped it at the machine's 48 GB. Its script and log were not
+kept, so its cause cannot now be found. What is known of the router since
+then does not settle it: a net without guides is left unrouted, the layer
+range options of ``detailed_route`` have been replaced by
+``set_routing_layers``, and the router's grid spans the whole layer stack
+whatever the range. K1 routed the trunk nets alone in 28.9 GB.
+
+Not run
+=======
+
+* The detailed route of the rest around the held trunk wires on this design
+  (started, not finished), the change stage and the final stage of the new
+  flow. No whole run of it exists.
+* A cause for the detour class. The next attempts are at the pin: where the
+  trunk buffers stand against the supply stacks and M5 tracks, and how the
+  router chooses the M5 landing from the pin's access points.
+* DRC beyond signoff's 113 of 561 windows.

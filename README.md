@@ -26,7 +26,9 @@ static drop, which R3 closed. A second `signoff run` on R3's layout with
 those rows removed gave SIGNOFF PASS (29 passed, record included). The project's routed-database rule
 check still fails on the clock-layer rule (232 pieces), so the block is not
 signed off. That item stands in `signoff/pending` after three attempts. The
-release notes in `doc/` list what 1.0 holds and what is open.
+release notes in `doc/` list what 1.0 holds and what is open. The flow at
+the head of `main` routes differently from R3's (see Open below), and has
+not yet been run as a whole.
 
 **RTL freeze.** The RTL is frozen at the content of commit `a8341f6`. The
 outline follows from its synthesized netlist and is fixed in the floorplan
@@ -79,11 +81,13 @@ Closed:
   input rejected, and the rule check's planted violations found.
 
 Open:
-- Clock-layer rule: 232 pieces of clock metal off M5 and M6 on the final
-  database, 114 before the change stage rerouted them. The detailed router
-  leaves the M5/M6 guides within about a micron of the pins, most often on
-  M4, and puts some pieces on M7. The change stage's reroute made the figure
-  worse on R3 and should be taken out of the flow.
+- Clock-layer rule: 232 pieces of clock metal off M5 and M6 on R3's final
+  database, 114 before the change stage rerouted them. The flow after R3
+  routes the trunk nets first, alone, in a stage of their own, and holds
+  their wires as special wiring while the other nets route, in the main
+  route and in the change stage; the change stage's reroute is gone. The
+  trials on R3's rebuilt route are in `runs/c2_clock_first.rst`. No whole
+  run of this flow has been made yet, so the table above still gives R3.
 - Hold buffers: 6,846 in R3 against 6,625 in R2. Stitching the chains by
   branch cut the links between branches from 1,215 to 25, but the links
   inside a branch now span leaf and region buffers. Stitching by leaf buffer
