@@ -127,8 +127,11 @@ east of an M5 supply strap, whose M5-to-M8 stack puts M6 pads every
 0.384 um on the trunk's M6 row; ``clock_stats_leaf_56/A``, up 0.7 um to the
 south-west). A count over all trunk pins did not single out the supply
 straps, though: 37% of K1's detour pins lie within 0.3 um of an M5 strap,
-against 35% of all 1,205 trunk pins. The cause of the detour class is
-still open.
+against 35% of all 1,205 trunk pins, and 31 of K1's 105 lower pieces pass
+under an M5 strap (24 of 96 in R3), about what pieces of their length would
+do by chance with a strap every 2.7 um. Only two trunk nets (the roots of
+the ``af_clk`` tree) carry a non-default rule. The cause of the detour class
+is still open.
 
 Global route of the rest around the trunk wires (G2)
 ====================================================
