@@ -270,7 +270,8 @@ proc wire_patches {wire} {
 
 # Hold routed nets as special wires, which the detailed router keeps and routes around
 # Fixed or dont_touch wires are still ripped up by the router, so each net is made special,
-# its shapes are copied to special wires and its own wire is kept aside, unattached.
+# its shapes are copied to special wires and its own wire is kept aside, unattached. The
+# router stops on the guides of a special net (DRT-0218), so they are kept aside as well.
 proc hold_wires {nets} {
   set held {}
   foreach net $nets {
@@ -283,15 +284,19 @@ proc hold_wires {nets} {
       odb::dbSBox_create $special {*}$shape NONE
     }
     $wire detach
-    $net setSpecial
     lappend held [list $net $wire]
   }
+  set guides [set_aside $nets]
+  foreach net $nets {
+    $net setSpecial
+  }
   puts "flow: [llength $held] nets held as special wires"
-  return $held
+  return [list $held $guides]
 }
 
-# Give the held nets their own wires back
-proc release_wires {held} {
+# Give the held nets their own wires and guides back
+proc release_wires {hold} {
+  lassign $hold held guides
   foreach entry $held {
     lassign $entry net wire
     foreach special [$net getSWires] {
@@ -300,6 +305,7 @@ proc release_wires {held} {
     $net clearSpecial
     $wire attach $net
   }
+  bring_back $guides
   puts "flow: [llength $held] held nets routed as before"
 }
 

@@ -151,20 +151,27 @@ Holding the trunk wires
 The router's source shows that it may rip up any routed net whose wire type
 is not ``FIXED``, and this machine's tool notes report that ``FIXED`` wires
 stall the router (not tried here), so the flow holds the trunk nets as
-special nets: ``hold_wires`` in ``flow/clock_nets.tcl`` copies each net's
-segments, vias and patches (read from the wire's own entries, since the
-path iterator leaves patches out) into special wiring, sets the wire aside
-unattached and marks the net special. The router neither routes nor rips up
-a special net, and it keeps the other nets' wires clear of that wiring
-(through its routing costs and its own rule check). ``release_wires``
-removes the special wiring and attaches each net's own wire again, so that
-the saved database holds ordinary routed nets. On the small test design
-``gcd`` of the flow scripts, the trunk nets routed alone and then held
-through a detailed route of the rest came back with every segment and via
-unchanged, and the router's check of that layout found 3 markers against 5
-on a plain route of the same design (both from ``drt::check_drc``, which
-the router itself did not report). Given a database without wires,
-``hold_wires`` and ``report_clock_layers`` stop with "has no wire".
+special nets. ``hold_wires`` in ``flow/clock_nets.tcl`` copies each net's
+segments, vias and patches into special wiring (the patches are read from
+the wire's own entries, since the path iterator leaves them out), sets the
+wire and the net's guides aside and marks the net special. The router
+neither routes nor rips up a special net, and it keeps the other nets'
+wires clear of that wiring through its routing costs and its own rule
+check. ``release_wires`` removes the special wiring and attaches each net's
+own wire and guides again, so that the saved database holds ordinary routed
+nets.
+
+On the small test design ``gcd`` of the flow scripts, the trunk nets routed
+alone and then held through a detailed route of the rest came back with
+every segment and via unchanged, and the router's check of that layout
+found 3 markers against 5 on a plain route of the same design (both from
+``drt::check_drc``, which the router itself did not report). Given a
+database without wires, ``hold_wires`` and ``report_clock_layers`` stop
+with "has no wire". The first detailed route of the rest on K1's database
+stopped before routing with DRT-0218 ("Guide is not connected to design")
+on 119 held nets, because the router reads a special net's guides but not
+its pins, which ``gcd`` had not shown. The guides are now kept aside with
+the wire.
 
 The detailed route of the rest (``flow/detail_route.tcl``) and the change
 stage (``flow/eco.tcl``) hold the trunk nets this way. The change stage's
