@@ -124,6 +124,14 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
+proc special_via {box} {
+  set via [$box getTechVia]
+  if {$via == "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return $via
+}
+
 proc net_boxes {net} {
   set boxes {}
   set wire [$net getWire]
@@ -140,11 +148,7 @@ proc net_boxes {net} {
   foreach special [$net getSWires] {
     foreach box [$special getWires] {
       if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via == "NULL"} {
-          set via [$box getBlockVia]
-        }
-        lappend boxes {*}[via_boxes $via {*}[$box getViaXY]]
+        lappend boxes {*}[via_boxes [special_via $box] {*}[$box getViaXY]]
       } else {
         lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }

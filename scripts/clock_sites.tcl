@@ -222,10 +222,7 @@ foreach net [$block getNets] {
     foreach special [$net getSWires] {
       foreach box [$special getWires] {
         if { [$box isVia] } {
-          set via [$box getTechVia]
-          if { $via == "NULL" } {
-            set via [$box getBlockVia]
-          }
+          set via [special_via $box]
           lassign [$box getViaXY] x y
           set bottom [[$via getBottomLayer] getName]
           if { $bottom in {M2 M3 M4} } {
