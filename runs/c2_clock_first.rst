@@ -177,9 +177,11 @@ The detailed route of the rest (``flow/detail_route.tcl``) and the change
 stage (``flow/eco.tcl``) hold the trunk nets this way. The change stage's
 router still sweeps the whole die for its few changed nets, since the
 router has no way to route a region only, but it can no longer rip up or
-reroute a trunk net. A detailed route of the rest on K1's database was
-started and had not finished when this record was written, so no figure of
-the held route on this design exists yet.
+reroute a trunk net. The detailed route of the rest on K1's database, restarted
+on 8 threads after the guide fix, was halfway through its first pass when
+this record was written, with 3,820 violations against 3,704 at the same
+point of R3's rebuilt route. It had not finished, so no final figure of the
+held route on this design exists yet.
 
 The change stage
 ================
