@@ -273,7 +273,7 @@ proc wire_patches {wire} {
 }
 
 # Hold routed nets as special wires, which the detailed router keeps and routes around
-# Fixed or dont_touch wires are still ripped up by the router, so each net is made special,
+# The router still rips up dont_touch wires and stalls on fixed ones, so each net is made special,
 # its shapes are copied to special wires and its own wire is kept aside, unattached. The
 # router stops on the guides of a special net (DRT-0218), so they are kept aside as well.
 proc hold_wires {nets} {
@@ -330,14 +330,17 @@ proc set_aside {nets} {
   return $saved
 }
 
+proc draw_guide {net layer via_layer box congested jumper term} {
+  set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $guide setIsJumper $jumper
+  $guide setIsConnectedToTerm $term
+}
+
 proc bring_back {saved} {
   foreach entry $saved {
     lassign $entry net guides
     foreach guide $guides {
-      lassign $guide layer via_layer box congested jumper term
-      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $term
+      draw_guide $net {*}$guide
     }
   }
   puts "flow: [llength $saved] nets brought back with their guides"

@@ -45,9 +45,7 @@ foreach net $trunks {
       set via_layer [dict get $lowered [$via_layer getDirection]]
     }
     set box [$guide getBox]
-    set replaced [odb::dbGuide_create $net $layer $via_layer $box [$guide isCongested]]
-    $replaced setIsJumper [$guide isJumper]
-    $replaced setIsConnectedToTerm [$guide isConnectedToTerm]
+    draw_guide $net $layer $via_layer $box [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
     odb::dbGuide_destroy $guide
     puts "flow: [$net getName] guide at [dpfe_microns [$box xMin]] [dpfe_microns [$box yMin]] um moved to [$layer getName]"
   }

@@ -301,7 +301,6 @@ proc sites::pin_figures { iterm } {
 }
 
 # Report each lower piece at its pin
-set columns {crossing stacks near}
 set sample {}
 foreach site $site_pieces {
   lassign $site class net box iterm
