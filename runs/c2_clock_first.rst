@@ -116,7 +116,16 @@ access 9 min of it), peaked at 28.9 GB and left 0 markers.
      - 105
 
 The project's rule check (``make rules-check``) on K1's database counted
-the same 105 pieces, with padding and reserved tracks at 0. The M7 class is
+the same 105 pieces, with padding and reserved tracks at 0::
+
+   flow: trunk routing left 0 markers
+   flow: 105 clock layer pieces on 48 of 224 trunk nets
+   check_rules: clock layers:    105 violations
+   check_rules: padding:         0 violations
+   check_rules: reserved tracks: 0 violations
+
+No new layout picture is committed, since no trial reached a final layout;
+``runs/layout.png`` stays R3's. The M7 class is
 gone, because a route of the trunk nets alone can be held to M6. The
 detours are not: with no signal wire anywhere on the die, the router still
 leaves the M5/M6 guides within about a micron of 65 pins (a median of
