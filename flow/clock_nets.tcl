@@ -200,6 +200,18 @@ proc clock_layer_pieces {net reach_x reach_y} {
   return $count
 }
 
+# Count the markers in a detailed routing report
+# The router writes its report even when it is empty, so a missing one stops the flow.
+proc route_markers {report} {
+  if {![file exists $report]} {
+    error "flow: the router left no report at $report"
+  }
+  set file [open $report]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $markers
+}
+
 # Count the pieces on each trunk net, with one routing cell as the reach around a pin
 proc report_clock_layers {trunks} {
   set grid [[ord::get_db_block] getGCellGrid]

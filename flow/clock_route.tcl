@@ -6,6 +6,7 @@ read_db $::env(DPFE_BUILD)/11_groute.odb
 dpfe_rules
 set block [ord::get_db_block]
 set reports $::env(DPFE_BUILD)/reports
+file delete -force $reports/11_clock_route.drc.rpt
 
 # Set every other net aside, so that the trunk nets route alone with M6 as the top layer
 # Routed together with the signal nets, they took short M7 jogs where M6 was busy.
@@ -62,12 +63,7 @@ bring_back $saved
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Count what the router left
-set markers 0
-if {[file exists $reports/11_clock_route.drc.rpt]} {
-  set report [open $reports/11_clock_route.drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $report]]
-  close $report
-}
+set markers [route_markers $reports/11_clock_route.drc.rpt]
 puts "flow: trunk routing left $markers markers"
 if {$markers > 0} {
   error "flow: the trunk nets do not route clean, see $reports/11_clock_route.drc.rpt"

@@ -6,6 +6,7 @@ read_db $::env(DPFE_BUILD)/11_clock_route.odb
 dpfe_rules
 set block [ord::get_db_block]
 set reports $::env(DPFE_BUILD)/reports
+file delete -force $reports/12_route.drc.rpt
 
 # Hold the routed trunk nets, which the router would otherwise rip up and route again
 set trunks [trunk_nets $block]
@@ -21,12 +22,7 @@ detailed_route \
 release_wires $held
 
 # Count what the router left
-set markers 0
-if {[file exists $reports/12_route.drc.rpt]} {
-  set report [open $reports/12_route.drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $report]]
-  close $report
-}
+set markers [route_markers $reports/12_route.drc.rpt]
 puts "flow: detailed routing left $markers markers"
 set antennas [check_antennas -report_file $reports/12_route.antenna.txt]
 if {$antennas > 0} {

@@ -139,9 +139,7 @@ if {[llength $added]} {
       puts "flow: [$net getName] unrouted for the access of $pin"
     }
   }
-  set report [open $reports/12_eco.drc.rpt]
-  set markers [regexp -all -line {^violation type:} [read $report]]
-  close $report
+  set markers [route_markers $reports/12_eco.drc.rpt]
   puts "flow: detailed routing of the change left $markers markers"
 } else {
   puts "flow: nothing changed, so the routed wires stand"
