@@ -52,6 +52,105 @@ foreach net $trunks {
   }
 }
 
+# Block M2 to M4 outside a window of one routing cell around each trunk pin
+# The router takes its guides as a preference only. Routed alone, the trunk nets still
+# joined nearby pins on M2 and M3 and crossed supply straps on M4, beyond the reach that the
+# clock-layer rule allows for pin access. The blockages cover the die less the windows, built
+# strip by strip, and are removed once the trunk nets are routed.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set reach_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set reach_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set die [$block getDieArea]
+set pins {}
+foreach net $trunks {
+  lappend pins {*}[pin_boxes $net]
+}
+
+# Cut each window back to the midline towards every other trunk pin 0.144 um away or more
+# Overlapping windows let a piece run from one pin's window into the next, past the reach of
+# both. A blocked gap of one M2 pitch on the midline keeps them apart. Closer pins, such as
+# the two pins of one buffer, keep a shared window, so that their access stays free.
+set split_gap [dpfe_dbu 0.144]
+set half_gap [dpfe_dbu 0.018]
+set windows {}
+set edges [list [$die yMin] [$die yMax]]
+foreach pin $pins {
+  lassign $pin x0 y0 x1 y1
+  set left [expr {max($x0 - $reach_x, [$die xMin])}]
+  set bottom [expr {max($y0 - $reach_y, [$die yMin])}]
+  set right [expr {min($x1 + $reach_x, [$die xMax])}]
+  set top [expr {min($y1 + $reach_y, [$die yMax])}]
+  foreach other $pins {
+    lassign $other ox0 oy0 ox1 oy1
+    set gap_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
+    set gap_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
+    if {max($gap_x, $gap_y) < $split_gap || $gap_x > 2 * $reach_x || $gap_y > 2 * $reach_y} {
+      continue
+    }
+    if {$gap_x >= $gap_y && $ox0 >= $x1} {
+      set right [expr {min($right, ($x1 + $ox0) / 2 - $half_gap)}]
+    } elseif {$gap_x >= $gap_y} {
+      set left [expr {max($left, ($ox1 + $x0) / 2 + $half_gap)}]
+    } elseif {$oy0 >= $y1} {
+      set top [expr {min($top, ($y1 + $oy0) / 2 - $half_gap)}]
+    } else {
+      set bottom [expr {max($bottom, ($oy1 + $y0) / 2 + $half_gap)}]
+    }
+  }
+  lappend windows [list $left $bottom $right $top]
+  lappend edges $bottom $top
+}
+set edges [lsort -integer -unique $edges]
+set open {}
+set blocked {}
+foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+  set spans {}
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {$y0 <= $bottom && $y1 >= $top} {
+      lappend spans [list $x0 $x1]
+    }
+  }
+  set free {}
+  set x [$die xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {$x0 > $x} {
+      lappend free [list $x $x0]
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if {$x < [$die xMax]} {
+    lappend free [list $x [$die xMax]]
+  }
+
+  # Extend the blocks that go on through this strip and close the others
+  set next {}
+  foreach span $free {
+    dict set next $span [expr {[dict exists $open $span] ? [dict get $open $span] : $bottom}]
+  }
+  dict for {span start} $open {
+    if {![dict exists $next $span]} {
+      lappend blocked [list {*}$span $start $bottom]
+    }
+  }
+  set open $next
+}
+dict for {span start} $open {
+  lappend blocked [list {*}$span $start [lindex $edges end]]
+}
+set blockages {}
+foreach name {M2 M3 M4} {
+  set layer [$tech findLayer $name]
+  foreach box $blocked {
+    lassign $box x0 x1 y0 y1
+    lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+  }
+}
+puts "flow: [llength $windows] pin windows, [llength $blocked] blockages on each of M2 to M4"
+
 # Route the trunk nets on M6 and below
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M6
@@ -59,14 +158,45 @@ detailed_route \
   -output_drc $reports/11_clock_route.drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 bring_back $saved
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Count what the router left
+# Count what the router left, without the blockages
+# The router also marks a wire that comes too close to a blockage, which is no fault once
+# the blockages are gone. Each marked area of the saved route is checked again by a new run.
 set markers [route_markers $reports/11_clock_route.drc.rpt]
-puts "flow: trunk routing left $markers markers"
+puts "flow: trunk routing left $markers markers with the blockages in place"
 if {$markers > 0} {
-  error "flow: the trunk nets do not route clean, see $reports/11_clock_route.drc.rpt"
+  set report [open $reports/11_clock_route.drc.rpt]
+  set pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+  set margin [dpfe_dbu 1.0]
+  set boxes [open $reports/11_clock_route.recheck.boxes w]
+  set count 0
+  foreach {- x0 y0 x1 y1} [regexp -all -inline $pattern [read $report]] {
+    puts $boxes [list [expr {[dpfe_dbu $x0] - $margin}] [expr {[dpfe_dbu $y0] - $margin}] \
+      [expr {[dpfe_dbu $x1] + $margin}] [expr {[dpfe_dbu $y1] + $margin}]]
+    incr count
+  }
+  close $boxes
+  close $report
+  if {$count != $markers} {
+    error "flow: read $count marker areas for $markers markers"
+  }
+  set ::env(DPFE_RECHECK_DB) $::env(DPFE_BUILD)/11_clock_route.recheck.odb
+  set ::env(DPFE_RECHECK_BOXES) $reports/11_clock_route.recheck.boxes
+  set ::env(DPFE_RECHECK_REPORT) $reports/11_clock_route.recheck.rpt
+  file delete -force $::env(DPFE_RECHECK_REPORT)
+  write_db $::env(DPFE_RECHECK_DB)
+  exec openroad -no_init -no_splash -exit $::env(DPFE_ROOT)/flow/clock_recheck.tcl >@ stdout 2>@ stderr
+  file delete $::env(DPFE_RECHECK_DB)
+  set markers [route_markers $::env(DPFE_RECHECK_REPORT)]
+  puts "flow: $markers markers without the blockages"
+}
+if {$markers > 0} {
+  error "flow: the trunk nets do not route clean, see the reports in $reports"
 }
 foreach net $others {
   if {[$net getWire] != "NULL"} {
