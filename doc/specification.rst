@@ -405,7 +405,13 @@ only, and leaf nets may use M2 to M4. The RAM clock pins are balanced with
 the register tree, not put on a separate macro tree.
 
 The trunk nets are routed before the signal nets, in a detailed route of
-their own on their M5 and M6 guides with M6 as the top layer. Their wiring
+their own on their M5 and M6 guides with M6 as the top layer. During that
+route M2 to M4 are blocked except in a window around each trunk pin: the
+pin box grown by one global routing cell (0.57 um), cut back to the
+midline towards any other trunk pin 0.144 um away or more. The router must
+therefore reach M5 within the reach that the clock-layer rule allows, and
+cannot join two pins on a lower layer. The blockages are removed after the
+route, and any router marker is checked again without them. The trunk wiring
 is then held as special wiring while the other nets route around it, in the
 main route and in the change stage on the routed database, and the nets get
 their own wires back before the database is saved. Routed together with the

@@ -177,3 +177,25 @@ file named in the last column.
      - as R3
      - as R3
      - ``c2_clock_first.rst``
+   * - W1
+     - R3b's global route, ``flow/clock_route.tcl`` of ``3c59a29`` with M2 to M4 blocked outside whole pin windows (working tree)
+     - trunk nets routed alone with M2 to M4 blocked outside the pin windows, 0 markers, 26 clock-layer pieces
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers
+     - as R3
+     - as R3
+     - ``c2_clock_first.rst``
+   * - W2
+     - R3b's global route, ``flow/clock_route.tcl`` of ``786f086`` without the second check of markers (working tree)
+     - stopped in the 20th pass of the trunk route with one marker against a blockage, nothing saved
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 router marker (against a blockage)
+     - as R3
+     - as R3
+     - ``c2_clock_first.rst``

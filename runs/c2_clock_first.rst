@@ -154,6 +154,58 @@ parasitics before any repair (R3's stage, after its repairs: +10.7 ps and
 the guides, repairs and hold margins of the global-route stage, on which
 the trunk wires were planned in the first place.
 
+Lower layers blocked outside the pin windows (W1, W2)
+=====================================================
+
+K1 shows the router leaving its M5/M6 guides with nothing in its way, so
+the cause lies in the router: it takes guides as a preference and pays
+less for a short M2 or M3 run than for a via stack up to M5 and back. A
+classification of K1's 105 pieces by their shape supports this. Of the
+105, 36 are via pads at the ends of longer runs. Of the 69 runs, 49 are on
+M2 or M3, nearly all of them 0.6 to 2.7 um long from a pin without
+touching an M5 wire, and 20 on M4: seven join two M5 wires of the net, six
+lead from a pin to an M5 wire, and twelve of the twenty pass under an M5
+supply strap.
+
+The fix takes that freedom away while the trunk nets route alone.
+``flow/clock_route.tcl`` blocks M2 to M4 over the whole die except a
+window around each trunk pin, the pin box grown by one global routing cell
+(0.57 um, the reach of the clock-layer rule), and removes the blockages
+after the route. Trial W1 ran this on R3's global route on 7 threads (53
+min, 28.6 GB): 0 markers and 26 pieces on 21 nets. The lower-layer wire
+of the trunk nets fell from 100/101/109 um on M2/M3/M4 in K1 to
+56/87/87 um. The project's rule check (``make rules-check``) counted the
+same 26, with padding and reserved tracks at 0.
+
+All 26 lie inside the union of the windows, as they must, and none inside
+the window of one pin of their own net. Twelve join two pins of one net
+(a load pair or a delay-chain stage), and fourteen also run into another
+net's window. Windows overlap wherever trunk pins are within 1.14 um of
+each other, which is true of 1,239 pin pairs. In trial W2 each window is
+therefore cut back to the midline towards every other trunk pin 0.144 um
+away or more, with a blocked gap of 36 nm on the midline, so that no piece
+can pass from one window into the next. Closer pins, such as the two pins
+of one buffer, keep a shared window. This gives 2,779 blockages on each
+layer instead of 2,420.
+
+W2 ended its first pass with 48 markers and its tenth with one, an M4
+wire of ``clock_free1`` 0.067 um long too close to a blockage, which the
+router could not clear in later passes::
+
+   violation type: Metal Spacing
+           srcs: obstruction:  obstruction:  obstruction:  net:clock_free1
+           bbox = (177.9850, 68.5440) - (178.0520, 68.5680) on Layer M4
+
+Such a marker goes with the blockages, but the router keeps the shapes it
+started with and cannot check the route again without them. The stage
+therefore saves the route and checks each marked area again in a new run
+of the router's checker (``flow/clock_recheck.tcl``), and fails on any
+marker that remains. On W1's route the marker's area gives 0 markers; with
+an obstruction laid over one of ``clock_free1``'s M4 wires in that area,
+the check gives 7 and the stage fails. W2 was stopped in its 20th pass,
+before the stage could save anything, so its piece count comes from the
+clock-route stage of the release run.
+
 Holding the trunk wires
 =======================
 
