@@ -2,6 +2,7 @@
 
 source $::env(DPFE_ROOT)/flow/util.tcl
 source $::env(DPFE_ROOT)/flow/clock_nets.tcl
+source $::env(DPFE_ROOT)/flow/cover.tcl
 read_db $::env(DPFE_BUILD)/11_groute.odb
 dpfe_rules
 set block [ord::get_db_block]
@@ -55,8 +56,8 @@ foreach net $trunks {
 # Block M2 to M4 outside a window of one routing cell around each trunk pin
 # The router takes its guides as a preference only. Routed alone, the trunk nets still
 # joined nearby pins on M2 and M3 and crossed supply straps on M4, beyond the reach that the
-# clock-layer rule allows for pin access. The blockages cover the die less the windows, built
-# strip by strip, and are removed once the trunk nets are routed.
+# clock-layer rule allows for pin access. The blockages are removed once the trunk nets are
+# routed.
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
@@ -75,7 +76,6 @@ foreach net $trunks {
 set split_gap [dpfe_dbu 0.144]
 set half_gap [dpfe_dbu 0.018]
 set windows {}
-set edges [list [$die yMin] [$die yMax]]
 foreach pin $pins {
   lassign $pin x0 y0 x1 y1
   set left [expr {max($x0 - $reach_x, [$die xMin])}]
@@ -100,52 +100,13 @@ foreach pin $pins {
     }
   }
   lappend windows [list $left $bottom $right $top]
-  lappend edges $bottom $top
 }
-set edges [lsort -integer -unique $edges]
-set open {}
-set blocked {}
-foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
-  set spans {}
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if {$y0 <= $bottom && $y1 >= $top} {
-      lappend spans [list $x0 $x1]
-    }
-  }
-  set free {}
-  set x [$die xMin]
-  foreach span [lsort -integer -index 0 $spans] {
-    lassign $span x0 x1
-    if {$x0 > $x} {
-      lappend free [list $x $x0]
-    }
-    set x [expr {max($x, $x1)}]
-  }
-  if {$x < [$die xMax]} {
-    lappend free [list $x [$die xMax]]
-  }
-
-  # Extend the blocks that go on through this strip and close the others
-  set next {}
-  foreach span $free {
-    dict set next $span [expr {[dict exists $open $span] ? [dict get $open $span] : $bottom}]
-  }
-  dict for {span start} $open {
-    if {![dict exists $next $span]} {
-      lappend blocked [list {*}$span $start $bottom]
-    }
-  }
-  set open $next
-}
-dict for {span start} $open {
-  lappend blocked [list {*}$span $start [lindex $edges end]]
-}
+set blocked [dpfe_cover $die $windows]
 set blockages {}
 foreach name {M2 M3 M4} {
   set layer [$tech findLayer $name]
   foreach box $blocked {
-    lassign $box x0 x1 y0 y1
+    lassign $box x0 y0 x1 y1
     lappend blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
   }
 }

@@ -39,11 +39,11 @@ $(eval $(call backend_stamp,cts,$(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_UTIL) $(B
 $(eval $(call backend_stamp,cts_repair,$(BACKEND_ROOT)/flow/cts_repair.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
 $(eval $(call backend_stamp,shift_hold,$(BACKEND_ROOT)/flow/shift_hold.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,route,$(BACKEND_ROOT)/flow/route.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
-$(eval $(call backend_stamp,clock_route,$(BACKEND_ROOT)/flow/clock_route.tcl $(BACKEND_ROOT)/flow/clock_recheck.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
+$(eval $(call backend_stamp,clock_route,$(BACKEND_ROOT)/flow/clock_route.tcl $(BACKEND_ROOT)/flow/clock_recheck.tcl $(BACKEND_ROOT)/flow/cover.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,detail_route,$(BACKEND_ROOT)/flow/detail_route.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,final,$(BACKEND_ROOT)/flow/final.tcl $(BACKEND_UTIL) $(BACKEND_SDC)))
 $(eval $(call backend_stamp,eco,$(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_spef.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
-$(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC) $(BACKEND_RULES)))
+$(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/cover.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC) $(BACKEND_RULES)))
 
 .PHONY: cts cts-repair shift-hold groute clock-route route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
   check-vt-bad xreset xreset-bad
