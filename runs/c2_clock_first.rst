@@ -185,8 +185,10 @@ each other, which is true of 1,239 pin pairs. In trial W2 each window is
 therefore cut back to the midline towards every other trunk pin 0.144 um
 away or more, with a blocked gap of 36 nm on the midline, so that no piece
 can pass from one window into the next. Closer pins, such as the two pins
-of one buffer, keep a shared window. This gives 2,779 blockages on each
-layer instead of 2,420.
+of one buffer, keep a shared window. W2 laid the blocked area in 2,779
+rectangles on each layer (W1 2,420). The flow now builds it with the
+die-cover procedure that the abstract already used, in 12,754 rectangles
+per layer over exactly the same area.
 
 W2 ended its first pass with 48 markers and its tenth with one, an M4
 wire of ``clock_free1`` 0.067 um long too close to a blockage, which the
