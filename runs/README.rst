@@ -199,3 +199,14 @@ file named in the last column.
      - as R3
      - as R3
      - ``c2_clock_first.rst``
+   * - W3
+     - ``a141335``, clock-route stage of the release build (global route as R3)
+     - trunk nets routed alone with cut pin windows, 0 markers, 3 clock-layer pieces on one net; the detailed route of the rest stopped at 40% of its first pass
+     - +10.7 at global route
+     - 0
+     - not timed after global route
+     - 0
+     - 0 router markers in the trunk route
+     - as R3
+     - as R3
+     - ``c2_clock_first.rst``

@@ -205,8 +205,33 @@ of the router's checker (``flow/clock_recheck.tcl``), and fails on any
 marker that remains. On W1's route the marker's area gives 0 markers; with
 an obstruction laid over one of ``clock_free1``'s M4 wires in that area,
 the check gives 7 and the stage fails. W2 was stopped in its 20th pass,
-before the stage could save anything, so its piece count comes from the
-clock-route stage of the release run.
+before the stage could save anything.
+
+W3 is the clock-route stage of the release build at commit ``a141335``,
+whose global route reproduced R3's (setup +10.7 ps, no overflow). It is W2
+with the second check and the blocked area laid by the die-cover procedure.
+The stage took 52 min on 8 threads (routing 45 min, 28.2 GB at its peak)
+and left 0 markers and 3 pieces on one
+net::
+
+   flow: 1207 pin windows, 12754 blockages on each of M2 to M4
+   flow: trunk routing left 0 markers with the blockages in place
+   flow: clock_trunk has 3 pieces off M5 and M6
+   flow: 3 clock layer pieces on 1 of 224 trunk nets
+
+The three pieces are one M4 jog of 0.12 um with its two via pads, which
+joins two M5 wires of ``clock_trunk`` 1.5 um from its nearest pin, inside
+the window of another net's pin. A window shared by all trunk nets cannot
+stop this. The stage therefore routes every net that still has pieces once
+more, with M2 to M4 blocked outside its own pin windows only and every
+other trunk net held as special wiring (commit ``c079075``). On the flow
+scripts' ``gcd`` with one trunk net forced into that pass, the net was
+routed again with no pieces and the held net came back unchanged. Its
+result on this design comes from the release run.
+
+A detailed route of the rest around W3's held trunk wires was started in
+the same build and stopped at 40% of its first pass (3,803 violations, R3b
+3,704 at 50%), when the second pass made W3's route out of date.
 
 Holding the trunk wires
 =======================
@@ -272,9 +297,7 @@ Not run
 =======
 
 * The detailed route of the rest around the held trunk wires on this design
-  (started, not finished), the change stage and the final stage of the new
-  flow. No whole run of it exists.
-* A cause for the detour class. The next attempts are at the pin: where the
-  trunk buffers stand against the supply stacks and M5 tracks, and how the
-  router chooses the M5 landing from the pin's access points.
+  (started twice, not finished), the change stage and the final stage of
+  the new flow. No whole run of it exists.
+* The second pass of the trunk route on this design.
 * DRC beyond signoff's 113 of 561 windows.
