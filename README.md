@@ -27,8 +27,8 @@ those rows removed gave SIGNOFF PASS (29 passed, record included). The project's
 check still fails on the clock-layer rule (232 pieces), so the block is not
 signed off. That item stands in `signoff/pending` after three attempts. The
 release notes in `doc/` list what 1.0 holds and what is open. The flow at
-the head of `main` routes differently from R3's (see Open below), and has
-not yet been run as a whole.
+the head of `main` routes the clock trunk differently from R3's (see Open
+below), and its release run has not yet finished.
 
 **RTL freeze.** The RTL is frozen at the content of commit `a8341f6`. The
 outline follows from its synthesized netlist and is fixed in the floorplan
@@ -83,11 +83,15 @@ Closed:
 Open:
 - Clock-layer rule: 232 pieces of clock metal off M5 and M6 on R3's final
   database, 114 before the change stage rerouted them. The flow after R3
-  routes the trunk nets first, alone, in a stage of their own, and holds
-  their wires as special wiring while the other nets route, in the main
-  route and in the change stage; the change stage's reroute is gone. The
-  trials on R3's rebuilt route are in `runs/c2_clock_first.rst`. No whole
-  run of this flow has been made yet, so the table above still gives R3.
+  routes the trunk nets first, alone, with M2 to M4 blocked outside a
+  window around each trunk pin, and holds their wires as special wiring
+  while the other nets route, in the main route and in the change stage.
+  On R3's global route the trunk route left 105 pieces without the
+  blockages (K1), 26 with them (W1) and 3 on one net once the windows were
+  cut apart (W3). A second pass for a net that keeps pieces came after W3
+  and has not yet run on the design. The release run of this flow (R4) has
+  not finished, so the table above still gives R3. The trials are in
+  `runs/c2_clock_first.rst`.
 - Hold buffers: 6,846 in R3 against 6,625 in R2. Stitching the chains by
   branch cut the links between branches from 1,215 to 25, but the links
   inside a branch now span leaf and region buffers. Stitching by leaf buffer
