@@ -210,9 +210,8 @@ before the stage could save anything.
 W3 is the clock-route stage of the release build at commit ``a141335``,
 whose global route reproduced R3's (setup +10.7 ps, no overflow). It is W2
 with the second check and the blocked area laid by the die-cover procedure.
-The stage took 52 min on 8 threads (routing 45 min, 28.2 GB at its peak)
-and left 0 markers and 3 pieces on one
-net::
+The stage took 52 min on 8 threads (routing 45 min, 28.2 GB at its
+peak) and left 0 markers and 3 pieces on one net::
 
    flow: 1207 pin windows, 12754 blockages on each of M2 to M4
    flow: trunk routing left 0 markers with the blockages in place
