@@ -212,16 +212,126 @@ proc route_markers {report} {
   return $markers
 }
 
-# Count the pieces on each trunk net, with one routing cell as the reach around a pin
-proc report_clock_layers {trunks} {
-  set grid [[ord::get_db_block] getGCellGrid]
+# Reach of the clock-layer rule around a pin, one global routing cell
+proc routing_reach {block} {
+  set grid [$block getGCellGrid]
   if {$grid == "NULL"} {
     error "flow: the database has no global routing grid"
   }
   set grid_x [$grid getGridX]
   set grid_y [$grid getGridY]
-  set reach_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-  set reach_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  return [list [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}] [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]]
+}
+
+# Every signal net that is not a trunk net
+proc other_nets {block trunks} {
+  set trunk_names {}
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+  }
+  set others {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && ![dict exists $trunk_names [$net getName]]} {
+      lappend others $net
+    }
+  }
+  return $others
+}
+
+# Window of one routing cell around each pin of some trunk nets
+# Each is cut back to the midline towards every other trunk pin 0.144 um away or more,
+# with a blocked gap of one M2 pitch there, since overlapping windows let a piece run from
+# one pin's window into the next, past the reach of both. Closer pins, such as the two pins
+# of one buffer, keep a shared window, so that their access stays free.
+proc pin_windows {nets all_pins reach_x reach_y die} {
+  set split_gap [dpfe_dbu 0.144]
+  set half_gap [dpfe_dbu 0.018]
+  set windows {}
+  foreach net $nets {
+    foreach pin [pin_boxes $net] {
+      lassign $pin x0 y0 x1 y1
+      set left [expr {max($x0 - $reach_x, [$die xMin])}]
+      set bottom [expr {max($y0 - $reach_y, [$die yMin])}]
+      set right [expr {min($x1 + $reach_x, [$die xMax])}]
+      set top [expr {min($y1 + $reach_y, [$die yMax])}]
+      foreach other $all_pins {
+        lassign $other ox0 oy0 ox1 oy1
+        set gap_x [expr {max($ox0 - $x1, $x0 - $ox1)}]
+        set gap_y [expr {max($oy0 - $y1, $y0 - $oy1)}]
+        if {max($gap_x, $gap_y) < $split_gap || $gap_x > 2 * $reach_x || $gap_y > 2 * $reach_y} {
+          continue
+        }
+        if {$gap_x >= $gap_y && $ox0 >= $x1} {
+          set right [expr {min($right, ($x1 + $ox0) / 2 - $half_gap)}]
+        } elseif {$gap_x >= $gap_y} {
+          set left [expr {max($left, ($ox1 + $x0) / 2 + $half_gap)}]
+        } elseif {$oy0 >= $y1} {
+          set top [expr {min($top, ($y1 + $oy0) / 2 - $half_gap)}]
+        } else {
+          set bottom [expr {max($bottom, ($oy1 + $y0) / 2 + $half_gap)}]
+        }
+      }
+      lappend windows [list $left $bottom $right $top]
+    }
+  }
+  return $windows
+}
+
+# Block M2 to M4 over the die less the windows
+proc block_lower_layers {block windows} {
+  set cover [dpfe_cover [$block getDieArea] $windows]
+  set blockages {}
+  foreach name {M2 M3 M4} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach box $cover {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+    }
+  }
+  puts "flow: [llength $windows] pin windows, [llength $cover] blockages on each of M2 to M4"
+  return $blockages
+}
+
+# Count the markers of a trunk route without its blockages
+# The router also marks a wire that comes too close to a blockage, which is no fault once the
+# blockages are gone. It keeps the shapes it started with, even in a later call, so each
+# marked area of the saved route is checked again by a new run of its checker.
+proc trunk_route_markers {report stem} {
+  set markers [route_markers $report]
+  puts "flow: the router left $markers markers with the blockages in place"
+  if {$markers == 0} {
+    return 0
+  }
+  set reports [file dirname $report]
+  set pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+  set margin [dpfe_dbu 1.0]
+  set file [open $report]
+  set boxes [open $reports/$stem.recheck.boxes w]
+  set count 0
+  foreach {- x0 y0 x1 y1} [regexp -all -inline $pattern [read $file]] {
+    puts $boxes [list [expr {[dpfe_dbu $x0] - $margin}] [expr {[dpfe_dbu $y0] - $margin}] \
+      [expr {[dpfe_dbu $x1] + $margin}] [expr {[dpfe_dbu $y1] + $margin}]]
+    incr count
+  }
+  close $boxes
+  close $file
+  if {$count != $markers} {
+    error "flow: read $count marker areas for $markers markers"
+  }
+  set ::env(DPFE_RECHECK_DB) $::env(DPFE_BUILD)/$stem.recheck.odb
+  set ::env(DPFE_RECHECK_BOXES) $reports/$stem.recheck.boxes
+  set ::env(DPFE_RECHECK_REPORT) $reports/$stem.recheck.rpt
+  file delete -force $::env(DPFE_RECHECK_REPORT)
+  write_db $::env(DPFE_RECHECK_DB)
+  exec openroad -no_init -no_splash -exit $::env(DPFE_ROOT)/flow/clock_recheck.tcl >@ stdout 2>@ stderr
+  file delete $::env(DPFE_RECHECK_DB)
+  set markers [route_markers $::env(DPFE_RECHECK_REPORT)]
+  puts "flow: $markers markers without the blockages"
+  return $markers
+}
+
+# Count the pieces on each trunk net, with one routing cell as the reach around a pin
+proc report_clock_layers {trunks} {
+  lassign [routing_reach [ord::get_db_block]] reach_x reach_y
   set total 0
   set nets 0
   foreach net $trunks {

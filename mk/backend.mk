@@ -40,12 +40,13 @@ $(eval $(call backend_stamp,cts_repair,$(BACKEND_ROOT)/flow/cts_repair.tcl $(BAC
 $(eval $(call backend_stamp,shift_hold,$(BACKEND_ROOT)/flow/shift_hold.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,route,$(BACKEND_ROOT)/flow/route.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
 $(eval $(call backend_stamp,clock_route,$(BACKEND_ROOT)/flow/clock_route.tcl $(BACKEND_ROOT)/flow/clock_recheck.tcl $(BACKEND_ROOT)/flow/cover.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
+$(eval $(call backend_stamp,clock_again,$(BACKEND_ROOT)/flow/clock_again.tcl $(BACKEND_ROOT)/flow/clock_recheck.tcl $(BACKEND_ROOT)/flow/cover.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,detail_route,$(BACKEND_ROOT)/flow/detail_route.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,final,$(BACKEND_ROOT)/flow/final.tcl $(BACKEND_UTIL) $(BACKEND_SDC)))
 $(eval $(call backend_stamp,eco,$(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_spef.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/cover.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC) $(BACKEND_RULES)))
 
-.PHONY: cts cts-repair shift-hold groute clock-route route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
+.PHONY: cts cts-repair shift-hold groute clock-route clock-again route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
   check-vt-bad xreset xreset-bad
 
 cts: $(BACKEND_BUILD)/9_cts.odb
@@ -72,8 +73,13 @@ clock-route: $(BACKEND_BUILD)/11_clock_route.odb
 $(BACKEND_BUILD)/11_clock_route.odb: $(BACKEND_BUILD)/11_groute.odb $(BACKEND_BUILD)/stamps/clock_route.sum
 	$(call backend_stage,clock_route)
 
+# Trunk nets that kept pieces off M5 and M6 route once more, each with its own windows only
+clock-again: $(BACKEND_BUILD)/11_clock_again.odb
+$(BACKEND_BUILD)/11_clock_again.odb: $(BACKEND_BUILD)/11_clock_route.odb $(BACKEND_BUILD)/stamps/clock_again.sum
+	$(call backend_stage,clock_again)
+
 route: $(BACKEND_BUILD)/12_route_unfilled.odb
-$(BACKEND_BUILD)/12_route_unfilled.odb: $(BACKEND_BUILD)/11_clock_route.odb $(BACKEND_BUILD)/stamps/detail_route.sum
+$(BACKEND_BUILD)/12_route_unfilled.odb: $(BACKEND_BUILD)/11_clock_again.odb $(BACKEND_BUILD)/stamps/detail_route.sum
 	$(call backend_stage,detail_route)
 
 # Change stage on the routed wires: shift-mode hold with extracted wires, then fill
