@@ -411,12 +411,17 @@ pin box grown by one global routing cell (0.57 um), cut back to the
 midline towards any other trunk pin 0.144 um away or more. The router must
 therefore reach M5 within the reach that the clock-layer rule allows, and
 cannot join two pins on a lower layer. The blockages are removed after the
-route, and any router marker is checked again without them. The trunk wiring
-is then held as special wiring while the other nets route around it, in the
-main route and in the change stage on the routed database, and the nets get
-their own wires back before the database is saved. Routed together with the
-signal nets, the trunk nets were ripped up and routed again with them, and
-took short M7 jogs where M6 was busy.
+route, and any router marker is checked again without them. A net that
+still has pieces off M5 and M6 is then routed once more in a stage of its
+own, with only its own windows open and the other trunk nets held.
+
+The trunk wiring is then held as special wiring while the other nets route
+around it, in the main route and in the change stage on the routed
+database, and the nets get their own wires back before the database is
+saved. Those routes take the pin access found before the nets are held,
+because the router crashed while it wrote access points back beside held
+nets. Routed together with the signal nets, the trunk nets were ripped up
+and routed again with them, and took short M7 jogs where M6 was busy.
 
 Clock gates (``ICGx1_ASAP7_75t_L``, with ``SE`` from ``scan_en``) stop the
 correlation lanes, the gain position pipeline and the statistics pipeline

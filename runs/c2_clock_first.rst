@@ -221,16 +221,59 @@ peak) and left 0 markers and 3 pieces on one net::
 The three pieces are one M4 jog of 0.12 um with its two via pads, which
 joins two M5 wires of ``clock_trunk`` 1.5 um from its nearest pin, inside
 the window of another net's pin. A window shared by all trunk nets cannot
-stop this. The stage therefore routes every net that still has pieces once
-more, with M2 to M4 blocked outside its own pin windows only and every
-other trunk net held as special wiring (commit ``c079075``). On the flow
-scripts' ``gcd`` with one trunk net forced into that pass, the net was
-routed again with no pieces and the held net came back unchanged. Its
-result on this design comes from the release run.
+stop this, so every net that still has pieces is routed once more, with M2
+to M4 blocked outside its own pin windows only and every other trunk net
+held as special wiring.
 
-A detailed route of the rest around W3's held trunk wires was started in
-the same build and stopped at 40% of its first pass (3,803 violations, R3b
-3,704 at 50%), when the second pass made W3's route out of date.
+The first form of that pass, inside the clock-route stage (commit
+``c079075``), changed nothing: ``clock_trunk`` came back with the same jog
+and one via more. The router keeps the blockages that it started with,
+even in a later call in the same session, and so routed the net again
+through the first pass's windows. The pass is therefore a stage of its
+own, ``flow/clock_again.tcl``, between the trunk route and the detailed
+route of the rest. Run on the release build's trunk route (trial W4), it
+first crashed (signal 11) after routing the net, while the router wrote
+its access points back to the database::
+
+   2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+   3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+With ``-no_pin_access``, which takes the access points that the first
+pass wrote for the same placement, it routed ``clock_trunk`` in about
+2 min with 0 markers::
+
+   flow: 1 trunk nets to route again
+   flow: clock_trunk routed again
+   flow: 7 pin windows, 22 blockages on each of M2 to M4
+   flow: the router left 0 markers with the blockages in place
+   flow: 0 clock layer pieces on 0 of 224 trunk nets
+
+The project's rule check on that database agrees::
+
+   check_rules: clock layers:    0 violations
+   check_rules: padding:         0 violations
+   check_rules: reserved tracks: 0 violations
+   check_rules: PASS
+
+The crash concerns the detailed route of the rest and the change stage
+too, since both hold the trunk nets. On the same database, a route of 20
+signal nets beside the 224 held trunk nets crashed in the same place with
+pin access, and routed all 20 with 0 markers with ``-no_pin_access``. The
+detailed route of the rest now takes the access points that the trunk
+route wrote for every pin of the same placement. A ``pin_access`` call in
+the same session before the hold is no way round it, since the router keeps
+the state of its first initialisation: that test ran far slower (27 GB
+against 5 GB) and had 4 markers at 80% of its first pass when it was
+stopped. The change stage places new buffers, whose pins need access
+points, so it needs its pin access in a session of its own before the
+hold. That is not done yet, and the change stage as committed is expected
+to crash in the same place.
+
+Detailed routes of the rest around the held trunk wires were started twice
+in the release build, after W3 and after ``c079075``, and stopped at 40%
+of the first pass (3,803 violations, R3b 3,704 at 50%) and soon after its
+start, each time because the trunk route had changed. Given the crash
+above, neither could have saved its route.
 
 Holding the trunk wires
 =======================
@@ -298,5 +341,9 @@ Not run
 * The detailed route of the rest around the held trunk wires on this design
   (started twice, not finished), the change stage and the final stage of
   the new flow. No whole run of it exists.
-* The second pass of the trunk route on this design.
+* The second pass as a stage of the make flow (W4 ran its script by hand
+  on the release build's trunk route), and the detailed route of the rest
+  with the trunk route's access points, on the whole design (tested on 20
+  signal nets only).
+* The change stage's pin access in a session of its own before the hold.
 * DRC beyond signoff's 113 of 561 windows.

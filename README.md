@@ -84,14 +84,20 @@ Open:
 - Clock-layer rule: 232 pieces of clock metal off M5 and M6 on R3's final
   database, 114 before the change stage rerouted them. The flow after R3
   routes the trunk nets first, alone, with M2 to M4 blocked outside a
-  window around each trunk pin, and holds their wires as special wiring
-  while the other nets route, in the main route and in the change stage.
-  On R3's global route the trunk route left 105 pieces without the
-  blockages (K1), 26 with them (W1) and 3 on one net once the windows were
-  cut apart (W3). A second pass for a net that keeps pieces came after W3
-  and has not yet run on the design. The release run of this flow (R4) has
-  not finished, so the table above still gives R3. The trials are in
-  `runs/c2_clock_first.rst`.
+  window around each trunk pin, routes a net that keeps pieces once more
+  with only its own windows open, and holds the trunk wires as special
+  wiring while the other nets route, in the main route and in the change
+  stage. On R3's global route the trunk route left 105 pieces without the
+  blockages (K1), 26 with them (W1), 3 on one net once the windows were
+  cut apart (W3) and 0 after the second pass (W4, rule check PASS on that
+  database). The detailed route of the rest around the held wires has not
+  yet run whole on the design. A route beside held nets crashed while it
+  wrote access points back, so the main route takes the trunk route's
+  access points; the change stage, which needs pin access for its new
+  buffers, still runs it beside the held nets and is expected to crash
+  until its pin access moves to a session of its own. The release run of
+  this flow (R4) has not finished, so the table above still gives R3. The
+  trials are in `runs/c2_clock_first.rst`.
 - Hold buffers: 6,846 in R3 against 6,625 in R2. Stitching the chains by
   branch cut the links between branches from 1,215 to 25, but the links
   inside a branch now span leaf and region buffers. Stitching by leaf buffer
