@@ -43,7 +43,7 @@ $(eval $(call backend_stamp,clock_route,$(BACKEND_ROOT)/flow/clock_route.tcl $(B
 $(eval $(call backend_stamp,clock_again,$(BACKEND_ROOT)/flow/clock_again.tcl $(BACKEND_ROOT)/flow/clock_recheck.tcl $(BACKEND_ROOT)/flow/cover.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,detail_route,$(BACKEND_ROOT)/flow/detail_route.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_RULES)))
 $(eval $(call backend_stamp,final,$(BACKEND_ROOT)/flow/final.tcl $(BACKEND_UTIL) $(BACKEND_SDC)))
-$(eval $(call backend_stamp,eco,$(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_spef.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
+$(eval $(call backend_stamp,eco,$(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_spef.tcl $(BACKEND_ROOT)/flow/eco_route.tcl $(BACKEND_ROOT)/flow/locked.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/cover.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC) $(BACKEND_RULES)))
 
 .PHONY: cts cts-repair shift-hold groute clock-route clock-again route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
@@ -87,6 +87,7 @@ eco: $(BACKEND_BUILD)/12_route.odb
 $(BACKEND_BUILD)/12_route.odb: $(BACKEND_BUILD)/12_route_unfilled.odb $(BACKEND_BUILD)/stamps/eco.sum
 	$(call backend_stage,eco_spef)
 	$(call backend_stage,eco)
+	$(call backend_stage,eco_route)
 
 final: $(BACKEND_BUILD)/13_final.odb
 $(BACKEND_BUILD)/13_final.odb: $(BACKEND_BUILD)/12_route.odb $(BACKEND_BUILD)/stamps/final.sum
