@@ -265,9 +265,12 @@ the same session before the hold is no way round it, since the router keeps
 the state of its first initialisation: that test ran far slower (27 GB
 against 5 GB) and had 4 markers at 80% of its first pass when it was
 stopped. The change stage places new buffers, whose pins need access
-points, so it needs its pin access in a session of its own before the
-hold. That is not done yet, and the change stage as committed is expected
-to crash in the same place.
+points, so it now ends with ``pin_access`` before any net is held and saves
+its database, and ``flow/eco_route.tcl`` routes the change in a session of
+its own with the trunk nets held and ``-no_pin_access``. On R3b's routed
+database with no new buffer, that script held and released the trunk nets
+(114 pieces before and after), filled and saved the layout. Its route of
+changed nets has not run.
 
 Detailed routes of the rest around the held trunk wires were started twice
 in the release build, after W3 and after ``c079075``, and stopped at 40%
@@ -345,5 +348,6 @@ Not run
   on the release build's trunk route), and the detailed route of the rest
   with the trunk route's access points, on the whole design (tested on 20
   signal nets only).
-* The change stage's pin access in a session of its own before the hold.
+* The change stage as split into ``flow/eco.tcl`` and ``flow/eco_route.tcl``,
+  with new buffers to route.
 * DRC beyond signoff's 113 of 561 windows.

@@ -93,9 +93,9 @@ Open:
   database). The detailed route of the rest around the held wires has not
   yet run whole on the design. A route beside held nets crashed while it
   wrote access points back, so the main route takes the trunk route's
-  access points; the change stage, which needs pin access for its new
-  buffers, still runs it beside the held nets and is expected to crash
-  until its pin access moves to a session of its own. The release run of
+  access points, and the change stage finds the access of its new buffers
+  before the hold and routes in a session of its own (not yet run with new
+  buffers). The release run of
   this flow (R4) has not finished, so the table above still gives R3. The
   trials are in `runs/c2_clock_first.rst`.
 - Hold buffers: 6,846 in R3 against 6,625 in R2. Stitching the chains by
