@@ -211,7 +211,7 @@ file named in the last column.
      - as R3
      - ``c2_clock_first.rst``
    * - W4
-     - W3's build after ``c079075``, ``flow/clock_again.tcl`` as committed in the next commit, run by hand
+     - W3's build after ``c079075``, ``flow/clock_again.tcl`` of ``f5d4a39`` run by hand
      - second pass of the trunk route for ``clock_trunk``, 0 markers, 0 clock-layer pieces (rule check PASS); the first try crashed writing access points
      - not timed
      - not timed
