@@ -38,7 +38,7 @@ set_dont_touch [get_cells $clock_cells]
 
 set existing [dict create]
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 
 # Route with the flow's layer ranges and adjustments
@@ -46,9 +46,22 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M6-M7 0.40
 
-# Repair shift-mode hold at both corners with new buffers, and place only those
+# Repair slew and capacitance on the extracted wires, then shift-mode hold at both corners,
+# and place only the new and resized cells
+# Global route's repair judged estimated wires with a margin of 10%; a long net from a weak
+# driver can still come out over the limit once extracted (run R4: one scan flop's output at
+# 320.5 ps against 320). The same margin is kept here, on the extracted wires.
 global_route -start_incremental
 with_cells_locked {
+  repair_design -slew_margin 10 -cap_margin 10
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name] && [[$inst getMaster] getName] ne [dict get $existing $name]} {
+      lappend resized $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
   repair_timing -hold -hold_margin 10 -allow_setup_violations
   rules_padding
   detailed_placement
@@ -59,12 +72,12 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-puts "flow: [llength $added] hold buffers added on the routed database"
+puts "flow: [llength $added] buffers added and [llength $resized] cells resized on the routed database"
 check_placement -verbose
 
-# Drop the wires of every net on a new buffer, so that those nets are routed afresh
+# Drop the wires of every net on a new or resized cell, so that those nets are routed afresh
 set changed [dict create]
-foreach inst $added {
+foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -79,16 +92,16 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/12_eco.congestion.rpt
-puts "flow: [dict size $changed] nets to route again for hold"
+puts "flow: [dict size $changed] nets to route again"
 
 # Find the pin access of the new buffers, and save the change for its route
-# The route runs in a session of its own with the trunk nets held, and takes these access
-# points. With pin access run beside the held nets, the router crashed (signal 11) while it
+# The route runs in a session of its own and takes these access points. With pin access run
+# in the route's session beside held special wiring, the router crashed (signal 11) while it
 # wrote the access points back, and a router started earlier in the same session keeps the
 # state it first read.
 pin_access
 set names [open $build/12_eco.added w]
-foreach inst $added {
+foreach inst [concat $added $resized] {
   puts $names [$inst getName]
 }
 close $names

@@ -14,54 +14,53 @@ set names [open $build/12_eco.added]
 set added [split [string trim [read $names]] \n]
 close $names
 source $::env(FASTROUTE_TCL)
-
-# Hold the trunk nets as routed in the main route
-# The router sweeps the whole die even for a few changed nets, and would rip them up.
 set trunks [trunk_nets $block]
-set held [hold_wires $trunks]
 
-# Route the changed nets, and repeat once a pin has no access point
+# Route the changed nets with the trunk nets as ordinary routed nets, and repeat once a pin
+# has no access point
+# The router keeps every routed wire and rips up only the nets at its markers. The main route
+# held the trunk nets as special wiring, and the router does not judge corner spacing between
+# its wires and special wiring: run R4's first layout had 15 M3 corner-spacing faults, each
+# between a signal wire and a trunk net's pin stack, that the router's own check found once the
+# trunk nets were ordinary nets again. So this route runs even when nothing changed, and its
+# first pass finds and repairs those faults. A trunk net that the router rips up at such a
+# fault is rerouted there; report_clock_layers below counts any piece that leaves M5 and M6.
 # An untouched net can stop the router with DRT-1231, so its wires are removed as well and
 # the router runs again with its guides.
-set markers 0
-if {[llength $added]} {
-  set attempts 3
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $reports/12_eco.drc.rpt \
-        -no_pin_access \
-        -drc_report_iter_step 5 \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$log\n$message"]
-    if {![llength $pins] || $attempt == $attempts} {
-      error "flow: detailed routing stopped: $message"
-    }
-    foreach {- pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst == "NULL"} {
-        error "flow: DRT-1231 names $pin, which is not in the block"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "flow: [$net getName] unrouted for the access of $pin"
-    }
+puts "flow: [llength $added] cells changed by the change stage"
+set attempts 3
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/12_eco.drc.rpt \
+      -no_pin_access \
+      -drc_report_iter_step 5 \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
   }
-  set markers [route_markers $reports/12_eco.drc.rpt]
-  puts "flow: detailed routing of the change left $markers markers"
-} else {
-  puts "flow: nothing changed, so the routed wires stand"
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$log\n$message"]
+  if {![llength $pins] || $attempt == $attempts} {
+    error "flow: detailed routing stopped: $message"
+  }
+  foreach {- pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst == "NULL"} {
+      error "flow: DRT-1231 names $pin, which is not in the block"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "flow: [$net getName] unrouted for the access of $pin"
+  }
 }
-release_wires $held
+set markers [route_markers $reports/12_eco.drc.rpt]
+puts "flow: detailed routing of the change left $markers markers"
 set antennas [check_antennas -report_file $reports/12_eco.antenna.txt]
 if {$antennas > 0} {
   error "flow: $antennas nets break the antenna rules"
