@@ -1,6 +1,123 @@
-=======================
-Release notes, dpfe 1.0
-=======================
+===================
+Release notes, dpfe
+===================
+
+dpfe 1.1
+========
+
+Release 1.1 closes the clock-layer rule that kept 1.0 from sign-off. The RTL
+is unchanged (frozen at the content of commit ``a8341f6``), and so are the
+outline, the floorplan, the supply grid, the constraints and every stage up
+to global routing. What changed is how the clock trunk is routed and what
+the change stage on the routed database does.
+
+What changed
+------------
+
+* The 224 trunk nets (clock nets above the last buffer level) are routed
+  first and alone, on their global-route guides (M5 and M6) with M6 as the
+  top layer, and with M2 to M4 blocked outside a window around each trunk
+  pin (``flow/clock_route.tcl``). A net that keeps pieces off M5 and M6 is
+  routed once more with only its own windows open
+  (``flow/clock_again.tcl``).
+* The other nets are routed around the trunk wires, which are held as
+  special wiring so that the router neither rips them up nor reroutes them
+  (``flow/detail_route.tcl``).
+* The change stage no longer reroutes clock nets. It repairs slew and
+  capacitance on the extracted wires as well as shift-mode hold, and its
+  route runs with the trunk nets as ordinary nets, so that the router's
+  check sees corner spacing between them and the signal wires, which it
+  does not judge against held wiring (``flow/eco.tcl``,
+  ``flow/eco_route.tcl``).
+* ``scripts/drc_windows.py`` counts the DRC windows that signoff's draws
+  have covered.
+
+The trials behind these changes are in the C2 record, the release run in
+the R4 record (``runs/``).
+
+What 1.1 is
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - commit
+     - the commit that adds these notes. Its RTL, constraints and layout
+       stages are those of ``025a057``. Later commits changed only
+       documents, run records and ``scripts/drc_windows.py``, which the
+       flow does not use.
+   * - release run
+     - R4, ``make signoff`` in a clean clone of ``fead073``, resumed at the
+       change stage after ``146343d`` and ``025a057`` were pulled in (the
+       stages before it have the same files in both)
+   * - verdict of ``signoff``
+     - SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults), in ``make signoff``
+   * - ``signoff run --release``
+     - SIGNOFF PASS on the same build, with the same figures
+   * - project's own checks
+     - all pass (``signoff: 0 of 16 parts failed``); the routed-database rule check finds 0 clock-layer pieces, 0 padding and 0 reserved-track violations
+
+R4 against R3
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R3 (1.0)
+     - R4 (1.1)
+   * - clock-layer pieces on the final database
+     - 232 (114 before the change stage)
+     - 0 (0 before the change stage)
+   * - padding / reserved-track violations
+     - 0 / 0
+     - 0 / 0
+   * - setup WNS, SS, extracted
+     - +38.7 ps
+     - +34.9 ps
+   * - hold WNS, FF
+     - +7.7 ps
+     - +6.7 ps (both modes)
+   * - router markers
+     - 0
+     - 0
+   * - signed off
+     - no (clock-layer rule open)
+     - yes
+
+Rebuilding it
+-------------
+
+In a clean checkout of the release commit, ``make signoff`` rebuilds
+everything, as for 1.0. R4's first pass took 3 h 26 min on 8 threads on this
+machine, with a peak of 37.6 GB in detailed routing; the resumed part took
+1 h 20 min, so a whole run without a stop takes about 3 h 30 min on this
+machine. Machines of this kind differ: R3's rebuild in the C2 record took
+twice R3's time in detailed routing. Keep the build under ``/var/cache`` so
+that a stopped run resumes from its last saved stage. The hand-off list is
+1.0's.
+
+Open items
+----------
+
+Nothing in ``signoff/pending``. What stays open outside the sign-off:
+
+* DRC: signoff's default draw and six more seeds passed with 0 markers on
+  317 of the die's 561 windows (56.5%); the other 244, mostly over and
+  between the RAMs where few signal wires run, were not checked.
+* Figures that rest on the RAMs' typical-only views (every path through a
+  RAM, the power and the drop) are estimates.
+* Hold buffers: R3's 6,846 were not reduced; stitching the chains by leaf
+  buffer after the tree was not tried.
+* Flat timing with two copies at the ISP top was not run.
+* R4 was resumed at the change stage after a fix; a whole run of the
+  release commit without a stop was not made.
+
+dpfe 1.0
+========
+
 
 Release 1.0 is the first hand-off of ``dpfe`` to chip integration. It holds
 the RTL frozen at the content of commit ``a8341f6``, the flow that builds
@@ -8,7 +125,7 @@ the block from that RTL to GDS and the hand-off views, and the record of the
 run that judged it.
 
 What 1.0 is
-===========
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +149,7 @@ What 1.0 is
      - no, because the clock-layer rule is open; ``signoff run --release`` was therefore not run
 
 Rebuilding it
-=============
+-------------
 
 In a clean checkout of the release commit on a machine with the tools that
 the README lists, run::
@@ -48,7 +165,7 @@ project's own checks. R3 took 4 h 19 min on 8 threads, with a peak of about
 detailed route beside it. ``make views`` stops after the views.
 
 Hand-off list
-=============
+-------------
 
 All of these are built, never committed, under ``build/flow``:
 
@@ -80,7 +197,7 @@ All of these are built, never committed, under ``build/flow``:
      - ``scripts/check_rules.tcl`` (``make rules-check ODB=...``)
 
 Open items
-==========
+----------
 
 1.0 is not signed off. What stays open:
 

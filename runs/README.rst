@@ -221,3 +221,25 @@ file named in the last column.
      - as R3
      - as R3
      - ``c2_clock_first.rst``
+   * - R4a
+     - ``fead073`` (RTL of ``a8341f6``), whole ``make signoff`` from a clean clone
+     - final, GDS, views and the whole sign-off run; SIGNOFF FAIL on one slew (320.5 ps) and 15 M3 corner-spacing faults at the held trunk wires
+     - +34.9 after extraction
+     - 0
+     - +9.5 ps at FF
+     - 0
+     - 15 corner-spacing faults in signoff's routing check, 4 M3.S.6 in its DRC draw
+     - 102,326
+     - 14,746.9 (signoff's count)
+     - ``r4_release.rst``
+   * - R4
+     - R4a's clone resumed at the change stage with the flow of ``146343d`` and the pending list of ``025a057``
+     - final, GDS, views, SIGNOFF PASS with and without ``--release``, all own checks pass, clock layers 0
+     - +34.9 after extraction (signoff: +34.9)
+     - 0
+     - +6.7 ps at FF in both modes (signoff)
+     - 0
+     - 0 router markers; signoff DRC passed on 113 of 561 windows
+     - 102,333
+     - 14,748.2 (signoff's count)
+     - ``r4_release.rst``

@@ -124,8 +124,8 @@ the same 105 pieces, with padding and reserved tracks at 0::
    check_rules: padding:         0 violations
    check_rules: reserved tracks: 0 violations
 
-No new layout picture is committed, since no trial reached a final layout;
-``runs/layout.png`` stays R3's. The M7 class is
+No new layout picture was committed for these trials, since none reached
+a final layout; ``runs/layout.png`` stayed R3's until run R4. The M7 class is
 gone, because a route of the trunk nets alone can be held to M6. The
 detours are not: with no signal wire anywhere on the die, the router still
 leaves the M5/M6 guides within about a micron of 65 pins (a median of

@@ -11,53 +11,54 @@ each frame end, to the autofocus processor. It is implemented flat on ASAP7 at
 
 ![Routed layout](runs/layout.png)
 
-The picture is the final layout of run R3 (see `runs/`): RAMs in amber along
+The picture is the final layout of run R4 (see `runs/`): RAMs in amber along
 the north edge, logic in grey, M5 to M7 wires in red, green and violet, the
 M8 and M9 supply mesh in blue and grey.
 
 ## Status
 
-**Not signed off.** Release 1.0 is the block as run R3 built it: one `make
-signoff` from a clean clone of commit `e76d08c`, with `flow/eco.tcl` of
-`d56ddee` pulled in before the change stage ran. The `signoff` command
-passed every check in both modes at SS, TT and FF; its verdict was SIGNOFF
-FAIL only because `signoff/pending` still held rows for shift-mode hold and
-static drop, which R3 closed. A second `signoff run` on R3's layout with
-those rows removed gave SIGNOFF PASS (29 passed, record included). The project's routed-database rule
-check still fails on the clock-layer rule (232 pieces), so the block is not
-signed off. That item stands in `signoff/pending` after three attempts. The
-release notes in `doc/` list what 1.0 holds and what is open. The flow at
-the head of `main` routes the clock trunk differently from R3's (see Open
-below), and its release run has not yet finished.
+**Signed off (release 1.1).** Release 1.1 is the block as run R4 built it:
+one `make signoff` in a clean clone of commit `fead073`, resumed at the
+change stage after `146343d` (the change stage's slew repair and its route
+with the trunk nets as ordinary nets) and `025a057` (the emptied pending
+list) were pulled in; the stages before the change stage have the same
+files in all three. The `signoff` command gave SIGNOFF PASS (29 passed),
+`signoff run signoff/dpfe.toml --release` on the same build gave SIGNOFF
+PASS, and all of the project's own checks passed, the routed-database rule
+check with 0 clock-layer pieces, 0 padding and 0 reserved-track
+violations. `signoff/pending` is empty. The release notes in `doc/` list
+what 1.1 changed and what stays open; the run is recorded in
+`runs/r4_release.rst`.
 
 **RTL freeze.** The RTL is frozen at the content of commit `a8341f6`. The
 outline follows from its synthesized netlist and is fixed in the floorplan
 settings: core 324.54 by 162.27 um, die 328.86 by 164.43 um, 54,074 um2,
 which the locked limits now hold as a goal.
 
-Each figure below names its run. R3 ran at commit `e76d08c`, with
-`flow/eco.tcl` of `d56ddee`; CI1 ran `.ci/run` at commit `795416f`.
+Each figure below names its run. R4 ran at commit `fead073`, resumed at
+the change stage with the flow of `025a057`; CI1 ran `.ci/run` at commit
+`795416f`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 2.0 photosites per cycle | 2.000 | R3, signoff bench `workload` |
-| Image latency | constant, at most 7 cycles | 7 in all runs | R3, signoff bench and goals |
-| Setup, `pix_clk` 1.1 GHz, SS, extracted | no violation | +38.7 ps, TNS 0 | R3, signoff |
-| Hold, functional, SS/TT/FF | no violation | +18.5 / +12.1 / +7.7 ps | R3, signoff |
-| Hold, shift, SS/TT/FF | no violation | +18.5 / +11.9 / +7.7 ps | R3, signoff |
-| Clock skew / insertion, `pix_clk` | 80 / 350 ps at every corner | 60.7 / 306.6 ps at SS (38.7 / 233.0 TT, 30.7 / 191.0 FF) | R3, `make check-clocks` |
-| Clock skew / insertion, `af_clk` | 80 / 350 ps at every corner | 9.4 / 136.9 ps at SS (7.7 / 100.8 TT, 7.4 / 81.1 FF) | R3, `make check-clocks` |
-| Static IR drop | 3% per rail | 1.76% VDD, 1.59% VSS, fed at the M9 strap ends | R3, signoff |
-| Manufacturability rules | zero violations on the routed database | clock layers 232 (114 before the change stage), padding 0, reserved tracks 0 | R3, `make rules-check-final` (open) |
-| DRC, LVS, routing, antenna | signoff's checks | DRC (113 of 561 windows), LVS and routing pass; the kit has no antenna rules | R3, signoff |
-| Starting utilization | 52% | 51.93% | R3, `make check-floorplan` |
-| Outline | 2:1, die 54,070 to 54,080 um2 | 54,074 um2 | R3, signoff goals |
-| Macro area | holds all eight RAMs (13,310 um2) | 13,310.6 um2 | R3 |
-| SLVT share | at most 28% of instances | 3.3% | R3, `make check-vt` |
-| Instances | about 96,000 planned after trial synthesis (first estimate 48,000) | 96,669 synthesized, 102,321 placed | R3, signoff |
-| Power, workload | not limited | 82.2 mW, an estimate (typical-only RAM views) | R3, signoff |
-| Coverage | 90% of lines and branches | 99.87% and 99.84% | R3, signoff coverage (also in CI) |
-| Mutants | 85% and 70% caught | 93.3% and 95.0% | R3, signoff mutants |
+| Throughput | at least 2.0 photosites per cycle | 2.000 | R4, signoff bench `workload` |
+| Image latency | constant, at most 7 cycles | 7 in all runs | R4, signoff bench and goals |
+| Setup, `pix_clk` 1.1 GHz, SS, extracted | no violation | +34.9 ps, TNS 0 | R4, signoff |
+| Hold, functional, SS/TT/FF | no violation | +21.2 / +15.3 / +6.7 ps | R4, signoff |
+| Hold, shift, SS/TT/FF | no violation | +21.2 / +12.9 / +6.7 ps | R4, signoff |
+| Clock skew / insertion, `pix_clk` | 80 / 350 ps at every corner | 61.0 / 303.8 ps at SS (36.8 / 230.5 TT, 27.8 / 188.9 FF) | R4, `make check-clocks` |
+| Clock skew / insertion, `af_clk` | 80 / 350 ps at every corner | 10.2 / 137.0 ps at SS (8.7 / 100.9 TT, 8.0 / 81.3 FF) | R4, `make check-clocks` |
+| Static IR drop | 3% per rail | 1.77% VDD, 1.58% VSS, fed at the M9 strap ends | R4, signoff |
+| Manufacturability rules | zero violations on the routed database | clock layers 0, padding 0, reserved tracks 0 | R4, `make rules-check-final` |
+| DRC, LVS, routing, antenna | signoff's checks | DRC (113 of 561 windows in signoff's draw; 317 of 561 windows over seven draws, 0 markers), LVS and routing pass; the kit has no antenna rules | R4, signoff |
+| Starting utilization | 52% | 51.93% | R4, `make check-floorplan` |
+| Outline | 2:1, die 54,070 to 54,080 um2 | 54,074 um2 | R4, signoff goals |
+| Macro area | holds all eight RAMs (13,310 um2) | 13,310.6 um2 | R4 |
+| SLVT share | at most 28% of instances | 3.3% | R4, `make check-vt` |
+| Instances | about 96,000 planned after trial synthesis (first estimate 48,000) | 96,669 synthesized, 102,333 placed | R4, signoff |
+| Power, workload | not limited | 82.2 mW, an estimate (typical-only RAM views) | R4, signoff |
+| Coverage | 90% of lines and branches | 99.87% and 99.84% | R4, signoff coverage (also in CI) |
+| Mutants | 85% and 70% caught | 93.3% and 95.0% | R4, signoff mutants |
 | CI time | about 20 minutes | 19 min 15 s | CI1, `.ci/run` in a clean clone |
 
 The planned size was corrected from about 48,000 to 96,000 cells after
@@ -68,43 +69,41 @@ trial synthesis at `SHIFTS` 24, and no function was cut.
 Closed:
 - Specification, reference model, RTL and a self-checking testbench, passing
   on the RTL and on the final netlist (signoff gatesim).
-- Every `signoff` check in R3: setup and hold in both modes at three
-  corners, static drop, crossings, equivalence, electrical, parasitics,
-  clocks, port budgets, power grid, routing, DRC on signoff's windows, LVS.
+- Every `signoff` check in R4, with and without `--release`: setup and hold
+  in both modes at three corners, static drop, crossings, equivalence,
+  electrical, parasitics, clocks, port budgets, power grid, routing, DRC on
+  signoff's windows, LVS.
+- The manufacturability rules on R4's final database: clock layers 0,
+  padding 0, reserved tracks 0. The trunk nets are routed first and alone
+  with M2 to M4 blocked outside their pin windows, a net with pieces is
+  routed once more, the trunk wires are held as special wiring while the
+  other nets route, and the change stage routes with them as ordinary nets
+  so that the router's check sees corner spacing against them (trials in
+  `runs/c2_clock_first.rst`, the run in `runs/r4_release.rst`).
 - The supply grid sized from its current in the specification, the
   constraints read after the wires are estimated, the clock gates' arcs
-  timed in shift mode, a change stage on the routed database, the hand-off
-  abstract with the reserved tracks open and its check, CI under 20 minutes.
-- The project's own checks on R3: feed points, floorplan, scan shift through
+  timed in shift mode, a change stage on the routed database that repairs
+  slew and hold on the extracted wires, the hand-off abstract with the
+  reserved tracks open and its check, CI under 20 minutes.
+- The project's own checks on R4: feed points, floorplan, scan shift through
   all 16 chains, clock skew and insertion at three corners, SLVT share,
   four-state reset simulation and the abstract check, each with its bad
   input rejected, and the rule check's planted violations found.
 
 Open:
-- Clock-layer rule: 232 pieces of clock metal off M5 and M6 on R3's final
-  database, 114 before the change stage rerouted them. The flow after R3
-  routes the trunk nets first, alone, with M2 to M4 blocked outside a
-  window around each trunk pin, routes a net that keeps pieces once more
-  with only its own windows open, and holds the trunk wires as special
-  wiring while the other nets route, in the main route and in the change
-  stage. On R3's global route the trunk route left 105 pieces without the
-  blockages (K1), 26 with them (W1), 3 on one net once the windows were
-  cut apart (W3) and 0 after the second pass (W4, rule check PASS on that
-  database). The detailed route of the rest around the held wires has not
-  yet run whole on the design. A route beside held nets crashed while it
-  wrote access points back, so the main route takes the trunk route's
-  access points, and the change stage finds the access of its new buffers
-  before the hold and routes in a session of its own (not yet run with new
-  buffers). The release run of
-  this flow (R4) has not finished, so the table above still gives R3. The
-  trials are in `runs/c2_clock_first.rst`.
+- DRC: signoff's default draw and seeds 1 to 6 passed with 0 markers on 317
+  of the die's 561 windows (56.5%, counted by `scripts/drc_windows.py`); the
+  other 244, mostly over and between the RAMs, were never drawn.
+- R4 was resumed at the change stage after a fix to it (the first pass
+  failed signoff on one slew and 15 M3 corner-spacing faults at the held
+  trunk wires); a whole run of the release commit without a stop was not
+  made.
 - Hold buffers: 6,846 in R3 against 6,625 in R2. Stitching the chains by
   branch cut the links between branches from 1,215 to 25, but the links
   inside a branch now span leaf and region buffers. Stitching by leaf buffer
   after the tree was not tried.
-- Figures that rest on the RAMs' typical-only views are estimates, DRC ran on
-  signoff's 113 of 561 windows, and flat timing with two copies at the ISP
-  top was not run.
+- Figures that rest on the RAMs' typical-only views are estimates, and flat
+  timing with two copies at the ISP top was not run.
 
 ## Manufacturability rules
 
@@ -152,8 +151,9 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make rules-check ODB=...` | the manufacturability rule check on a routed database |
 | `make views` | everything to the final database, GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make check-lef` | the abstract against the die, the reserved tracks, the supply straps and the pin edges |
-| `make signoff` | a whole rebuild from a clean checkout, the `signoff` command and the project's own checks (4 h 19 min on 8 threads in R3, 40 GB at its peak) |
+| `make signoff` | a whole rebuild from a clean checkout, the `signoff` command and the project's own checks (3 h 26 min on 8 threads for R4's first pass, 38 GB at its peak; R3 took 4 h 19 min) |
 | `make picture` | the layout picture from the final GDS |
+| `$PYTHON_EXE scripts/drc_windows.py --gds build/flow/13_final.gds DIR...` | counts the DRC windows that signoff output folders (default draw and `--seed` draws) covered together |
 | `make ci` | what CI runs (see below) |
 
 The test command, which CI runs through `.ci/run`, is `make ci`.
