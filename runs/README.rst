@@ -243,3 +243,14 @@ file named in the last column.
      - 102,333
      - 14,748.2 (signoff's count)
      - ``r4_release.rst``
+   * - R5
+     - ``025a057`` (RTL of ``a8341f6``), whole ``make signoff`` from a clean clone on a slower machine
+     - through detailed routing and the start of the change stage; stopped there for lack of time
+     - +10.7 at global route, as R4
+     - 0
+     - +7.4 ps at FF at global route, as R4
+     - 0
+     - 0 router markers; no final GDS
+     - 102,299 at global route
+     - not recorded
+     - ``r5_repeat.rst``
