@@ -96,9 +96,9 @@ machine that ran it, with a peak of 37.6 GB in detailed routing; the resumed
 part took 1 h 20 min, so a whole run without a stop takes about 3 h 30 min
 there. Machines of this kind differ: R3's rebuild in the C2 record took
 twice R3's time in detailed routing, and R5, a repeat of the release run on
-another machine, took two to four times R4's time at each stage it reached
-(about 8 h 30 min for a whole run; R5 record). Keep the build under ``/var/cache`` so
-that a stopped run resumes from its last saved stage. The hand-off list is
+another machine, took 2.2 to 4.3 times R4's time at each stage it reached
+(about 8 h 30 min for a whole run; R5 record). Keep the build under
+``/var/cache`` so that a stopped run resumes from its last saved stage. The hand-off list is
 1.0's.
 
 Open items
@@ -117,8 +117,8 @@ Nothing in ``signoff/pending``. What stays open outside the sign-off:
 * R4 was resumed at the change stage after a fix; a whole run of the
   release commit without a stop was not made. R5 repeated the release
   flow from a clean clone and gave R4's figures at every stage it reached
-  (through detailed routing and the start of the change stage), then was stopped there for lack of time on its slower
-  machine.
+  (through detailed routing and the start of the change stage), then
+  was stopped there for lack of time on its slower machine.
 
 dpfe 1.0
 ========

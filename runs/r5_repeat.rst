@@ -8,7 +8,7 @@ under ``/var/cache``, on 8 threads, started at 19:25 UTC. Its aim was the
 whole run of the release commit without a stop that R4 did not make (R4
 was resumed at the change stage after a fix). The machine is of the same
 kind as R4's (15 cores of an Intel Xeon at 2.00 GHz, 47 GB) but ran every
-stage two to four times slower. For the first 26 minutes a CI run
+stage 2.2 to 4.3 times slower. For the first 26 minutes a CI run
 (``.ci/run`` in another clean clone, 6 threads) ran beside it, during
 synthesis, grid and the start of placement.
 
@@ -93,8 +93,8 @@ hold in the functional constraints except for the shift-mode stage.
      - not timed
      - yes: 21,942 violations after the first pass, 0 after the eighth; 0 markers; the 224 held nets routed as before with 0 pieces
 
-The trunk route's peak was about 28 GB (``free`` during its pin access).
-Detailed routing peaked at 37.2 GB (the router's own count), against
+During the trunk route, ``free`` read once showed 28 GB in use; its peak
+was not recorded. Detailed routing peaked at 37.2 GB (the router's own count), against
 R4's 37.6 GB. The change stage then began: with the shift constraints on
 the extracted wires it read setup +431.4 / +660.0 ps and hold -3.0 / -4.7
 ps at the slow and fast corners, as R4 did, and added 34 buffers and
@@ -107,10 +107,11 @@ What it shows
 * On a second machine, every stage that R5 reached gave R4's figures to
   the tenth of a picosecond and R4's clock-layer counts, so the flow at a
   pinned thread count repeats across machines of this kind.
-* The stages took two to four times R4's time (clock tree 4.3 times,
-  global route 2.3 times, trunk route 2.8 times). Scaled from R4's
-  3 h 26 min stage by stage, a whole run on this machine would take about
-  8 h 30 min, longer than the machine was available for with the records
+* The stages took 2.2 to 4.3 times R4's time (clock tree 4.3 times,
+  global route 2.3 times, trunk route 2.8 times, detailed route 2.2
+  times). R5 reached the end of detailed routing in 4 h 47 min, where R4
+  took about 1 h 55 min; R4's remaining 1 h 31 min at the same ratio of
+  2.5 gives about 8 h 30 min for a whole run on this machine, longer than the machine was available for with the records
   still to be written. The C2 record's rebuild of R3 was slow in the same
   way (detailed routing 1 h 58 min against R3's 56 min).
 

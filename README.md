@@ -98,9 +98,10 @@ Open:
   failed signoff on one slew and 15 M3 corner-spacing faults at the held
   trunk wires); a whole run of the release commit without a stop was not
   made. R5, a repeat from a clean clone of the release flow on a slower
-  machine, gave R4's figures at every stage it reached (through detailed routing and the start of the change stage) and was
-  stopped there, since the whole run would have taken about 8 h 30 min on
-  that machine (`runs/r5_repeat.rst`).
+  machine, gave R4's figures at every stage it reached (through detailed
+  routing and the start of the change stage) and was stopped there, since
+  the whole run would have taken about 8 h 30 min on that machine
+  (`runs/r5_repeat.rst`).
 - Hold buffers: 6,846 in R3 against 6,625 in R2. Stitching the chains by
   branch cut the links between branches from 1,215 to 25, but the links
   inside a branch now span leaf and region buffers. Stitching by leaf buffer
