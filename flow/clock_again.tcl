@@ -31,11 +31,7 @@ if {[llength $again]} {
     puts "flow: [$net getName] routed again"
     odb::dbWire_destroy [$net getWire]
   }
-  set pins {}
-  foreach net $trunks {
-    lappend pins {*}[pin_boxes $net]
-  }
-  set blockages [block_lower_layers $block [pin_windows $again $pins $reach_x $reach_y [$block getDieArea]]]
+  set blockages [block_outside_windows $block $again $trunks $reach_x $reach_y]
   source $::env(FASTROUTE_TCL)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M6
 

@@ -291,6 +291,16 @@ proc block_lower_layers {block windows} {
   return $blockages
 }
 
+# Block M2 to M4 outside the windows of some trunk nets
+# Every trunk pin cuts the windows back, so that a routed net keeps clear of the others' pins.
+proc block_outside_windows {block nets trunks reach_x reach_y} {
+  set pins {}
+  foreach net $trunks {
+    lappend pins {*}[pin_boxes $net]
+  }
+  return [block_lower_layers $block [pin_windows $nets $pins $reach_x $reach_y [$block getDieArea]]]
+}
+
 # Count the markers of a trunk route without its blockages
 # The router also marks a wire that comes too close to a blockage, which is no fault once the
 # blockages are gone. It keeps the shapes it started with, even in a later call, so each

@@ -50,12 +50,7 @@ foreach net $trunks {
 # joined nearby pins on M2 and M3 and crossed supply straps on M4, beyond the reach that the
 # clock-layer rule allows for pin access. The blockages are removed once the nets are routed.
 lassign [routing_reach $block] reach_x reach_y
-set die [$block getDieArea]
-set pins {}
-foreach net $trunks {
-  lappend pins {*}[pin_boxes $net]
-}
-set blockages [block_lower_layers $block [pin_windows $trunks $pins $reach_x $reach_y $die]]
+set blockages [block_outside_windows $block $trunks $trunks $reach_x $reach_y]
 
 # Route the trunk nets on M6 and below
 source $::env(FASTROUTE_TCL)
