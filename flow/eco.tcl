@@ -62,7 +62,7 @@ with_cells_locked {
       $inst setPlacementStatus PLACED
     }
   }
-  repair_timing -hold -hold_margin 10 -allow_setup_violations
+  dpfe_repair_hold 10 -allow_setup_violations
   rules_padding
   detailed_placement
 }

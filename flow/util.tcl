@@ -185,3 +185,14 @@ proc dpfe_report_timing {stage} {
   puts [format "flow: %s slow corner WNS %.1f ps, TNS %.1f ps" $stage [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
   return [list [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
+
+# Repair hold with the kit's delay cells
+# The repair takes the buffer with the most hold delay per area. HB4xp67 gives about twice
+# the delay of BUFx2 at 1.4 times its area, so a hold fix takes fewer cells, and the delay
+# cells stay out of every other repair.
+proc dpfe_repair_hold {margin args} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $delay_cells
+}
