@@ -274,9 +274,11 @@ foreach head $heads {
         dict set types "input port" 1
       } elseif {[[[$term getInst] getMaster] isBlock]} {
         dict set types "RAM output" 1
+        set start_name [[$term getInst] getName]
       } elseif {[is_register [$term getInst]]} {
         dict set types "flop output" 1
         set launch_clock [[$term getInst] findITerm CLK]
+        set start_name [[$term getInst] getName]
       } else {
         dict set types "other" 1
       }
@@ -319,6 +321,22 @@ foreach head $heads {
   }
 }
 
+# Name the kind of link and the units at its ends
+# A unit is the top-level instance that holds the start or end point, or the port.
+proc unit_of {name} {
+  return [expr {[string match u_* $name] ? [lindex [split $name ./] 0] : "port"}]
+}
+foreach index [lsearch -all $rows *] {
+  set row [lindex $rows $index]
+  set start_unit [unit_of [dict get $row start_name]]
+  set end_unit [unit_of [dict get $row end_name]]
+  dict set row link [expr {[dict get $row end] eq "scan input" ? "scan link" : "functional path"}]
+  dict set row units [expr {$start_unit eq $end_unit ? "within one unit" : "between units"}]
+  dict set row start_unit $start_unit
+  dict set row end_unit $end_unit
+  lset rows $index $row
+}
+
 # Count buffers by class
 proc count_by {rows fields} {
   set counts {}
@@ -340,7 +358,9 @@ proc print_counts {title fields rows} {
   puts [format "%8d  total" $total]
 }
 
+print_counts "buffers by kind of link" {link units} $rows
 print_counts "buffers by start and end" {start end} $rows
+print_counts "buffers by units" {link start_unit end_unit} $rows
 print_counts "buffers by start, end and clock gating" {start end launch_gate capture_gate} $rows
 
 # Count buffers by the stage that added each one
@@ -369,6 +389,21 @@ if {$table_file ne ""} {
   }
   close $out
   puts "hold_buffers: wrote [llength $rows] chains to $table_file"
+}
+
+# Write one line per buffer, for a join with power figures
+if {[info exists ::env(DPFE_HOLD_MEMBERS)]} {
+  set out [open $::env(DPFE_HOLD_MEMBERS) w]
+  puts $out "buffer,master,stage,link,units,start,end"
+  foreach row $rows {
+    foreach name [dict get $row members] {
+      set stage [expr {[dict exists $first_stage $name] ? [dict get $first_stage $name] : "unknown"}]
+      puts $out [join [list $name [[[$block findInst $name] getMaster] getName] $stage [dict get $row link] \
+        [dict get $row units] [dict get $row start] [dict get $row end]] ,]
+    }
+  }
+  close $out
+  puts "hold_buffers: wrote [llength $buffers] buffers to $::env(DPFE_HOLD_MEMBERS)"
 }
 
 # Count scan links within and between clock branches
