@@ -50,7 +50,7 @@ $(eval $(call flow_stamp,floorplan,$(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_UTIL) 
 $(eval $(call flow_stamp,taps,$(FLOW_ROOT)/flow/taps.tcl $(FLOW_UTIL) $(FLOW_CONFIG)))
 $(eval $(call flow_stamp,reserve,$(FLOW_ROOT)/flow/reserve.tcl $(FLOW_UTIL) $(FLOW_RULES)))
 $(eval $(call flow_stamp,grid,$(FLOW_ROOT)/flow/grid.tcl $(FLOW_UTIL) $(FLOW_CONFIG) $(FLOW_RULES)))
-$(eval $(call flow_stamp,place,$(FLOW_ROOT)/flow/place.tcl $(FLOW_UTIL) $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_RULES) $(FLOW_SCAN)/stitch.tcl $(FLOW_BUILD)/stamps/place.mode))
+$(eval $(call flow_stamp,place,$(FLOW_ROOT)/flow/place.tcl $(FLOW_UTIL) $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_RULES) $(FLOW_SCAN)/stitch.tcl $(FLOW_SCAN)/chains.tcl $(FLOW_BUILD)/stamps/place.mode))
 
 # The placement mode joins the place stamp, so a quick placement is never taken for a full one
 $(FLOW_BUILD)/stamps/place.sum: $(FLOW_BUILD)/stamps/place.mode
