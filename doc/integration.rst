@@ -412,8 +412,11 @@ next, but the lengths stay. The scan flops (``SDFHx1_ASAP7_75t_L`` and
 ``SDFHx2_ASAP7_75t_L``) have only an inverted output, so a bit is inverted
 once per flop. A bit shifted in is held inverted in every odd position of its
 chain, counted from 0 at ``scan_in``, and a chain of odd length inverts from
-end to end. The chain file ``build/flow/scan_chains.txt`` gives each chain's
-ports, clock, length and inversion on one line, and then its flops in order.
+end to end. The chain file ``build/flow/scan_chains_tree.txt`` gives each
+chain's ports, clock, length and inversion on one line, and then its flops in
+order. It describes the final netlist, whose chains are stitched again after
+the clock tree. ``build/flow/scan_chains.txt`` holds the chains of the placed
+database only.
 
 RAM models and open items
 =========================

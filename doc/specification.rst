@@ -454,12 +454,17 @@ is done when it reports none.
 Scan
 ====
 
-Every flop except those of the reset synchronizers is replaced by a scan flop
-after synthesis, by the project's own OpenROAD script, because
+Every flop except those of the reset synchronizers is replaced by a scan
+flop after synthesis, by the project's own OpenROAD script, because
 ``scan_replace`` fails on ASAP7. There are 16 chains, stitched by location
-after global placement. No chain mixes the two clock domains, and no chain
-ends on a synchronizer's first stage. ASAP7's scan flop has only an inverted
-output, so the chains invert, and the shift simulation allows for it.
+after global placement and again after the clock tree. The second stitch
+walks each clock tree depth first, so that consecutive flops of a chain hang
+on one leaf buffer wherever they can, because a link between two leaf
+buffers loses the common clock path to the hold derate. No chain mixes the
+two clock domains, the chains of one domain differ in length by at most one
+flop, and no chain ends on a synchronizer's first stage. ASAP7's scan flop
+has only an inverted output, so the chains invert, and the shift simulation
+allows for it.
 
 Sign-off
 ========

@@ -2,7 +2,7 @@
 
 source $::env(DPFE_ROOT)/flow/util.tcl
 source $::env(DPFE_ROOT)/flow/corners.tcl
-dpfe_open_corners 9_cts 1 0
+dpfe_open_corners 9_restitch 1 0
 dpfe_rules
 set block [ord::get_db_block]
 

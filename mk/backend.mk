@@ -15,7 +15,7 @@ BACKEND_SETUP_FLOOR ?= -60
 
 # Own stages, each an openroad run that saves one database
 BACKEND_ENV = DPFE_ROOT=$(BACKEND_ROOT) DPFE_VARS=$(BACKEND_VARS) DPFE_BUILD=$(BACKEND_BUILD) \
-  DPFE_RULES=$(BACKEND_RULES) DPFE_ROUTE_SETUP_FLOOR=$(BACKEND_SETUP_FLOOR)
+  DPFE_RULES=$(BACKEND_RULES) DPFE_SCAN_DIR=$(BACKEND_ROOT)/flow/scan DPFE_ROUTE_SETUP_FLOOR=$(BACKEND_SETUP_FLOOR)
 BACKEND_OPENROAD = openroad -threads $(BACKEND_THREADS) -no_splash -exit
 
 # Run a stage script, keep its log and show its tail if it fails
@@ -24,7 +24,7 @@ define backend_stage
 	@echo "backend: $(1) started, log in $(BACKEND_BUILD)/logs/$(1).log"
 	@cd $(BACKEND_ROOT) && $(BACKEND_ENV) $(BACKEND_OPENROAD) flow/$(1).tcl > $(BACKEND_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -40 $(BACKEND_BUILD)/logs/$(1).log; echo "backend: $(1) failed"; exit 1; }
-	@grep -E '^(flow|rules):' $(BACKEND_BUILD)/logs/$(1).log
+	@grep -E '^(flow|rules|scan):' $(BACKEND_BUILD)/logs/$(1).log
 endef
 
 # Content stamps, rewritten only when their inputs change
@@ -36,6 +36,7 @@ $(BACKEND_BUILD)/stamps/$(1).sum: FORCE
 endef
 
 $(eval $(call backend_stamp,cts,$(BACKEND_ROOT)/flow/cts.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
+$(eval $(call backend_stamp,restitch,$(BACKEND_ROOT)/flow/restitch.tcl $(BACKEND_ROOT)/flow/scan/chains.tcl $(BACKEND_ROOT)/flow/util.tcl))
 $(eval $(call backend_stamp,cts_repair,$(BACKEND_ROOT)/flow/cts_repair.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
 $(eval $(call backend_stamp,shift_hold,$(BACKEND_ROOT)/flow/shift_hold.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,route,$(BACKEND_ROOT)/flow/route.tcl $(BACKEND_UTIL) $(BACKEND_SDC) $(BACKEND_RULES)))
@@ -46,15 +47,20 @@ $(eval $(call backend_stamp,final,$(BACKEND_ROOT)/flow/final.tcl $(BACKEND_UTIL)
 $(eval $(call backend_stamp,eco,$(BACKEND_ROOT)/flow/eco.tcl $(BACKEND_ROOT)/flow/eco_spef.tcl $(BACKEND_ROOT)/flow/eco_route.tcl $(BACKEND_ROOT)/flow/locked.tcl $(BACKEND_ROOT)/flow/clock_nets.tcl $(BACKEND_UTIL) $(BACKEND_ROOT)/constraints/dpfe_shift.sdc $(BACKEND_RULES)))
 $(eval $(call backend_stamp,views,$(BACKEND_ROOT)/flow/views.tcl $(BACKEND_ROOT)/flow/cover.tcl $(BACKEND_ROOT)/flow/util.tcl $(BACKEND_SDC) $(BACKEND_RULES)))
 
-.PHONY: cts cts-repair shift-hold groute clock-route clock-again route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
+.PHONY: cts restitch cts-repair shift-hold groute clock-route clock-again route eco final gds views signoff-inputs check-clocks check-clocks-bad check-vt \
   check-vt-bad xreset xreset-bad
 
 cts: $(BACKEND_BUILD)/9_cts.odb
 $(BACKEND_BUILD)/9_cts.odb: $(BACKEND_BUILD)/8_detail.odb $(BACKEND_BUILD)/stamps/cts.sum
 	$(call backend_stage,cts)
 
+# Stitch the chains again by clock leaf, so that hold repair finds most links on one leaf buffer
+restitch: $(BACKEND_BUILD)/9_restitch.odb
+$(BACKEND_BUILD)/9_restitch.odb: $(BACKEND_BUILD)/9_cts.odb $(BACKEND_BUILD)/stamps/restitch.sum
+	$(call backend_stage,restitch)
+
 cts-repair: $(BACKEND_BUILD)/10_cts_repair.odb
-$(BACKEND_BUILD)/10_cts_repair.odb: $(BACKEND_BUILD)/9_cts.odb $(BACKEND_BUILD)/stamps/cts_repair.sum
+$(BACKEND_BUILD)/10_cts_repair.odb: $(BACKEND_BUILD)/9_restitch.odb $(BACKEND_BUILD)/stamps/cts_repair.sum
 	$(call backend_stage,cts_repair)
 
 # Hold in shift mode, which the functional constraints do not time at the scan ports
@@ -196,7 +202,8 @@ rules-check-planted-final: $(BACKEND_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory rules-check-planted ODB=$<
 
 scan-shift-final: $(BACKEND_BUILD)/13_final.odb
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(BACKEND_BUILD)/13_final.v CHAINS=$(BACKEND_BUILD)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(BACKEND_BUILD)/13_final.v CHAINS=$(BACKEND_BUILD)/scan_chains_tree.txt
+
 
 # Supply feed points for signoff, written once from the frozen layout and compared at each sign-off
 .PHONY: power-sources power-sources-check power-sources-check-bad

@@ -187,7 +187,7 @@ proc scan::input_net { port } {
   for { set depth 0 } { $depth < 8 } { incr depth } {
     set buffer "NULL"
     foreach iterm [$net getITerms] {
-      if { [scan::is_buffer [$iterm getInst]] } {
+      if { [$iterm isInputSignal] && [scan::is_buffer [$iterm getInst]] } {
         set buffer [$iterm getInst]
       }
     }
