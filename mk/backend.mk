@@ -194,7 +194,7 @@ xreset-bad:
 	@echo "xreset: rejects a run without reset, as it must"
 
 # The project's own checks on the final database and netlist
-.PHONY: rules-check-final rules-check-planted-final scan-shift-final
+.PHONY: rules-check-final rules-check-planted-final scan-shift-final check-floorplan-final
 rules-check-final: $(BACKEND_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory rules-check ODB=$<
 
@@ -204,6 +204,11 @@ rules-check-planted-final: $(BACKEND_BUILD)/13_final.odb
 scan-shift-final: $(BACKEND_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BACKEND_BUILD)/13_final.v CHAINS=$(BACKEND_BUILD)/scan_chains_tree.txt
 
+# Floorplan and scan targets on the final database, against the chains stitched by clock leaf
+check-floorplan-final: $(BACKEND_BUILD)/13_final.odb
+	@cd $(BACKEND_ROOT) && DPFE_CHECK_DB=$< DPFE_CHECK_SETTINGS=$(BACKEND_ROOT)/flow/config.mk \
+	  DPFE_CHECK_CHAINS=$(BACKEND_BUILD)/scan_chains_tree.txt \
+	  openroad -threads 4 -no_splash -exit scripts/check_floorplan.tcl
 
 # Supply feed points for signoff, written once from the frozen layout and compared at each sign-off
 .PHONY: power-sources power-sources-check power-sources-check-bad

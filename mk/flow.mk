@@ -113,7 +113,8 @@ check-floorplan: $(FLOW_CHECK_DB)
 	@cd $(FLOW_ROOT) && DPFE_CHECK_DB=$(FLOW_CHECK_DB) DPFE_CHECK_SETTINGS=$(FLOW_CHECK_SETTINGS) \
 	  DPFE_CHECK_CHAINS=$(FLOW_BUILD)/scan_chains.txt $(FLOW_CHECK)
 
-# The check must fail on a moved RAM and on settings with the wrong aspect
+# The check must fail on a moved RAM, on settings with the wrong aspect, on a chain record
+# that mixes clocks and on one with uneven chains
 FLOW_BAD := $(FLOW_ROOT)/tests/cases/floorplan_check
 check-floorplan-bad: $(FLOW_BUILD)/6_place.odb
 	@mkdir -p $(FLOW_BUILD)/bad
@@ -127,6 +128,18 @@ check-floorplan-bad: $(FLOW_BUILD)/6_place.odb
 	  fi; \
 	  grep '^FAIL' $(FLOW_BUILD)/bad/check.log; \
 	  echo "flow: check_floorplan rejects $$(basename $$1) with $$(basename $$2), as it must"; \
+	done
+	@python3 $(FLOW_BAD)/bad_chains.py $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/bad
+	@for case in mixed_clocks:chains/domains unbalanced:chains/balance; do \
+	  record=$(FLOW_BUILD)/bad/$${case%%:*}.txt; \
+	  if cd $(FLOW_ROOT) && DPFE_CHECK_DB=$(FLOW_BUILD)/6_place.odb DPFE_CHECK_SETTINGS=$(FLOW_CONFIG) DPFE_CHECK_CHAINS=$$record \
+	      $(FLOW_CHECK) > $(FLOW_BUILD)/bad/check.log 2>&1; then \
+	    echo "flow: check_floorplan passed $$record, which it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $${case#*:}:" $(FLOW_BUILD)/bad/check.log \
+	    || { tail -5 $(FLOW_BUILD)/bad/check.log; echo "flow: check_floorplan did not fail $${case#*:} on $$record"; exit 1; }; \
+	  grep '^FAIL' $(FLOW_BUILD)/bad/check.log; \
+	  echo "flow: check_floorplan rejects $$(basename $$record) on $${case#*:}, as it must"; \
 	done
 
 # Continuous integration: the flow through global placement and its checks

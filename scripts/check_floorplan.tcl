@@ -290,6 +290,9 @@ result [expr {[dict keys $supply_layers] eq "M9"}] pins/supply "supply pins on [
 
 # Signal wiring only on M1 to M7
 set high {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -298,19 +301,24 @@ foreach net [$block getNets] {
   if {$wire == "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
+  $paths begin $wire
+  set found 0
+  while {!$found && [$paths getNextPath $path]} {
+    while {!$found && [$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
       }
-      set layer [[$via getTopLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
-    }
-    if {[string match M* $layer] && $layer ni $signal_layers} {
-      lappend high [$net getName]
-      break
+      if {[string match M* $layer] && $layer ni $signal_layers} {
+        lappend high [$net getName]
+        set found 1
+      }
     }
   }
 }
@@ -395,6 +403,78 @@ if {$placeholder == [llength $flops]} {
       lappend broken "chain $number: $output comes from [source_of $output_net], not $previous"
     }
   }
+
+  # Follow a clock pin up through buffers and clock gates to its port
+  proc clock_port {inst} {
+    global clock_ports
+    set net [[$inst findITerm CLK] getNet]
+    set first [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {[info exists clock_ports($first)]} {
+      return $clock_ports($first)
+    }
+    set port ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set port [$bterm getName]
+        }
+      }
+      if {$port ne ""} {
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    set clock_ports($first) $port
+    return $port
+  }
+
+  # Hold each chain to its recorded clock and each clock's chains to one length
+  set mixed {}
+  set by_clock {}
+  dict for {number chain} $chains {
+    set clock [lindex $chain 2]
+    set names [dict get $members $number]
+    set strangers 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [clock_port $inst] ne $clock} {
+        incr strangers
+      }
+    }
+    if {$strangers} {
+      lappend mixed "chain $number has $strangers flops off $clock"
+    }
+    dict lappend by_clock $clock [llength $names]
+  }
+  result [expr {[llength $mixed] == 0}] chains/domains "[llength $mixed] chains leave their recorded clock [lrange $mixed 0 2]"
+  set spread {}
+  set uneven 0
+  dict for {clock lengths} $by_clock {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest - $shortest > 1} {
+      incr uneven
+    }
+    lappend spread "$clock [llength $lengths] chains of $shortest to $longest"
+  }
+  result [expr {$uneven == 0}] chains/balance [join $spread {, }]
+
   set missing [lmap inst $flops {expr {[dict exists $seen [$inst getName]] ? [continue] : [$inst getName]}}]
   set repeated [lmap name [dict keys $seen] {expr {[dict get $seen $name] > 1 ? $name : [continue]}}]
   result [expr {[dict size $chains] == 16}] chains/count "[dict size $chains] chains"
