@@ -371,12 +371,13 @@ if {$table_file ne ""} {
   puts "hold_buffers: wrote [llength $rows] chains to $table_file"
 }
 
-# Count scan links within and between clock branches
+# Count scan links within and between clock branches and leaf buffers
 # A link carries the hold buffers that lie between its scan input and the driving flop.
 if {[info exists ::env(DPFE_HOLD_CHAINS)]} {
   set chains [open $::env(DPFE_HOLD_CHAINS)]
   set links {}
   set previous ""
+  set previous_leaf ""
   set previous_chain ""
   while {[gets $chains line] >= 0} {
     if {![regexp {^flop (\d+) (\d+) (\S+)$} $line -> chain position name]} {
@@ -388,8 +389,11 @@ if {[info exists ::env(DPFE_HOLD_CHAINS)]} {
       exit 2
     }
     set branch [lindex [clock_branch [$inst findITerm CLK]] 0]
+    set leaf [[$inst findITerm CLK] getNet]
+    set leaf [expr {$leaf eq "NULL" ? "" : [$leaf getName]}]
     if {$chain eq $previous_chain} {
       set kind [expr {$branch eq $previous ? "within one branch" : "between branches"}]
+      set leaf_kind [expr {$leaf eq $previous_leaf ? "within one leaf" : "between leaves"}]
       set count 0
       set net [[$inst findITerm SI] getNet]
       while {$net ne "NULL"} {
@@ -400,14 +404,17 @@ if {[info exists ::env(DPFE_HOLD_CHAINS)]} {
         incr count
         set net [[[$driver getInst] findITerm A] getNet]
       }
-      dict incr links "$kind links"
-      if {$count} {
-        dict incr links "$kind links with hold buffers"
-        dict incr links "$kind hold buffers" $count
+      foreach class [list $kind $leaf_kind] {
+        dict incr links "$class links"
+        if {$count} {
+          dict incr links "$class links with hold buffers"
+          dict incr links "$class hold buffers" $count
+        }
       }
       dict incr links "link $previous to $branch"
     }
     set previous $branch
+    set previous_leaf $leaf
     set previous_chain $chain
   }
   close $chains
