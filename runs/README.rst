@@ -254,3 +254,14 @@ file named in the last column.
      - 102,299 at global route
      - not recorded
      - ``r5_repeat.rst``
+   * - C3
+     - release build's ``9_cts.odb``, stage scripts of ``158945f``, chains stitched again by clock leaf
+     - global route; detailed routing not run
+     - -7.4 at global route (release: +10.7)
+     - -7.4
+     - +7.4 ps at FF at global route; 3,153 hold buffers against 6,824
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - ``c3_leaf_stitch.rst``
