@@ -435,6 +435,70 @@ reset is held, so that their synchronous reset takes effect.
 Flops and clock buffers are LVT. SLVT may be used for timing repair up to 28%
 of the instances.
 
+Hold repair
+===========
+
+Hold is repaired four times, each time at the slow and fast corners, and
+always over the 8 ps hold uncertainty of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Constraints
+     - Margin
+     - Delay cells
+   * - clock-tree repair
+     - placement estimate, clock on M5
+     - functional, ``scan_en`` free
+     - 10 ps
+     - HB1xp67 to HB4xp67
+   * - shift-mode hold
+     - placement estimate, clock on M5
+     - shift
+     - 10 ps
+     - HB1xp67 to HB4xp67
+   * - global route
+     - global-route estimate
+     - functional
+     - 15 ps
+     - HB1xp67
+   * - change stage on the routed database
+     - extracted
+     - shift, then functional
+     - 10 ps
+     - HB1xp67
+
+The repair inserts the kit's delay cells (LVT), which are kept out of every
+other repair, and takes the free cell with the most hold delay per area.
+After the clock tree that is HB4xp67, which gives about 31 ps at the fast
+corner against 14 ps for BUFx2 at 1.4 times its area, so a large fix needs
+about half as many cells. The fixes after global route are mostly under
+one BUFx2 delay, because the tree's repair has already brought every end
+point to within 5 ps of the next margin. There HB1xp67 serves, which gives
+about 12 ps at 0.8 times the area of BUFx2.
+
+The margin at global route must cover what that estimate overstates, since
+it is the last repair before the wires are routed. On R4's database, rebuilt
+to the same figures, the global-route estimate of the fast-corner hold slack
+exceeded the extracted slack by at most 14.9 ps at the functional end points
+that it put under 40 ps (1 in 1,000 by more than 9.1 ps). In shift mode one
+scan input exceeded this by 26.0 ps and still had +2.7 ps extracted, and
+every other one stayed under 15 ps. The margin is therefore 15 ps.
+
+The two earlier repairs estimate from placement, which overstates by up to
+23.2 ps (1 in 1,000 by more than 19.7 ps). Their margin does not protect
+the routed hold, because global route times every end point again on its
+own estimate and repairs it to 15 ps. They exist to do most of the work
+while cells can still move freely. A margin of 15 ps there made the
+clock-tree repair add 4,919 delay cells instead of 2,082 on R4's tree, and
+left global route 426 end points instead of 3,038, so the total rose.
+
+The change stage works on extracted wires, and its margin covers the
+difference between the flow's extraction and the one at sign-off, which
+has not been measured.
+
 Manufacturability rules
 =======================
 

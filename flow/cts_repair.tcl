@@ -42,7 +42,7 @@ repair_timing -setup -repair_tns 100
 # Repair hold at both corners with scan_en free, so that the shift paths are repaired too
 # The functional SDC holds scan_en low, which would hide every path through a scan input.
 unset_case_analysis [get_ports scan_en]
-dpfe_repair_hold 10 -allow_setup_violations
+dpfe_repair_hold HB*xp67 10 -allow_setup_violations
 dpfe_read_sdc
 
 # Legalize with the multi-pin cells padded

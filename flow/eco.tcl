@@ -62,7 +62,7 @@ with_cells_locked {
       $inst setPlacementStatus PLACED
     }
   }
-  dpfe_repair_hold 10 -allow_setup_violations
+  dpfe_repair_hold HB1xp67 10 -allow_setup_violations
   rules_padding
   detailed_placement
 }

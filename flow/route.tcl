@@ -54,7 +54,7 @@ repair_timing -setup -repair_tns 100
 # Repair hold with a margin for the routed clock tree
 # At 30 ps over 17,000 endpoints fell under the margin, nearly every scan path, so the margin
 # is kept at 15 ps and the last misses are left to the routed database.
-dpfe_repair_hold 15 -allow_setup_violations
+dpfe_repair_hold HB1xp67 15 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_groute.repair.rpt

@@ -29,7 +29,7 @@ set_dont_touch [get_cells $clock_cells]
 dpfe_report_corners 10_shift_hold.before
 
 # Repair hold at both corners
-dpfe_repair_hold 10
+dpfe_repair_hold HB*xp67 10
 
 # Legalize with the multi-pin cells padded
 rules_padding

@@ -187,11 +187,12 @@ proc dpfe_report_timing {stage} {
 }
 
 # Repair hold with the kit's delay cells
-# The repair takes the buffer with the most hold delay per area. HB4xp67 gives about twice
-# the delay of BUFx2 at 1.4 times its area, so a hold fix takes fewer cells, and the delay
-# cells stay out of every other repair.
-proc dpfe_repair_hold {margin args} {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+# The repair takes the free buffer with the most hold delay per area, and the delay cells
+# stay out of every other repair. HB4xp67 gives about twice the delay of BUFx2 at 1.4 times
+# its area, which suits the large fixes after the clock tree. The fixes after global route
+# are mostly a few ps, so there only HB1xp67, the smallest, is freed.
+proc dpfe_repair_hold {delay_cells margin args} {
+  set delay_cells [get_lib_cells */${delay_cells}_ASAP7_75t_L]
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $delay_cells
