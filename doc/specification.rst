@@ -475,9 +475,9 @@ other repair, and takes the free cell with the most hold delay per area.
 After the clock tree that is HB4xp67, which gives about 31 ps at the fast
 corner against 14 ps for BUFx2 at 1.4 times its area, so a large fix needs
 about half as many cells. The fixes after global route are mostly under
-one BUFx2 delay, because the tree's repair has already brought every end
-point to within 5 ps of the next margin. There HB1xp67 serves, which gives
-about 12 ps at 0.8 times the area of BUFx2.
+one BUFx2 delay, for end points that the tree's repair left between its
+margin and the next one. There HB1xp67 serves, which gives about 12 ps at
+0.8 times the area of BUFx2.
 
 The margin at global route must cover what that estimate overstates, since
 it is the last repair before the wires are routed. On R4's database, rebuilt

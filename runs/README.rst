@@ -245,15 +245,15 @@ file named in the last column.
      - ``r4_release.rst``
    * - R5
      - ``025a057`` (RTL of ``a8341f6``), whole ``make signoff`` from a clean clone on a slower machine
-     - through detailed routing and the start of the change stage; stopped there for lack of time
-     - +10.7 at global route, as R4
+     - through detailed routing and the start of the change stage; stopped there for lack of time, then resumed in the same build with ``make final`` (A1)
+     - +34.9 after extraction, as R4
      - 0
-     - +7.4 ps at FF at global route, as R4
+     - +6.7 ps at FF, as R4
      - 0
-     - 0 router markers; no final GDS
-     - 102,299 at global route
-     - not recorded
-     - ``r5_repeat.rst``
+     - 0 router markers; no GDS written
+     - 102,333
+     - 14,748.2
+     - ``r5_repeat.rst``, ``a1_recovery.rst``
    * - C3
      - release build's ``9_cts.odb``, stage scripts of ``158945f``, chains stitched again by clock leaf
      - global route; detailed routing not run
@@ -265,3 +265,47 @@ file named in the last column.
      - not recorded
      - not recorded
      - ``c3_leaf_stitch.rst``
+   * - T1
+     - release build's ``9_cts.odb``, scripts of ``7cb8020`` (hold repair with HB4xp67)
+     - global route
+     - -2.1
+     - -2.1
+     - +3.7 ps at FF; 5,091 hold cells
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - ``a1_recovery.rst``
+   * - T2
+     - as T1, with hold margins of 15 ps at the tree and shift stages
+     - global route
+     - +2.2
+     - 0
+     - +11.2 ps at FF; 5,381 hold cells
+     - 0
+     - not routed
+     - not recorded
+     - not recorded
+     - ``a1_recovery.rst``
+   * - T3
+     - release build's ``9_cts.odb``, scripts of ``bc452f9`` (chains by clock leaf, HB4xp67)
+     - global route
+     - +2.9
+     - 0
+     - +8.3 ps at FF; 1,607 hold cells
+     - 0
+     - not routed
+     - 97,101
+     - 14,415.6
+     - ``a1_recovery.rst``
+   * - T4
+     - T3's shift-mode database, scripts of ``a91bf8d`` (HB1xp67 at global route)
+     - global route
+     - +2.9
+     - 0
+     - +8.3 ps at FF; 1,683 hold cells
+     - 0
+     - not routed
+     - 97,177
+     - 14,396.0
+     - ``a1_recovery.rst``
