@@ -30,6 +30,23 @@ violations. `signoff/pending` is empty. The release notes in `doc/` list
 what 1.1 changed and what stays open; the run is recorded in
 `runs/r4_release.rst`.
 
+**Release 1.2 in preparation, not signed off.** The flow after commit
+`025a057` stitches the scan chains again after the clock tree, by clock
+leaf, and repairs hold with the kit's delay cells. Both were judged at
+global route only (trials T1 to T4 in `runs/a1_recovery.rst`). No
+`make signoff` of this flow has been run, so release 1.1 and its figures
+below remain the signed-off block. The targets of 1.2 and the best figures
+so far, where T4 ran the stage scripts of `a91bf8d` and R5 is a rebuild of
+the 1.1 release commit to R4's figures:
+
+| Target of 1.2 | R4 (1.1) | Best so far | Run |
+|---|---|---|---|
+| Hold buffers, at most half of R4's | 6,852 | 1,683 at global route | T4 |
+| Hold buffers on scan links, fewer than 1,000 | 4,133 | 383 at global route | T4 |
+| Workload power below R4's | 82.226 mW (R5, same build) | not measured; hold buffers take 0.32 mW of R4's | R5 |
+| Placed cells below R4's | 102,333 | 97,177 at global route | T4 |
+| Standard-cell area below R4's | 14,748.2 um2 | 14,396.0 um2 at global route | T4 |
+
 **RTL freeze.** The RTL is frozen at the content of commit `a8341f6`. The
 outline follows from its synthesized netlist and is fixed in the floorplan
 settings: core 324.54 by 162.27 um, die 328.86 by 164.43 um, 54,074 um2,
@@ -102,10 +119,13 @@ Open:
   routing and the start of the change stage) and was stopped there, since
   the whole run would have taken about 8 h 30 min on that machine
   (`runs/r5_repeat.rst`).
-- Hold buffers: 6,846 in R3 against 6,625 in R2. Stitching the chains by
-  branch cut the links between branches from 1,215 to 25, but the links
-  inside a branch now span leaf and region buffers. Stitching by leaf buffer
-  after the tree was not tried.
+- Release 1.2: the chains stitched by clock leaf after the tree and the
+  delay cells cut the hold cells at global route from 6,824 to 1,683 (T4),
+  but no flow with them has been routed in detail or signed off, so the
+  power target and DRC with the new cells are not judged
+  (`runs/a1_recovery.rst`). The scan shift simulation checks chain lengths
+  and inversion, not flop order, which only the floorplan check's chain
+  links cover.
 - Figures that rest on the RAMs' typical-only views are estimates, and flat
   timing with two copies at the ISP top was not run.
 
