@@ -28,11 +28,8 @@ proc tree_loads {net} {
   return [list $nets $flops]
 }
 
-# Count the scan flops below each clock net and sum their centers
-proc measure {net parent} {
-  global below parent_of
-  lassign [tree_loads $net] nets flops
-  set count [llength $flops]
+# Count some flops and sum their centers
+proc center_sums {flops} {
   set sum_x 0
   set sum_y 0
   foreach inst $flops {
@@ -40,6 +37,14 @@ proc measure {net parent} {
     incr sum_x $x
     incr sum_y $y
   }
+  return [list [llength $flops] $sum_x $sum_y]
+}
+
+# Count the scan flops below each clock net and sum their centers
+proc measure {net parent} {
+  global below parent_of
+  lassign [tree_loads $net] nets flops
+  lassign [center_sums $flops] count sum_x sum_y
   foreach child $nets {
     lassign [measure $child [$net getName]] child_count child_x child_y
     incr count $child_count
@@ -79,14 +84,7 @@ proc walk {net} {
     }
   }
   if {[llength $flops]} {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $flops {
-      lassign [scan::center $inst] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [llength $flops]
+    lassign [center_sums $flops] count sum_x sum_y
     lappend items [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] flops $flops]
   }
   set ordered {}
@@ -270,13 +268,7 @@ set index 0
 set chains {}
 dict for {port share} $shares {
   set flops [dict get $domains $port]
-  set ports {}
-  for {set offset 0} {$offset < $share} {incr offset} {
-    set number [expr {$index + $offset}]
-    set place [scan::port_center "scan_in\[$number\]"]
-    lappend ports [list $number [expr {[llength $place] ? [lindex $place 0] : $number}]]
-  }
-  set ports [lsort -integer -index 1 $ports]
+  set ports [scan::ports_by_x $index $share]
   set position [scan::port_center "scan_in\[[lindex $ports 0 0]\]"]
   set order [walk [[$block findBTerm $port] getNet]]
   if {[llength $order] != [llength $flops] || [llength [lsort -unique $order]] != [llength $flops]} {

@@ -116,6 +116,17 @@ proc scan::port_center { name } {
   return {}
 }
 
+# Number and x of the scan_in ports of one domain's chains, from west to east
+proc scan::ports_by_x { index share } {
+  set ports {}
+  for { set offset 0 } { $offset < $share } { incr offset } {
+    set number [expr { $index + $offset }]
+    set place [scan::port_center "scan_in\[$number\]"]
+    lappend ports [list $number [expr { [llength $place] ? [lindex $place 0] : $number }]]
+  }
+  return [lsort -integer -index 1 $ports]
+}
+
 proc scan::distance { a b } {
   return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
@@ -419,13 +430,7 @@ proc scan::stitch {} {
     }
 
     # Give the strips the ports of this domain from west to east
-    set ports {}
-    for { set offset 0 } { $offset < $share } { incr offset } {
-      set number [expr { $index + $offset }]
-      set place [scan::port_center "scan_in\[$number\]"]
-      lappend ports [list $number [expr { [llength $place] ? [lindex $place 0] : $number }]]
-    }
-    set ports [lsort -integer -index 1 $ports]
+    set ports [scan::ports_by_x $index $share]
     for { set strip 0 } { $strip < $share } { incr strip } {
       set number [lindex $ports $strip 0]
       set chain [lindex $strips $strip]
