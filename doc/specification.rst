@@ -530,6 +530,15 @@ flop, and no chain ends on a synchronizer's first stage. ASAP7's scan flop
 has only an inverted output, so the chains invert, and the shift simulation
 allows for it.
 
+The shift simulation (``make scan-shift``) follows the chain record of the
+netlist under test. With ``scan_en`` high it shifts a pattern into every
+chain, then reads each recorded flop by its instance name on 32 consecutive
+cycles and compares it with the bit that its position predicts. It then
+checks the bits that leave at ``scan_out``. Any difference fails the run and
+names the chain, position and instance. ``make scan-shift-bad`` swaps two
+flops of chain 0 in the record and must see the simulation report exactly
+those two.
+
 Sign-off
 ========
 

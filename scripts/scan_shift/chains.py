@@ -10,6 +10,7 @@ CLOCKS = {"pix_clk": 0, "af_clk": 1}
 CHAIN_LINE = re.compile(
     r"^chain (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\] (\S+) (\d+) ([01])$")
 FLOP_LINE = re.compile(r"^flop (\d+) (\d+) (\S+)$")
+ESCAPE = re.compile(r"\\(.)")
 
 
 def fail(message):
@@ -20,6 +21,8 @@ def fail(message):
 def read_record(path):
     chains = {}
     flops = {}
+    names = {}
+    seen = set()
     with open(path, encoding="ascii") as record:
         for number, line in enumerate(record, 1):
             line = line.rstrip("\n")
@@ -36,8 +39,17 @@ def read_record(path):
                     fail(f"{path}:{number}: chain {index} given twice")
                 chains[index] = (CLOCKS[clock], int(length), int(inverted))
             elif flop:
-                index, position, _ = flop.groups()
+                index, position, name = flop.groups()
+
+                # The record escapes brackets as the database does, the netlist does not
+                name = ESCAPE.sub(r"\1", name)
+                if name in seen:
+                    fail(f"{path}:{number}: flop {name} given twice")
+                if '"' in name:
+                    fail(f"{path}:{number}: cannot name flop {name} in the testbench")
+                seen.add(name)
                 flops.setdefault(int(index), []).append(int(position))
+                names.setdefault(int(index), []).append(name)
             else:
                 fail(f"{path}:{number}: cannot read '{line}'")
 
@@ -52,13 +64,13 @@ def read_record(path):
         # Each flop gives only QN, so the parity follows from the length.
         if inverted != length % 2:
             fail(f"{path}: chain {index} records inversion {inverted} for {length} flops")
-    return chains
+    return chains, names
 
 
 def main():
     if len(sys.argv) != 3:
         fail("usage: chains.py RECORD OUTPUT")
-    chains = read_record(sys.argv[1])
+    chains, names = read_record(sys.argv[1])
     ordered = [chains[index] for index in range(CHAIN_COUNT)]
     lengths = [chain[1] for chain in ordered]
     with open(sys.argv[2], "w", encoding="ascii") as output:
@@ -69,7 +81,15 @@ def main():
             for index, chain in enumerate(ordered):
                 output.write(f"    {index}: return {chain[column]};\n")
             output.write("    default: return -1;\n  endcase\nendfunction\n")
-    print(f"scan_shift: {CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)} flops read")
+
+        # Read every recorded flop by its name in the flat netlist
+        output.write("\ntask automatic check_flops;\n")
+        for index in range(CHAIN_COUNT):
+            for position, name in enumerate(names[index]):
+                output.write(f'  check_flop({index}, {position}, dut.\\{name} .QN, "{name}");\n')
+        output.write("endtask\n")
+    print(f"scan_shift: {CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)} flops read, "
+          f"{sum(lengths)} flops in all")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,10 @@ module scan_shift_tb;
   localparam real PERIOD_NS = 10.0;
   localparam int EXTRA_BITS = 96;
 
+  // Read the flops on 32 consecutive cycles, so that each position holds its own 32-bit
+  // window of the LFSR sequence and two flops in the wrong order differ in some cycle.
+  localparam int SAMPLES = 32;
+
   logic        pix_clk;
   logic        af_clk;
   logic        pix_rst_n = 1'b1;
@@ -72,12 +76,35 @@ module scan_shift_tb;
   logic pattern [CHAIN_COUNT][CYCLES];
   int checked [CHAIN_COUNT];
   int errors [CHAIN_COUNT];
+  int states_checked [CHAIN_COUNT];
+  int flops_mismatched [CHAIN_COUNT];
+  logic reported [CHAIN_COUNT][LONGEST_CHAIN];
+  int shifted;
+
+  // Compare one flop's QN with the bit its recorded position predicts
+  task automatic check_flop(input int chain, input int position, input logic state, input string name);
+    logic expected;
+    if (chain_clock(chain) != running) begin
+      return;
+    end
+    expected = pattern[chain][shifted - 1 - position] ^ (position % 2 == 0);
+    states_checked[chain]++;
+    if (state !== expected && !reported[chain][position]) begin
+      if (flops_mismatched[chain] < 8) begin
+        $display("scan_shift: chain %0d position %0d %s after %0d shifts: QN %b, expected %b",
+                 chain, position, name, shifted, state, expected);
+      end
+      reported[chain][position] = 1'b1;
+      flops_mismatched[chain]++;
+    end
+  endtask
 
   initial begin
     int total_errors;
 
     total_errors = 0;
-    $display("scan_shift: %0d chains, %0d shift cycles", CHAIN_COUNT, CYCLES);
+    $display("scan_shift: %0d chains, %0d shift cycles, flops read after %0d to %0d shifts",
+             CHAIN_COUNT, CYCLES, LONGEST_CHAIN, LONGEST_CHAIN + SAMPLES - 1);
 
     // Fill the patterns from a 32-bit LFSR seeded per chain
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
@@ -85,6 +112,11 @@ module scan_shift_tb;
       state = 32'hACE1_0000 ^ (32'h9E37_79B9 * (chain + 1));
       checked[chain] = 0;
       errors[chain] = 0;
+      states_checked[chain] = 0;
+      flops_mismatched[chain] = 0;
+      for (int position = 0; position < LONGEST_CHAIN; position++) begin
+        reported[chain][position] = 1'b0;
+      end
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         state = {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]};
         pattern[chain][cycle] = state[0];
@@ -98,6 +130,13 @@ module scan_shift_tb;
       $display("scan_shift: shifting the %s chains", clock == 0 ? "pix_clk" : "af_clk");
       for (int cycle = 0; cycle < CYCLES; cycle++) begin
         @(negedge tick);
+        if (cycle >= LONGEST_CHAIN && cycle < LONGEST_CHAIN + SAMPLES) begin
+          shifted = cycle;
+          check_flops();
+        end
+        if (cycle == LONGEST_CHAIN + SAMPLES - 1) begin
+          $display("scan_shift: %s flops read on %0d cycles", clock == 0 ? "pix_clk" : "af_clk", SAMPLES);
+        end
         for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
           if (chain_clock(chain) != clock) begin
             continue;
@@ -120,11 +159,18 @@ module scan_shift_tb;
     end
 
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      $display("scan_shift: chain %0d on %s, %0d flops, %0d bits checked, %0d errors",
+      $display("scan_shift: chain %0d on %s, %0d flops, %0d bits checked, %0d errors, %0d flop states checked, %0d flops mismatched",
                chain, chain_clock(chain) == 0 ? "pix_clk" : "af_clk", chain_length(chain),
-               checked[chain], errors[chain]);
-      total_errors += errors[chain];
+               checked[chain], errors[chain], states_checked[chain], flops_mismatched[chain]);
+      total_errors += errors[chain] + flops_mismatched[chain];
       if (checked[chain] < EXTRA_BITS) begin
+        total_errors++;
+      end
+
+      // A flop missing from the generated reads would go unchecked
+      if (states_checked[chain] != chain_length(chain) * SAMPLES) begin
+        $display("scan_shift: chain %0d: %0d flop states checked, expected %0d",
+                 chain, states_checked[chain], chain_length(chain) * SAMPLES);
         total_errors++;
       end
     end
