@@ -32,7 +32,7 @@ coverage:
 # then the project's own checks of what the command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/dpfe
 SIGNOFF_CHECKS := power-sources-check power-sources-check-bad check-floorplan check-floorplan-bad rules-check-final rules-check-planted-final \
-  scan-shift-final check-floorplan-final check-clocks check-clocks-bad check-vt check-vt-bad xreset xreset-bad check-lef check-lef-bad
+  scan-shift-final scan-shift-bad-final check-floorplan-final check-clocks check-clocks-bad check-vt check-vt-bad xreset xreset-bad check-lef check-lef-bad
 SIGNOFF_THREADS ?= 8
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=

@@ -194,7 +194,7 @@ xreset-bad:
 	@echo "xreset: rejects a run without reset, as it must"
 
 # The project's own checks on the final database and netlist
-.PHONY: rules-check-final rules-check-planted-final scan-shift-final check-floorplan-final
+.PHONY: rules-check-final rules-check-planted-final scan-shift-final scan-shift-bad-final check-floorplan-final
 rules-check-final: $(BACKEND_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory rules-check ODB=$<
 
@@ -203,6 +203,9 @@ rules-check-planted-final: $(BACKEND_BUILD)/13_final.odb
 
 scan-shift-final: $(BACKEND_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BACKEND_BUILD)/13_final.v CHAINS=$(BACKEND_BUILD)/scan_chains_tree.txt
+
+scan-shift-bad-final: $(BACKEND_BUILD)/13_final.odb
+	$(MAKE) --no-print-directory scan-shift-bad NETLIST=$(BACKEND_BUILD)/13_final.v CHAINS=$(BACKEND_BUILD)/scan_chains_tree.txt
 
 # Floorplan and scan targets on the final database, against the chains stitched by clock leaf
 check-floorplan-final: $(BACKEND_BUILD)/13_final.odb

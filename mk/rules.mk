@@ -4,7 +4,7 @@ RULES_PLATFORM_DIR := build/platform/asap7
 RULES_BUILD_DIR := build/rules
 RULES_OPENROAD := openroad -no_init -no_splash -exit
 
-.PHONY: platform rules-check rules-check-planted scan-shift
+.PHONY: platform rules-check rules-check-planted scan-shift scan-shift-bad
 
 # Copy the kit and tighten it
 platform: $(RULES_PLATFORM_DIR)/dpfe_rules.tcl
@@ -41,3 +41,22 @@ rules-check-planted:
 scan-shift:
 	@test -n "$(NETLIST)" -a -n "$(CHAINS)" || { echo "scan-shift: give NETLIST=verilog CHAINS=chain record"; exit 2; }
 	scripts/scan_shift/run.sh $(NETLIST) $(CHAINS) $(RULES_BUILD_DIR)/scan_shift
+
+# Swap two flops of one chain in the record and require the shift to report exactly those two
+SCAN_SHIFT_BAD := $(RULES_BUILD_DIR)/scan_shift_bad
+scan-shift-bad:
+	@test -n "$(NETLIST)" -a -n "$(CHAINS)" || { echo "scan-shift-bad: give NETLIST=verilog CHAINS=chain record"; exit 2; }
+	@rm -rf $(SCAN_SHIFT_BAD)
+	@mkdir -p $(SCAN_SHIFT_BAD)
+	python3 tests/cases/scan_shift/swap_flops.py $(CHAINS) $(SCAN_SHIFT_BAD)/swapped.txt $(SCAN_SHIFT_BAD)/expected.txt
+	@scripts/scan_shift/run.sh $(NETLIST) $(SCAN_SHIFT_BAD)/swapped.txt $(SCAN_SHIFT_BAD)/run; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "scan-shift-bad: passed a record with two flops swapped, which it must fail"; exit 1; \
+	fi; \
+	if [ $$status -ne 1 ] || ! grep -q '^SCAN SHIFT FAIL$$' $(SCAN_SHIFT_BAD)/run/simulate.log; then \
+	  echo "scan-shift-bad: the simulation did not run to its verdict, exit status $$status"; exit 1; \
+	fi
+	@grep -o '^scan_shift: chain [0-9]* position [0-9]* [^ ]*' $(SCAN_SHIFT_BAD)/run/simulate.log | LC_ALL=C sort > $(SCAN_SHIFT_BAD)/found.txt
+	@diff $(SCAN_SHIFT_BAD)/expected.txt $(SCAN_SHIFT_BAD)/found.txt \
+	  || { echo "scan-shift-bad: the flops reported are not the two swapped"; exit 1; }
+	@echo "scan-shift-bad: rejects the record with two flops swapped, and names both, as it must"
