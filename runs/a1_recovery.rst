@@ -320,9 +320,15 @@ route.
 What was not run
 ================
 
-None of these flows went past global route except as noted in the
-follow-up below, so detailed routing with the delay cells, the change
-stage, sign-off power and the DRC of the new cells are not judged here. The
-scan shift simulation passes with the old record as well as the new one,
-since it checks each chain's length and inversion, not the order of its
-flops; the order is checked only by the floorplan check's chain links.
+None of these flows went past global route, so detailed routing with the
+delay cells, the change stage, sign-off power and the DRC of the new cells
+are not judged here.
+
+The scan shift simulation as it stood checked what leaves each chain, which
+depends on the chain's length and inversion but not on the order of its
+flops. It now reads every recorded flop by name after the shift. On the
+netlist written from C3's ``9_restitch`` it passed with that stage's record
+(501,248 flop states read, 0 differences, 4 min 32 s), failed with the
+placement record (every chain differed), and ``make scan-shift-bad``, which
+swaps the flops at positions 343 and 686 of chain 0, saw it name exactly
+those two. It was not run on a final netlist of the new flow.

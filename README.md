@@ -123,9 +123,12 @@ Open:
   delay cells cut the hold cells at global route from 6,824 to 1,683 (T4),
   but no flow with them has been routed in detail or signed off, so the
   power target and DRC with the new cells are not judged
-  (`runs/a1_recovery.rst`). The scan shift simulation checks chain lengths
-  and inversion, not flop order, which only the floorplan check's chain
-  links cover.
+  (`runs/a1_recovery.rst`). The scan shift simulation now reads every
+  recorded flop by name, so it follows the chain order. It passed on a
+  netlist written after the leaf stitch (C3's `9_restitch`) with that
+  stitch's record, failed with the placement record, and `make
+  scan-shift-bad` saw it name exactly the two swapped flops; it has not run
+  on a final netlist of the new flow.
 - Figures that rest on the RAMs' typical-only views are estimates, and flat
   timing with two copies at the ISP top was not run.
 
