@@ -300,12 +300,12 @@ file named in the last column.
      - ``a1_recovery.rst``
    * - T4
      - T3's shift-mode database, scripts of ``a91bf8d`` (HB1xp67 at global route)
-     - global route
-     - +2.9
+     - detailed route; change stage not run
+     - +2.9 at global route
      - 0
-     - +8.3 ps at FF; 1,683 hold cells
+     - +8.3 ps at FF at global route; 1,683 hold cells
      - 0
-     - not routed
+     - 0 router markers, 0 clock-layer pieces
      - 97,177
      - 14,396.0
      - ``a1_recovery.rst``

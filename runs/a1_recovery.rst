@@ -317,12 +317,25 @@ less area. ``scripts/placed_cells.tcl`` on T4's global route: 97,177 cells
 and 14,396.0 um2, against 102,299 and 14,745.0 um2 at the release's global
 route.
 
+Detailed route of T4
+====================
+
+T4 went on from its global route with the trunk route, its second pass and
+the detailed route of the rest, on 8 threads beside one CI run. The trunk
+route left 5 pieces on 2 nets and its second pass 0. The detailed route
+took 1 h 32 min at a peak of 37.4 GB, as R5's did (1 h 32 min, 37.7 GB)::
+
+   violations after each pass   T4: 21,460  1,924  933  38  9  9  0
+                                R5: 21,942  2,073  966  25  9  7  7  0
+   flow: detailed routing left 0 markers
+   flow: 0 clock layer pieces on 0 of 224 trunk nets
+
 What was not run
 ================
 
-None of these flows went past global route, so detailed routing with the
-delay cells, the change stage, sign-off power and the DRC of the new cells
-are not judged here.
+No flow with these changes has run the change stage, the final stage or
+sign-off, so extracted timing, sign-off power, DRC with the delay cells
+and the hold cells that the change stage adds are not judged here.
 
 The scan shift simulation as it stood checked what leaves each chain, which
 depends on the chain's length and inversion but not on the order of its

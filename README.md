@@ -120,9 +120,10 @@ Open:
   the whole run would have taken about 8 h 30 min on that machine
   (`runs/r5_repeat.rst`).
 - Release 1.2: the chains stitched by clock leaf after the tree and the
-  delay cells cut the hold cells at global route from 6,824 to 1,683 (T4),
-  but no flow with them has been routed in detail or signed off, so the
-  power target and DRC with the new cells are not judged
+  delay cells cut the hold cells at global route from 6,824 to 1,683 (T4).
+  T4's detailed route left 0 router markers and 0 clock-layer pieces, but
+  no flow with these changes has run the change stage or sign-off, so the
+  power target, extracted timing and DRC with the new cells are not judged
   (`runs/a1_recovery.rst`). The scan shift simulation now reads every
   recorded flop by name, so it follows the chain order. It passed on a
   netlist written after the leaf stitch (C3's `9_restitch`) with that
