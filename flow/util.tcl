@@ -191,8 +191,11 @@ proc dpfe_report_timing {stage} {
 # stay out of every other repair. HB4xp67 gives about twice the delay of BUFx2 at 1.4 times
 # its area, which suits the large fixes after the clock tree. The fixes after global route
 # are mostly a few ps, so there only HB1xp67, the smallest, is freed.
-proc dpfe_repair_hold {delay_cells margin args} {
-  set delay_cells [get_lib_cells */${delay_cells}_ASAP7_75t_L]
+proc dpfe_repair_hold {pattern margin args} {
+  set delay_cells [get_lib_cells -quiet */${pattern}_ASAP7_75t_L]
+  if {[llength $delay_cells] == 0} {
+    error "flow: no delay cell matches $pattern, so hold would be repaired with other buffers"
+  }
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $delay_cells
