@@ -214,6 +214,44 @@ proc prune {name} {
   return $removed
 }
 
+# Name the first cell or port behind each functional input pin, through buffers
+# SI and CLK pins are left out: the stitch changes the first, the tree owns the second.
+proc functional_sources {} {
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[scan::is_buffer $inst]} {
+      continue
+    }
+    foreach iterm [scan::input_iterms $inst] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {SI CLK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set source "none"
+      for {set depth 0} {$net != "NULL" && $depth < 32} {incr depth} {
+        set driver [scan::driver $net]
+        if {$driver == "NULL"} {
+          set source "undriven"
+          break
+        }
+        if {[string match "*dbBTerm*" $driver]} {
+          set source "port [$driver getName]"
+          break
+        }
+        set cell [$driver getInst]
+        if {![scan::is_buffer $cell]} {
+          set source "[$cell getName]/[[$driver getMTerm] getName]"
+          break
+        }
+        set net [[lindex [scan::input_iterms $cell] 0] getNet]
+      }
+      dict set sources "[$inst getName]/$pin" $source
+    }
+  }
+  return $sources
+}
+
 # Group the flops by clock and mark the synchronizer first stages
 set domains [scan::domains]
 set stages [scan::first_stages $domains]
@@ -221,9 +259,24 @@ set shares [scan::shares $domains]
 set all_flops [concat {*}[dict values $domains]]
 puts "scan: [llength $all_flops] scan flops on [join [dict keys $domains] { and }], [dict size $stages] synchronizer first stages"
 
+# Count the loads of a net: its input pins and its output ports
+proc load_count {net} {
+  set count [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Find the buffer chains at the scan ports
 # Each scan_out port is driven through buffers from the last flop of its chain. The head of
 # that chain moves to the new last flop, and the first flop takes the net past the input buffers.
+# Only buffers that drive the port's path alone belong to the chain: a buffer whose output
+# also feeds functional logic (a slew buffer on the last flop's output, say) stays on that
+# flop, and the chain's head is the pin after it, so that moving the head moves no
+# functional load.
 set input_nets {}
 set output_heads {}
 set port_wire 0
@@ -240,10 +293,17 @@ for {set number 0} {$number < $scan::chain_count} {incr number} {
     if {![scan::is_buffer $cell]} {
       break
     }
+    if {[load_count $net] > 1} {
+      if {$head == "NULL"} {
+        error "scan: scan_out\[$number\] shares its net with [expr {[load_count $net] - 1}] other loads"
+      }
+      puts "scan: scan_out\[$number\] leaves [$cell getName] on its flop, since it drives [load_count $net] loads"
+      break
+    }
     set head [lindex [scan::input_iterms $cell] 0]
     set net [$head getNet]
   }
-  if {$head == "NULL" || [scan::is_buffer $cell]} {
+  if {$head == "NULL"} {
     error "scan: scan_out\[$number\] has no buffer chain from a flop"
   }
   dict set output_heads $number $head
@@ -318,6 +378,7 @@ dict for {port share} $shares {
 }
 
 # Take every scan input and the output chains off their nets
+set sources_before [functional_sources]
 set old_nets {}
 foreach inst $all_flops {
   set scan_input [$inst findITerm SI]
@@ -357,6 +418,19 @@ puts "scan: $removed buffers left without a load removed"
 puts [format "scan: after, port links %.0f um from the input buffers and to the output buffers" [dpfe_microns $port_wire]]
 
 report_links after $all_flops
+
+# Stop if the stitch moved any functional load
+set moved 0
+dict for {pin source} [functional_sources] {
+  if {![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source} {
+    puts "scan: $pin now from $source, before from [expr {[dict exists $sources_before $pin] ? [dict get $sources_before $pin] : {nothing}}]"
+    incr moved
+  }
+}
+if {$moved || [dict size $sources_before] == 0} {
+  error "scan: the stitch changed the source of $moved functional pins"
+}
+puts "scan: [dict size $sources_before] functional input pins keep their sources"
 set record $::env(DPFE_BUILD)/scan_chains_tree.txt
 scan::write_record $record $chains
 puts "scan: [llength $all_flops] flops in $scan::chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
