@@ -254,6 +254,17 @@ file named in the last column.
      - 102,333
      - 14,748.2
      - ``r5_repeat.rst``, ``a1_recovery.rst``
+   * - R6
+     - ``904adfd`` (RTL of ``a8341f6``), whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, the 1.2 flow
+     - final, GDS, views and most of the ``signoff`` command; stopped before its end; equiv failed on one register (leaf-stitch fault, fixed in ``e4f60b1``), rtl failed on 310 registers (not examined)
+     - +25.3 after the flow's extraction
+     - 0
+     - +10.8 ps at FF (flow)
+     - 0
+     - 0 router markers; signoff's drc and routing checks passed
+     - not counted
+     - not counted
+     - ``r6_release.rst``
    * - C3
      - release build's ``9_cts.odb``, stage scripts of ``158945f``, chains stitched again by clock leaf
      - global route; detailed routing not run

@@ -1,0 +1,179 @@
+=====================
+R6: release run, 1.2
+=====================
+
+R6 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit ``904adfd``, with an empty build folder under ``/var/cache``, on 8
+threads, started at 06:39 UTC on the machine's first minute of work, with
+nothing else running beside it. Its flow is 1.1's with the changes of the
+A1 record: the scan chains stitched again by clock leaf after the tree
+(``flow/restitch.tcl``), hold repair with the kit's delay cells
+(``dpfe_repair_hold``: HB4xp67 after the tree and in shift mode, HB1xp67
+at global route and in the change stage), and the hold margins derived in
+the specification (section "Hold repair").
+
+R6 does not sign off 1.2. Its ``signoff`` command failed the
+equivalence check (``equiv``) on one register, ``u_stats.update_part_left[15]``,
+whose next state differs from the synthesised netlist, and the ``rtl``
+check on 310 registers (with 134 registers of the RTL and 64 of the final
+netlist matched to no partner). The equivalence miss was traced to the
+leaf stitch (below) and fixed in ``e4f60b1``; the ``rtl`` miss was not
+examined. The command had not ended, and the project's checks, the
+``--release`` run and the DRC seeds had not run, when the run was stopped
+at 12:20 UTC for the end of the working time on the machine. A new whole
+release run of the fixed flow is needed.
+
+Stages
+======
+
+Slack in ps with 5% OCV and the flow's uncertainty, as the flow logs it;
+hold in the functional constraints except for the shift-mode stage and the
+change stage's first line. Times are R6's, from the stage databases' write
+times; R4's are from the faster machine of the R4 record, R5's from the
+slower one of the R5 record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R6 time
+     - R4 / R5 time
+     - Slow setup WNS
+     - Slow hold
+     - Fast setup WNS
+     - Fast hold
+   * - synthesis to detailed placement
+     - 43 min (6 synthesis, 4 scan to grid, 29 placement, 2 repair, 3 detailed placement)
+     - 19 / 52 min
+     - +68.2 (ideal clocks)
+     - not timed
+     - not timed
+     - not timed
+   * - clock tree
+     - 10 min
+     - 3 / 13 min
+     - -35.5
+     - -48.7
+     - +266.1
+     - -48.9
+   * - chains stitched again by clock leaf
+     - 1 min
+     - not in 1.1
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+   * - clock-tree repair
+     - 8 min
+     - 4 / 12 min
+     - -2.2 (TNS -3.2)
+     - +27.6
+     - +279.7
+     - +10.0
+   * - shift-mode hold repair (shift constraints)
+     - 5 min
+     - 2 / 6 min
+     - +434.0
+     - +27.6
+     - +660.6
+     - +10.0
+   * - global route, no overflow
+     - 17 min
+     - 24 / 54 min
+     - +2.9
+     - +24.0
+     - +269.4
+     - +8.3
+   * - trunk route, then its second pass
+     - 46 + 2 min
+     - 19 + 1 / 53 + 3 min
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+   * - detailed route of the rest, trunk nets held
+     - 1 h 37 min (1 h 35 min in the router)
+     - 43 min / 1 h 34 min
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+   * - change stage, before (shift constraints, extracted)
+     - 1 + 9 min (extraction, stage)
+     - 1 min / 38 + 11 min
+     - +437.6
+     - +2.2
+     - +662.3
+     - +4.1
+   * - change stage's route
+     - 50 min (44 min in the router)
+     - 33 min / 70 min
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+   * - final and GDS (functional constraints, extracted)
+     - 4 min
+     - 5 min
+     - +25.3
+     - +25.9
+     - +313.4
+     - +10.8
+
+Every stage through global route gave the figures of trial T4 in the A1
+record, and the clock-tree repair's database is the same file as T4's
+(same checksum), as is the leaf-stitch record ``scan_chains_tree.txt``.
+The global-route and routed databases are not byte for byte T4's (their
+checksums differ, which was not traced further), but every figure the
+flow logs for them is T4's. The
+trunk route routed ``clock_trunk`` and ``clock_corr_driver_0_net`` a
+second time and left 0 markers and 0 clock-layer pieces on the 224 trunk
+nets. The detailed route of the rest went 12,299, 1,306, 669, 27, 9, 9
+and 0 violations over its seven passes, at a peak of 37.0 GB (T4: the
+same seven counts, 37.4 GB), and left 0
+markers and 0 clock-layer pieces. The change stage added 21 buffers,
+resized no cell and sent 40 nets to the router (R4: 34 buffers, 67 nets).
+Its route went 5 violations after the first pass and 0 after the second,
+at a peak of 37.0 GB, with 0 markers and 0 clock-layer pieces on the 224
+trunk nets after it. The final database has setup +25.3 ps at SS after
+the flow's own extraction (R4: +34.9), hold +25.9 ps at SS and +10.8 ps at
+FF (R4: +21.3 and +6.7), and 0 router markers; its summary gives 27,870
+um2 of cells with the RAMs (R4: 28,220).
+
+Sign-off, as far as it ran
+==========================
+
+The command's lines up to the stop (``-j 8``, started at 11:37)::
+
+   PASS  lock, size, structure, bench (16 of 16), design, crossings, coverage, grid
+   FAIL  equiv        5 of 6 items passed, 476 s
+           fail registers: 1 of 15675 registers' next states differ from the synthesised netlist: u_stats.update_part_left[15]
+   PASS  constrained, exceptions, clocks, sdc (2049 s), drc (3 of 3, 2077 s), routing (6 of 6, 2470 s), goals
+   FAIL  rtl          5 of 6 items passed, 2156 s
+           fail registers: 310 of 16349 registers' next states differ from the RTL: u_gain.u_sequencer.blend_words[0][28] ... and 305 more
+
+Cause of the equivalence miss
+-----------------------------
+
+A script that follows each gate input of the synthesised netlist and of
+the final netlist back through buffers found one input whose source
+differs: ``_111216_/A`` reads ``u_stats.queue_left[5][15]`` in synthesis
+and ``u_gain.g_lane[3].u_lane.grid_gain[2][9]`` in the final netlist. The
+same walk on the stage databases places the change in the leaf stitch:
+``9_cts.odb`` has the first source, ``9_restitch.odb`` the second. The
+stitch followed ``scan_out[6]`` back through ``load_slew5661``, a slew
+buffer that placement's repair put on the old last flop's output and that
+also drives functional logic, and moved that buffer's input to the new
+last flop of chain 6.
+
+The fix (``e4f60b1``) follows a buffer back from a ``scan_out`` port only
+while its output feeds the port's path alone, and adds a check to the
+stage: it names the first cell or port behind every functional input pin
+(SI and CLK left out) before and after the stitch, and stops on any
+change. On R6's ``9_cts.odb`` the fixed stage reported ``scan_out[6]
+leaves load_slew5661 on its flop`` and kept the sources of all 214,901
+pins; a copy with the old walk stopped with ``_111216_/A now from
+u_gain.g_lane[3].u_lane.grid_gain[2][9]``. The leaf-stitch trials C3, T3
+and T4 of the A1 record used the old walk, so their netlists carry the
+same miss; their hold and area figures are not expected to move by more
+than the one buffer's load, but that was not measured.

@@ -32,20 +32,26 @@ what 1.1 changed and what stays open; the run is recorded in
 
 **Release 1.2 in preparation, not signed off.** The flow after commit
 `025a057` stitches the scan chains again after the clock tree, by clock
-leaf, and repairs hold with the kit's delay cells. Both were judged at
-global route only (trials T1 to T4 in `runs/a1_recovery.rst`). No
-`make signoff` of this flow has been run, so release 1.1 and its figures
-below remain the signed-off block. The targets of 1.2 and the best figures
-so far, where T4 ran the stage scripts of `a91bf8d` and R5 is a rebuild of
-the 1.1 release commit to R4's figures:
+leaf, and repairs hold with the kit's delay cells (trials T1 to T4 in
+`runs/a1_recovery.rst`). Its release run R6, one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit `904adfd`, reached the
+final database, GDS and views in 4 h 58 min with 0 router markers and 0
+clock-layer pieces, setup +25.3 ps at SS and hold +25.9 / +10.8 ps at SS /
+FF after the flow's own extraction (`runs/r6_release.rst`). Its `signoff`
+command then failed the equivalence check on one register, moved by the
+leaf stitch onto a wrong source (fixed in `e4f60b1`, with a check in the
+stage that stops on any moved functional pin), and the `rtl` check on 310
+registers (not yet examined). R6 was stopped before the command ended, so
+1.2 needs a new whole release run of the fixed flow; release 1.1 and its
+figures below remain the signed-off block. The targets of 1.2 and the best figures so far:
 
 | Target of 1.2 | R4 (1.1) | Best so far | Run |
 |---|---|---|---|
-| Hold buffers, at most half of R4's | 6,852 | 1,683 at global route | T4 |
-| Hold buffers on scan links, fewer than 1,000 | 4,133 | 383 at global route | T4 |
+| Hold buffers, at most half of R4's | 6,852 | 1,683 at global route | T4 (R6's global route gave T4's slack; its counts are not yet taken) |
+| Hold buffers on scan links, fewer than 1,000 | 4,133 | 383 at global route | T4 (R6's global route gave T4's slack; its counts are not yet taken) |
 | Workload power below R4's | 82.226 mW (R5, same build) | not measured; hold buffers take 0.32 mW of R4's | R5 |
-| Placed cells below R4's | 102,333 | 97,177 at global route | T4 |
-| Standard-cell area below R4's | 14,748.2 um2 | 14,396.0 um2 at global route | T4 |
+| Placed cells below R4's | 102,333 | 97,177 at global route | T4 (R6's global route gave T4's slack; its counts are not yet taken) |
+| Standard-cell area below R4's | 14,748.2 um2 | 14,396.0 um2 at global route | T4 (R6's global route gave T4's slack; its counts are not yet taken) |
 
 **RTL freeze.** The RTL is frozen at the content of commit `a8341f6`. The
 outline follows from its synthesized netlist and is fixed in the floorplan
@@ -119,6 +125,12 @@ Open:
   routing and the start of the change stage) and was stopped there, since
   the whole run would have taken about 8 h 30 min on that machine
   (`runs/r5_repeat.rst`).
+- Release 1.2, run R6 (`runs/r6_release.rst`): signoff's equivalence
+  check failed on `u_stats.update_part_left[15]` (leaf stitch moved a
+  shared slew buffer; fixed in `e4f60b1`, not yet rerun), and its `rtl`
+  check failed on 310 registers, with 134 RTL and 64 netlist registers
+  matched to no partner; that miss is not examined. A new whole release
+  run is needed.
 - Release 1.2: the chains stitched by clock leaf after the tree and the
   delay cells cut the hold cells at global route from 6,824 to 1,683 (T4).
   T4's detailed route left 0 router markers and 0 clock-layer pieces, but
