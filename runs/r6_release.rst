@@ -18,9 +18,13 @@ whose next state differs from the synthesised netlist, and the ``rtl``
 check on 310 registers (with 134 registers of the RTL and 64 of the final
 netlist matched to no partner). The equivalence miss was traced to the
 leaf stitch (below) and fixed in ``e4f60b1``; the ``rtl`` miss was not
-examined. The command had not ended, and the project's checks, the
-``--release`` run and the DRC seeds had not run, when the run was stopped
-at 12:20 UTC for the end of the working time on the machine. A new whole
+examined. The same fault makes the final netlist fail the bench
+(``gatesim``: a wrong bit in a zone record), and so the workload's
+activity, and with it ``power`` and ``ir``, could not be made. The command
+ended ``SIGNOFF FAIL dpfe (not signed off): 23 passed; failed: gatesim,
+equiv, rtl, power, ir``. The project's checks, the ``--release`` run and
+the DRC seeds were not run: the run was stopped after the command at
+12:20 UTC for the end of the working time on the machine. A new whole
 release run of the fixed flow is needed.
 
 Stages
@@ -140,10 +144,10 @@ the flow's own extraction (R4: +34.9), hold +25.9 ps at SS and +10.8 ps at
 FF (R4: +21.3 and +6.7), and 0 router markers; its summary gives 27,870
 um2 of cells with the RAMs (R4: 28,220).
 
-Sign-off, as far as it ran
-==========================
+Sign-off
+========
 
-The command's lines up to the stop (``-j 8``, started at 11:37)::
+The command's lines (``-j 8``, started at 11:37, ended about 12:19)::
 
    PASS  lock, size, structure, bench (16 of 16), design, crossings, coverage, grid
    FAIL  equiv        5 of 6 items passed, 476 s
@@ -151,6 +155,11 @@ The command's lines up to the stop (``-j 8``, started at 11:37)::
    PASS  constrained, exceptions, clocks, sdc (2049 s), drc (3 of 3, 2077 s), routing (6 of 6, 2470 s), goals
    FAIL  rtl          5 of 6 items passed, 2156 s
            fail registers: 310 of 16349 registers' next states differ from the RTL: u_gain.u_sequencer.blend_words[0][28] ... and 305 more
+   FAIL  gatesim      12 of 24 items passed, 866 s
+           fail final/test=workload: ... zone record 5: expected 28000005 00067247 00066336, received 28000005 00077247 00066336
+   ERROR power, ir    the workload test fails on the final netlist
+   PASS  lvs (7 of 7), parasitics, electrical (13 of 13), slack (36 of 36)
+   SIGNOFF FAIL dpfe (not signed off): 23 passed; failed: gatesim, equiv, rtl, power, ir
 
 Cause of the equivalence miss
 -----------------------------

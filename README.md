@@ -40,9 +40,10 @@ clock-layer pieces, setup +25.3 ps at SS and hold +25.9 / +10.8 ps at SS /
 FF after the flow's own extraction (`runs/r6_release.rst`). Its `signoff`
 command then failed the equivalence check on one register, moved by the
 leaf stitch onto a wrong source (fixed in `e4f60b1`, with a check in the
-stage that stops on any moved functional pin), and the `rtl` check on 310
-registers (not yet examined). R6 was stopped before the command ended, so
-1.2 needs a new whole release run of the fixed flow; release 1.1 and its
+stage that stops on any moved functional pin), the final-netlist bench
+(`gatesim`, and so `power` and `ir`) on a wrong bit of a zone record from
+the same fault, and the `rtl` check on 310 registers (not yet examined);
+timing, DRC, LVS and routing passed. 1.2 needs a new whole release run of the fixed flow; release 1.1 and its
 figures below remain the signed-off block. The targets of 1.2 and the best figures so far:
 
 | Target of 1.2 | R4 (1.1) | Best so far | Run |
