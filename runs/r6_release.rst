@@ -18,7 +18,9 @@ whose next state differs from the synthesised netlist, and the ``rtl``
 check on 310 registers (with 134 registers of the RTL and 64 of the final
 netlist matched to no partner). The equivalence miss was traced to the
 leaf stitch (below) and fixed in ``e4f60b1``; the ``rtl`` miss was not
-examined. The same fault makes the final netlist fail the bench
+examined. The same fault, in the stats unit that writes the zone records,
+is the likely cause (by reasoning; the bench was not rerun on a fixed
+netlist) of the final netlist failing the bench
 (``gatesim``: a wrong bit in a zone record), and so the workload's
 activity, and with it ``power`` and ``ir``, could not be made. The command
 ended ``SIGNOFF FAIL dpfe (not signed off): 23 passed; failed: gatesim,

@@ -41,8 +41,8 @@ FF after the flow's own extraction (`runs/r6_release.rst`). Its `signoff`
 command then failed the equivalence check on one register, moved by the
 leaf stitch onto a wrong source (fixed in `e4f60b1`, with a check in the
 stage that stops on any moved functional pin), the final-netlist bench
-(`gatesim`, and so `power` and `ir`) on a wrong bit of a zone record from
-the same fault, and the `rtl` check on 310 registers (not yet examined);
+(`gatesim`, and so `power` and `ir`) on a wrong bit of a zone record, by
+reasoning from the same fault in the stats unit (not yet rerun), and the `rtl` check on 310 registers (not yet examined);
 timing, DRC, LVS and routing passed. 1.2 needs a new whole release run of the fixed flow; release 1.1 and its
 figures below remain the signed-off block. The targets of 1.2 and the best figures so far:
 
