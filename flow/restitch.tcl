@@ -109,19 +109,11 @@ proc walk {net} {
 
 # Follow a scan input back through buffers to the flop or port that drives it
 proc scan_source {inst} {
-  set net [[$inst findITerm SI] getNet]
-  for {set depth 0} {$net != "NULL" && $depth < 16} {incr depth} {
-    set driver [scan::driver $net]
-    if {$driver == "NULL" || [string match "*dbBTerm*" $driver]} {
-      return ""
-    }
-    set cell [$driver getInst]
-    if {![scan::is_buffer $cell]} {
-      return $cell
-    }
-    set net [[lindex [scan::input_iterms $cell] 0] getNet]
+  set driver [scan::source [[$inst findITerm SI] getNet] 16]
+  if {$driver in {"" NULL} || [string match "*dbBTerm*" $driver]} {
+    return ""
   }
-  return ""
+  return [$driver getInst]
 }
 
 # Name how far up the tree two flops share their clock path
@@ -227,24 +219,15 @@ proc functional_sources {} {
       if {$pin in {SI CLK}} {
         continue
       }
-      set net [$iterm getNet]
-      set source "none"
-      for {set depth 0} {$net != "NULL" && $depth < 32} {incr depth} {
-        set driver [scan::driver $net]
-        if {$driver == "NULL"} {
-          set source "undriven"
-          break
-        }
-        if {[string match "*dbBTerm*" $driver]} {
-          set source "port [$driver getName]"
-          break
-        }
-        set cell [$driver getInst]
-        if {![scan::is_buffer $cell]} {
-          set source "[$cell getName]/[[$driver getMTerm] getName]"
-          break
-        }
-        set net [[lindex [scan::input_iterms $cell] 0] getNet]
+      set driver [scan::source [$iterm getNet] 32]
+      if {$driver eq ""} {
+        set source "none"
+      } elseif {$driver == "NULL"} {
+        set source "undriven"
+      } elseif {[string match "*dbBTerm*" $driver]} {
+        set source "port [$driver getName]"
+      } else {
+        set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
       }
       dict set sources "[$inst getName]/$pin" $source
     }

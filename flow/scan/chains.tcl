@@ -40,6 +40,24 @@ proc scan::driver { net } {
   return "NULL"
 }
 
+# Follow a net back through buffers to the first driver that is not a buffer
+# Returns that driver's pin or input port, NULL for an undriven net, and an empty string
+# for a missing net or one more than depth buffers deep.
+proc scan::source { net depth } {
+  for { set step 0 } { $net != "NULL" && $step < $depth } { incr step } {
+    set driver [scan::driver $net]
+    if { $driver == "NULL" || [string match "*dbBTerm*" $driver] } {
+      return $driver
+    }
+    set cell [$driver getInst]
+    if { ![scan::is_buffer $cell] } {
+      return $driver
+    }
+    set net [[lindex [scan::input_iterms $cell] 0] getNet]
+  }
+  return ""
+}
+
 # Trace a clock pin back through buffers and clock gates to its port
 proc scan::clock_port { inst } {
   variable clock_ports
