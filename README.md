@@ -26,7 +26,7 @@ files in all three. The `signoff` command gave SIGNOFF PASS (29 passed),
 `signoff run signoff/dpfe.toml --release` on the same build gave SIGNOFF
 PASS, and all of the project's own checks passed, the routed-database rule
 check with 0 clock-layer pieces, 0 padding and 0 reserved-track
-violations. `signoff/pending` is empty. The release notes in `doc/` list
+violations. `signoff/pending` was empty for 1.1; it now lists the five checks that R6 failed (below). The release notes in `doc/` list
 what 1.1 changed and what stays open; the run is recorded in
 `runs/r4_release.rst`.
 
@@ -44,7 +44,10 @@ stage that stops on any moved functional pin), the final-netlist bench
 (`gatesim`, and so `power` and `ir`) on a wrong bit of a zone record, by
 reasoning from the same fault in the stats unit (not yet rerun), and the `rtl` check on 310 registers (not yet examined);
 timing, DRC, LVS and routing passed. 1.2 needs a new whole release run of the fixed flow; release 1.1 and its
-figures below remain the signed-off block. The targets of 1.2 and the best figures so far:
+figures below remain the signed-off block. T4 and R6 stitched with the
+faulty walk, so the figures below carry that fault too (one wrong gate
+input; its effect on the counts was not measured). The targets of 1.2 and
+the best figures so far:
 
 | Target of 1.2 | R4 (1.1) | Best so far | Run |
 |---|---|---|---|
