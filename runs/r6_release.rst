@@ -188,3 +188,12 @@ u_gain.g_lane[3].u_lane.grid_gain[2][9]``. The leaf-stitch trials C3, T3
 and T4 of the A1 record used the old walk, so their netlists carry the
 same miss; their hold and area figures are not expected to move by more
 than the one buffer's load, but that was not measured.
+
+Layout picture
+==============
+
+``runs/r6_layout.png`` was drawn by ``scripts/layout_picture.py`` (as
+``make picture`` draws ``runs/layout.png``) from R6's ``13_final.gds``:
+the eight RAMs along the north edge, the logic below them, the sensor
+pins on the west edge. It shows the layout that carries the stitch fault;
+``runs/layout.png`` stays R4's, the signed-off 1.1.
