@@ -24,6 +24,8 @@ export CORNER = WC
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export ABC_AREA = 0
 export SYNTH_ARGS = -noabc
+# Register arrays are mapped to flip-flops one word per element, so their names follow the RTL
+export SYNTH_CANONICALIZE_TCL = $(DPFE_ROOT)/flow/synth_names.tcl
 # The stock full and half adder cells make slow ripple chains at this clock.
 export ADDER_MAP_FILE =
 # DFFHQx4 has no scan twin, so plain flops must map to DFFHQN. The platform sets

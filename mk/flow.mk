@@ -45,7 +45,7 @@ $(FLOW_BUILD)/stamps/$(1).sum: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_SDC)))
+$(eval $(call flow_stamp,synth,$(FLOW_RTL) $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_ROOT)/flow/synth_names.tcl))
 $(eval $(call flow_stamp,floorplan,$(FLOW_ROOT)/flow/floorplan.tcl $(FLOW_UTIL) $(FLOW_CONFIG) $(FLOW_SDC) $(FLOW_SCAN)/replace.tcl))
 $(eval $(call flow_stamp,taps,$(FLOW_ROOT)/flow/taps.tcl $(FLOW_UTIL) $(FLOW_CONFIG)))
 $(eval $(call flow_stamp,reserve,$(FLOW_ROOT)/flow/reserve.tcl $(FLOW_UTIL) $(FLOW_RULES)))
