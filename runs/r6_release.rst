@@ -189,6 +189,29 @@ and T4 of the A1 record used the old walk, so their netlists carry the
 same miss; their hold and area figures are not expected to move by more
 than the one buffer's load, but that was not measured.
 
+Cause of the rtl miss
+---------------------
+
+The registers that ``rtl`` could not pair are all flip-flops of unpacked
+register arrays in the gain sequencer (``queue``, ``blend_words`` and the
+``launch_a`` registers fed from ``queue``). The synthesised netlist names
+them ``queue[0][0]`` to ``queue[1][255]`` and ``blend_words[0][5]`` to
+``blend_words[0][93]``: the RTL reader turns each such array into a
+memory, Yosys's ``memory_share`` merges its words into one wide word, and
+``memory_map`` names each flip-flop by bit of that word, where the RTL
+declares eight words of 64 bits and two of 48. A Yosys run of the
+sequencer alone showed the wide words (512 and 94 bits, one word each)
+after ``memory -nomap`` and one word per element after ``memory
+-nowiden``. The synthesis hook ``flow/synth_names.tcl`` (``6e67691``)
+maps the arrays without widening right after the RTL is read. A trial
+build of that commit's synthesis, floorplanned (``2_floorplan.odb``, scan
+flops inserted), was given to ``signoff run --only rtl`` with a copy of the
+configuration that names that database: ``PASS rtl 6 of 6 items passed,
+932 s``, 15,926 of 15,926 registers' next states, clocks and resets
+proved, no point left for random runs. The synthesised area went from
+25,964.2 to 25,860.2 um2. The rest of the flow was not run on that trial;
+release run R7 builds it whole.
+
 Layout picture
 ==============
 

@@ -42,8 +42,14 @@ command then failed the equivalence check on one register, moved by the
 leaf stitch onto a wrong source (fixed in `e4f60b1`, with a check in the
 stage that stops on any moved functional pin), the final-netlist bench
 (`gatesim`, and so `power` and `ir`) on a wrong bit of a zone record, by
-reasoning from the same fault in the stats unit (not yet rerun), and the `rtl` check on 310 registers (not yet examined);
-timing, DRC, LVS and routing passed. 1.2 needs a new whole release run of the fixed flow; release 1.1 and its
+reasoning from the same fault in the stats unit (not yet rerun), and the
+`rtl` check on 310 registers, flip-flops of register arrays that synthesis
+had named by bit of a merged wide word (fixed in `6e67691`: a trial of
+that synthesis passed `signoff run --only rtl`, 15,926 of 15,926
+registers); timing, DRC, LVS and routing passed. Release run R7, one
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
+`b7c1cdc` (both fixes, empty pending list), was started at 13:01 UTC on
+2026-12-23 and has not finished; release 1.1 and its
 figures below remain the signed-off block. T4 and R6 stitched with the
 faulty walk, so the figures below carry that fault too (one wrong gate
 input; its effect on the counts was not measured). The targets of 1.2 and
@@ -131,10 +137,10 @@ Open:
   (`runs/r5_repeat.rst`).
 - Release 1.2, run R6 (`runs/r6_release.rst`): signoff's equivalence
   check failed on `u_stats.update_part_left[15]` (leaf stitch moved a
-  shared slew buffer; fixed in `e4f60b1`, not yet rerun), and its `rtl`
-  check failed on 310 registers, with 134 RTL and 64 netlist registers
-  matched to no partner; that miss is not examined. A new whole release
-  run is needed.
+  shared slew buffer; fixed in `e4f60b1`), and its `rtl` check failed on
+  310 registers named by bit of merged array words (fixed in `6e67691`,
+  checked on a floorplanned trial only). Release run R7 of both fixes is
+  running; until it passes, 1.2 is not signed off.
 - Release 1.2: the chains stitched by clock leaf after the tree and the
   delay cells cut the hold cells at global route from 6,824 to 1,683 (T4).
   T4's detailed route left 0 router markers and 0 clock-layer pieces, but
