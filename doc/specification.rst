@@ -515,6 +515,18 @@ tighten the kit.
 A check on the routed database reports each rule's violations, and the work
 is done when it reports none.
 
+Synthesis
+=========
+
+Synthesis runs the kit's flow scripts with the RTL read by ``read_slang``.
+The reader turns unpacked register arrays (the gain sequencer's column
+queue and blend words, among others) into memories. Before the flow's
+synthesis starts, ``flow/synth_names.tcl`` maps them to flip-flops one word
+per element (``memory -nowiden``), so that each flip-flop carries its RTL
+element's name, ``queue[1][36]`` and not the bit of a merged wide word.
+The register-by-register comparison of the final netlist with the RTL
+relies on these names (the R6 record).
+
 Scan
 ====
 
