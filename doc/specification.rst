@@ -518,7 +518,8 @@ is done when it reports none.
 Synthesis
 =========
 
-Synthesis runs the kit's flow scripts with the RTL read by ``read_slang``.
+Synthesis runs OpenROAD-flow-scripts' Yosys script with the RTL read by
+``read_slang``.
 The reader turns unpacked register arrays (the gain sequencer's column
 queue and blend words, among others) into memories. Before the flow's
 synthesis starts, ``flow/synth_names.tcl`` maps them to flip-flops one word
