@@ -55,6 +55,17 @@ repair_timing -setup -repair_tns 100
 # At 30 ps over 17,000 endpoints fell under the margin, nearly every scan path, so the margin
 # is kept at 15 ps and the last misses are left to the routed database.
 dpfe_repair_hold HB1xp67 15 -allow_setup_violations
+
+# Repair setup again where the hold cells took it, with every delay cell kept
+# A hold cell goes on the net where a short and a long path part, so it can slow a path that the
+# setup repair above had just met: in R7 an HB1xp67 on the output of u_corr.band_acc[120] took
+# the adder path to band_acc[134] from +0.2 to -24.6 ps. The delay cells are held so that
+# this repair meets setup by sizing the other cells of the path and leaves hold as repaired.
+set hold_cells [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_L" *]
+set_dont_touch $hold_cells
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+unset_dont_touch $hold_cells
+puts "flow: setup repaired again after hold repair, [llength $hold_cells] delay cells held"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/11_groute.repair.rpt
