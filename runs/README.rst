@@ -256,7 +256,7 @@ file named in the last column.
      - ``r5_repeat.rst``, ``a1_recovery.rst``
    * - R6
      - ``904adfd`` (RTL of ``a8341f6``), whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone, the 1.2 flow
-     - final, GDS, views and most of the ``signoff`` command; stopped before its end; equiv failed on one register (leaf-stitch fault, fixed in ``e4f60b1``), rtl failed on 310 registers (not examined)
+     - final, GDS, views and most of the ``signoff`` command; stopped before its end; equiv failed on one register (leaf-stitch fault, fixed in ``e4f60b1``), rtl failed on 310 registers (array flip-flops named by bit of a merged word; fixed in ``6e67691``)
      - +25.3 after the flow's extraction
      - 0
      - +10.8 ps at FF (flow)
@@ -265,6 +265,17 @@ file named in the last column.
      - not counted
      - not counted
      - ``r6_release.rst``
+   * - R7
+     - ``b7c1cdc`` (RTL of ``a8341f6``; synthesis keeps array element names), whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone; stopped after global route and resumed at the route stage with ``a33cf77`` (setup repaired again after the hold repair)
+     - global route (resumed run), then trunk and detailed route in progress
+     - -0.1 at global route (first pass: -24.6)
+     - -0.1
+     - +14.6 ps at FF at global route; 1,620 hold cells (847 after the tree, 18 in shift mode, 755 at global route)
+     - 0
+     - not yet routed
+     - 96,485 at global route
+     - 27,762 with RAMs at global route
+     - ``r7_release.rst``
    * - C3
      - release build's ``9_cts.odb``, stage scripts of ``158945f``, chains stitched again by clock leaf
      - global route; detailed routing not run

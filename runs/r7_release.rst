@@ -1,0 +1,141 @@
+=====================
+R7: release run, 1.2
+=====================
+
+R7 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit ``b7c1cdc``, with an empty build folder under ``/var/cache``, on 8
+threads, started at 13:01 UTC on 2026-12-23, 13 minutes after the
+machine's first step of work, with nothing else of the flow running beside
+it. Its flow is R6's with the two fixes of the R6 record:
+
+- the leaf stitch follows a buffer back from a ``scan_out`` port only while
+  the buffer feeds the port's path alone, and stops on any moved
+  functional input pin (``e4f60b1``, ``89ce4c5``);
+- synthesis maps the RTL's register arrays one word per element, so that
+  their flip-flops keep the RTL's names (``6e67691``).
+
+Its pending list is empty: R6's five rows name causes that these fixes
+remove, and R7 judges them.
+
+Beside R7's first hour, a trial build of ``6e67691`` on 4 threads
+(``make synth floorplan``, then ``signoff run --only rtl`` on its
+``2_floorplan.odb`` with a copy of the configuration naming that database,
+then CI's placement part ``make flow-ci FLOW_PLACE_MODE=quick`` and the
+early sign-off) gave ``PASS rtl 6 of 6 items passed, 932 s`` (15,926 of
+15,926 registers proved, no point left to random runs), passed every
+floorplan and scan check with the starting utilization at 51.73%
+(13,930.1 um2 of cells; 51.93% before the change) and rejected each bad
+input, and the early sign-off passed its five checks.
+
+Stop and resumption
+===================
+
+R7's global route ended at -24.6 ps at SS. The flow's gate let it go on,
+but R6 gained only 22 ps from global route to the extracted final
+database, so the run was stopped at 15:03 UTC, in the trunk route, and
+the path was read in the stage's timing report:
+``u_corr.band_acc[120]`` to ``u_corr.band_acc[134]``, an adder path whose
+launch flop's output passes through two delay cells, ``hold7736``
+(HB4xp67, 86.5 ps, from the repair after the tree) and ``hold8597``
+(HB1xp67, 34.3 ps, from global route) before the adder. The setup repair
+at global route had met every path (+0.18 ps); the hold repair that
+follows it, which may break setup (``-allow_setup_violations``), then put
+``hold8597`` on the net where the short path to a hold endpoint and this
+long path part.
+
+The fix (``a33cf77``): after the hold repair at global route, a second
+setup repair runs with every HB cell held (dont-touch) and no buffer
+removal, so setup is met by sizing the path's other cells and hold stays
+as repaired. The clone took that commit (``git pull``; only
+``flow/route.tcl`` changed for the flow), and the same ``make signoff``
+was started again at 15:09 UTC. Every stage before the route stage kept
+its inputs' content, so the build resumed at the route stage.
+
+Stages
+======
+
+Slack in ps with 5% OCV and the flow's uncertainty, as the flow logs it;
+hold in the functional constraints except for the shift-mode stage.
+Times are from the stage databases' write times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R7 time
+     - R6 time
+     - Slow setup WNS
+     - Slow hold
+     - Fast setup WNS
+     - Fast hold
+   * - synthesis to detailed placement
+     - 46 min (6 synthesis, 4 scan to grid, 30 placement, 2 repair, 4 detailed placement)
+     - 43 min
+     - +20.0 (ideal clocks; R6 +68.2)
+     - not timed
+     - not timed
+     - not timed
+   * - clock tree
+     - 11 min
+     - 10 min
+     - -63.8
+     - -24.4
+     - +294.7
+     - -45.2
+   * - chains stitched again by clock leaf
+     - 4 min
+     - 1 min
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+   * - clock-tree repair
+     - 12 min
+     - 8 min
+     - -35.2 (TNS -381.3)
+     - +30.3
+     - +287.3
+     - +9.7
+   * - shift-mode hold repair (shift constraints)
+     - 5 min
+     - 5 min
+     - +418.5
+     - +24.5
+     - +650.2
+     - +10.0
+   * - global route, first pass
+     - 21 min
+     - 17 min
+     - -24.6 (TNS -31.1)
+     - +36.0
+     - +293.1
+     - +14.6
+   * - global route, resumed with ``a33cf77``
+     - 19 min
+     - 
+     - -0.1 (TNS -0.1)
+     - +36.0
+     - +293.1
+     - +14.6
+
+The worst paths before the clock tree moved with the new netlist: R7's
+five worst at detailed placement are in the gain unit's square root and
+distance logic (+20.0 to +35.7 ps), R6's in the same units at +68.2 to
++77.2 ps; the register arrays whose mapping changed are not among them.
+Synthesis gave 25,860.2 um2 against R6's 25,964.2 um2.
+
+The leaf stitch, on R7's tree: 6,502 links within one leaf before and
+14,906 after, 667 between leaves of one region (7,777 before), 63 between
+regions of one branch (1,299), 5 between branches (63); scan input wire
+34,033 um against 38,116 um of links before. Hold cells: 847 after the
+tree, 18 in shift mode and 755 at global route, 1,620 in all (T4 at
+global route: 1,683). The resumed global route's second setup repair
+found 2 endpoints and met them with one buffer and one threshold swap, 1,612
+delay cells held. Cells at global route: 96,485 (R6: 97,177).
+
+Not yet run
+===========
+
+At the time of writing R7 is in the trunk route; detailed routing, the
+change stage, final, GDS, views, the ``signoff`` command, the project's
+checks, ``--release`` and the DRC seeds follow.
