@@ -49,19 +49,22 @@ that synthesis passed `signoff run --only rtl`, 15,926 of 15,926
 registers); timing, DRC, LVS and routing passed. Release run R7, one
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
 `b7c1cdc` (both fixes, empty pending list), was started at 13:01 UTC on
-2026-12-23 and has not finished; release 1.1 and its
-figures below remain the signed-off block. T4 and R6 stitched with the
-faulty walk, so the figures below carry that fault too (one wrong gate
-input; its effect on the counts was not measured). The targets of 1.2 and
+2026-12-23, stopped after its global route at -24.6 ps (a hold cell on a
+setup-critical path) and resumed at the route stage with `a33cf77`, which
+repairs setup again after the hold repair (-0.1 ps at global route,
+`runs/r7_release.rst`); it has not finished; release 1.1 and its
+figures below remain the signed-off block. T4 stitched with the faulty
+walk, so its figures below carry that fault (one wrong gate input; its
+effect on the counts was not measured); R7's do not. The targets of 1.2 and
 the best figures so far:
 
 | Target of 1.2 | R4 (1.1) | Best so far | Run |
 |---|---|---|---|
-| Hold buffers, at most half of R4's | 6,852 | 1,683 at global route | T4 (R6's global route gave T4's slack; its counts are not yet taken) |
-| Hold buffers on scan links, fewer than 1,000 | 4,133 | 383 at global route | T4 (R6's global route gave T4's slack; its counts are not yet taken) |
+| Hold buffers, at most half of R4's | 6,852 | 1,620 at global route | R7 (resumed global route) |
+| Hold buffers on scan links, fewer than 1,000 | 4,133 | 383 at global route (T4; R7's not yet counted) | T4 |
 | Workload power below R4's | 82.226 mW (R5, same build) | not measured; hold buffers take 0.32 mW of R4's | R5 |
-| Placed cells below R4's | 102,333 | 97,177 at global route | T4 (R6's global route gave T4's slack; its counts are not yet taken) |
-| Standard-cell area below R4's | 14,748.2 um2 | 14,396.0 um2 at global route | T4 (R6's global route gave T4's slack; its counts are not yet taken) |
+| Placed cells below R4's | 102,333 | 96,485 at global route | R7 (resumed global route) |
+| Standard-cell area below R4's | 14,748.2 um2 | 14,396.0 um2 at global route (T4; R7's not yet counted) | T4 |
 
 **RTL freeze.** The RTL is frozen at the content of commit `a8341f6`. The
 outline follows from its synthesized netlist and is fixed in the floorplan
