@@ -499,6 +499,13 @@ The change stage works on extracted wires, and its margin covers the
 difference between the flow's extraction and the one at sign-off, which
 has not been measured.
 
+The hold repair at global route may slow a path that meets setup, because a
+delay cell goes on the net where the short path to the hold end point and
+any long path through the same net part. Setup is therefore repaired once
+more after it, with every delay cell held and no buffer removed, so that
+the long path is met by sizing its other cells and hold stays as repaired
+(the R7 record: -24.6 ps before this repair, -0.1 ps after).
+
 Manufacturability rules
 =======================
 
