@@ -2,6 +2,43 @@
 Release notes, dpfe
 ===================
 
+dpfe 1.2 (in preparation, not released)
+=======================================
+
+Release 1.2 is the block's first power and area recovery, with no change of
+function. The RTL is unchanged (frozen at the content of commit
+``a8341f6``), and so are the outline, the supply grid, the RAM row and the
+constraints. This section is written ahead of the release; it is not a
+release until its release run has passed sign-off, which R7 has not yet
+done (the R7 record).
+
+What changes
+------------
+
+* The scan chains are stitched again after the clock tree, by clock leaf
+  (``flow/restitch.tcl``): each chain walks its clock branch depth first,
+  so that consecutive flops hang on one leaf buffer wherever they can. The
+  16 chains stay balanced, each in one clock domain, with the lock-up rules
+  and scan ports of 1.1. The stage stops if any functional input pin would
+  read another source than before. The hand-off chain file is now
+  ``build/flow/scan_chains_tree.txt``.
+* Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67, LVT),
+  kept out of every other repair, with margins derived in the
+  specification (section "Hold margins").
+* After the hold repair at global route, setup is repaired again with the
+  delay cells held.
+* Synthesis maps the RTL's register arrays one word per element
+  (``flow/synth_names.tcl``), so that every flip-flop keeps its RTL name
+  and the final netlist can be compared with the RTL register by register.
+* The floorplan check also checks each chain's clock and the chains'
+  balance, on the placed and on the final database; the scan shift
+  simulation reads each recorded flop by name.
+
+Leakage was not recovered: the step-1 table of the A1 record puts the
+standard cells' leakage at 0.16 mW of the 82.2 mW workload power at TT,
+so moving logic off the critical paths to RVT could save at most about
+0.1 mW.
+
 dpfe 1.1
 ========
 
