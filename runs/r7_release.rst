@@ -133,6 +133,17 @@ global route: 1,683). The resumed global route's second setup repair
 found 2 endpoints and met them with one buffer and one threshold swap, 1,612
 delay cells held. Cells at global route: 96,485 (R6: 97,177).
 
+``scripts/hold_buffers.tcl`` on the resumed ``11_groute.odb`` (fast
+corner, functional constraints, chain record ``scan_chains_tree.txt``)
+found 1,619 delay cells in it, one fewer than the stages' logs inserted
+(not traced): 847 from the clock-tree repair, 18 from shift mode and 755
+from global route. 401 sit on scan links: 385 between a scan flop's
+output and the next scan input (38 from the tree's repair, 347 from global
+route) and 16 from the scan input ports. Of the 15,641 links between flops,
+14,906 lie within one leaf (147 with a delay cell), 735 between leaves of
+one branch (237) and 5 between branches (4). The other 1,218 are on
+functional paths: 712 before RAM inputs and 506 before flop D pins.
+
 Not yet run
 ===========
 

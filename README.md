@@ -60,8 +60,8 @@ the best figures so far:
 
 | Target of 1.2 | R4 (1.1) | Best so far | Run |
 |---|---|---|---|
-| Hold buffers, at most half of R4's | 6,852 | 1,620 at global route | R7 (resumed global route) |
-| Hold buffers on scan links, fewer than 1,000 | 4,133 | 383 at global route (T4; R7's not yet counted) | T4 |
+| Hold buffers, at most half of R4's | 6,852 | 1,619 at global route (`scripts/hold_buffers.tcl`; 1,620 inserted by the stage logs) | R7 (resumed global route) |
+| Hold buffers on scan links, fewer than 1,000 | 4,133 | 401 at global route (`scripts/hold_buffers.tcl`: 385 between flops, 16 from the scan input ports) | R7 (resumed global route) |
 | Workload power below R4's | 82.226 mW (R5, same build) | not measured; hold buffers take 0.32 mW of R4's | R5 |
 | Placed cells below R4's | 102,333 | 96,485 at global route | R7 (resumed global route) |
 | Standard-cell area below R4's | 14,748.2 um2 | 14,396.0 um2 at global route (T4; R7's not yet counted) | T4 |
