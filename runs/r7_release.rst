@@ -117,6 +117,13 @@ Times are from the stage databases' write times.
      - +36.0
      - +293.1
      - +14.6
+   * - trunk route, then its second pass
+     - 73 + 5 min
+     - 46 + 2 min
+     - not timed
+     - not timed
+     - not timed
+     - not timed
 
 The worst paths before the clock tree moved with the new netlist: R7's
 five worst at detailed placement are in the gain unit's square root and
@@ -144,9 +151,17 @@ route) and 16 from the scan input ports. Of the 15,641 links between flops,
 one branch (237) and 5 between branches (4). The other 1,218 are on
 functional paths: 712 before RAM inputs and 506 before flop D pins.
 
+The trunk route (263 trunk nets on R7's tree, against R6's 224) left 3
+markers with the pin-window blockages in place, which its second check
+of the marked areas without the blockages cleared, and 8 clock-layer
+pieces on 3 nets (``clknet_1_0__leaf_af_clk``, ``clock_gain_driver_3_net``,
+``clock_free1_driver_1_net``). The second pass routed those 3 again with
+only their own 17 windows open and the other 260 held: 0 markers and 0
+pieces on all 263 trunk nets.
+
 Not yet run
 ===========
 
-At the time of writing R7 is in the trunk route; detailed routing, the
+At the time of writing R7 is in detailed routing (started 16:46 UTC); the
 change stage, final, GDS, views, the ``signoff`` command, the project's
 checks, ``--release`` and the DRC seeds follow.
