@@ -267,12 +267,12 @@ file named in the last column.
      - ``r6_release.rst``
    * - R7
      - ``b7c1cdc`` (RTL of ``a8341f6``; synthesis keeps array element names), whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone; stopped after global route and resumed at the route stage with ``a33cf77`` (setup repaired again after the hold repair)
-     - global route (resumed run), then trunk and detailed route in progress
+     - the change stage's placement (``12_eco_placed.odb``); detailed route 0 markers, 0 clock-layer pieces on 263 trunk nets; stopped at the start of the change stage's route, to be resumed
      - -0.1 at global route (first pass: -24.6)
      - -0.1
      - +14.6 ps at FF at global route; 1,620 hold cells (847 after the tree, 18 in shift mode, 755 at global route)
      - 0
-     - not yet routed
+     - 0 router markers; signoff not yet run
      - 96,485 at global route
      - 27,762 with RAMs at global route
      - ``r7_release.rst``

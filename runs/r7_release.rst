@@ -124,6 +124,20 @@ Times are from the stage databases' write times.
      - not timed
      - not timed
      - not timed
+   * - detailed route of the rest, trunk nets held
+     - 1 h 18 min
+     - 1 h 37 min
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+   * - change stage, before (shift constraints, extracted)
+     - 1 + 11 min (extraction, stage)
+     - 1 + 9 min
+     - +425.7
+     - +9.5
+     - +653.4
+     - +0.2
 
 The worst paths before the clock tree moved with the new netlist: R7's
 five worst at detailed placement are in the gain unit's square root and
@@ -159,9 +173,23 @@ pieces on 3 nets (``clknet_1_0__leaf_af_clk``, ``clock_gain_driver_3_net``,
 only their own 17 windows open and the other 260 held: 0 markers and 0
 pieces on all 263 trunk nets.
 
-Not yet run
-===========
+The detailed route of the rest went 12,189, 1,342, 686, 30, 3, 3 and 0
+violations over its seven passes, at a peak of 37.0 GB, and left 0 markers
+and 0 clock-layer pieces on the 263 trunk nets. The change stage, on the
+extracted wires in shift mode, found hold at +0.2 ps at FF before its
+repair, added 53 buffers, resized no cell, sent 106 nets to its route
+(R6: 21 buffers, 40 nets) and saved ``12_eco_placed.odb`` at 18:16 UTC.
 
-At the time of writing R7 is in detailed routing (started 16:46 UTC); the
-change stage, final, GDS, views, the ``signoff`` command, the project's
-checks, ``--release`` and the DRC seeds follow.
+Stop
+====
+
+R7 was stopped at 18:23 UTC, at the start of the change stage's route,
+for the end of the working time on the machine. Every database through
+``12_eco_placed.odb`` is saved in its build. The run resumes in the same
+clone (at ``a33cf77``) and build with the same ``make signoff
+SIGNOFF_FLAGS=--record``, which starts again at the change stage's route,
+since no input of an earlier stage has changed.
+
+Not yet run: the change stage's route, final, GDS, views, the ``signoff``
+command, the project's checks, ``--release``, the DRC seeds, and the
+counts and power on the final database.

@@ -52,7 +52,10 @@ registers); timing, DRC, LVS and routing passed. Release run R7, one
 2026-12-23, stopped after its global route at -24.6 ps (a hold cell on a
 setup-critical path) and resumed at the route stage with `a33cf77`, which
 repairs setup again after the hold repair (-0.1 ps at global route,
-`runs/r7_release.rst`); it has not finished; release 1.1 and its
+`runs/r7_release.rst`). R7 went on through detailed routing (0 markers,
+0 clock-layer pieces on 263 trunk nets) and the change stage's placement,
+and was stopped at 18:23 UTC at the start of the change stage's route, to
+be resumed in the same build; it has not finished; release 1.1 and its
 figures below remain the signed-off block. T4 stitched with the faulty
 walk, so its figures below carry that fault (one wrong gate input; its
 effect on the counts was not measured); R7's do not. The targets of 1.2 and
@@ -143,7 +146,8 @@ Open:
   shared slew buffer; fixed in `e4f60b1`), and its `rtl` check failed on
   310 registers named by bit of merged array words (fixed in `6e67691`,
   checked on a floorplanned trial only). Release run R7 of both fixes is
-  running; until it passes, 1.2 is not signed off.
+  stopped at the change stage's route and resumes in the same build;
+  until it passes, 1.2 is not signed off.
 - Release 1.2: the chains stitched by clock leaf after the tree and the
   delay cells cut the hold cells at global route from 6,824 to 1,683 (T4).
   T4's detailed route left 0 router markers and 0 clock-layer pieces, but
