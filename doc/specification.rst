@@ -502,9 +502,13 @@ has not been measured.
 The hold repair at global route may slow a path that meets setup, because a
 delay cell goes on the net where the short path to the hold end point and
 any long path through the same net part. Setup is therefore repaired once
-more after it, with every delay cell held and no buffer removed, so that
-the long path is met by sizing its other cells and hold stays as repaired
-(the R7 record: -24.6 ps before this repair, -0.1 ps after).
+more after it, with every delay cell held as dont-touch, so that the long
+path is met by sizing its other cells and hold stays as repaired (the R7
+record: -24.6 ps before this repair, -0.1 ps after). The setup repair
+before the hold repair holds no delay cell, and in R7 it resized seven
+delay cells of the tree's repair to BUFx2 and removed one; ``set_dont_use``
+keeps the delay cells from being chosen by other repairs, not from being
+resized or removed.
 
 Manufacturability rules
 =======================

@@ -44,8 +44,8 @@ follows it, which may break setup (``-allow_setup_violations``), then put
 long path part.
 
 The fix (``a33cf77``): after the hold repair at global route, a second
-setup repair runs with every HB cell held (dont-touch) and no buffer
-removal, so setup is met by sizing the path's other cells and hold stays
+setup repair runs with every HB cell held (dont-touch) and
+``-skip_buffer_removal``, so setup is met by sizing the path's other cells and hold stays
 as repaired. The clone took that commit (``git pull``; only
 ``flow/route.tcl`` changed for the flow), and the same ``make signoff``
 was started again at 15:09 UTC. Every stage before the route stage kept
@@ -151,19 +151,34 @@ regions of one branch (1,299), 5 between branches (63); scan input wire
 34,033 um against 38,116 um of links before. Hold cells: 847 after the
 tree, 18 in shift mode and 755 at global route, 1,620 in all (T4 at
 global route: 1,683). The resumed global route's second setup repair
-found 2 endpoints and met them with one buffer and one threshold swap, 1,612
-delay cells held. Cells at global route: 96,485 (R6: 97,177).
+found 2 endpoints and met them by inserting one buffer, one threshold
+swap and, despite ``-skip_buffer_removal``, removing 2 buffers; it held
+1,612 delay cells, and the saved database has the same 1,612, so none of
+them was removed. Cells at global route: 96,485 (R6: 97,177).
 
 ``scripts/hold_buffers.tcl`` on the resumed ``11_groute.odb`` (fast
 corner, functional constraints, chain record ``scan_chains_tree.txt``)
-found 1,619 delay cells in it, one fewer than the stages' logs inserted
-(not traced): 847 from the clock-tree repair, 18 from shift mode and 755
+found 1,619 cells inserted by hold repairs in it, one fewer than the
+stages' logs inserted: 847 from the clock-tree repair, 18 from shift mode and 755
 from global route. 401 sit on scan links: 385 between a scan flop's
 output and the next scan input (38 from the tree's repair, 347 from global
 route) and 16 from the scan input ports. Of the 15,641 links between flops,
 14,906 lie within one leaf (147 with a delay cell), 735 between leaves of
 one branch (237) and 5 between branches (4). The other 1,218 are on
 functional paths: 712 before RAM inputs and 506 before flop D pins.
+
+Of the 865 delay cells in ``10_shift_hold.odb``, 857 are still delay cells
+in ``11_groute.odb``: the first setup repair at global route, which runs
+before that stage's hold repair and holds no delay cell, resized seven
+(``hold7359`` and six more) to BUFx2 and removed one (``hold7875``), which
+accounts for the one missing from the count above (read from both
+databases after the run was stopped). The hold repair that follows times
+those paths again, so hold is not left open by it, but the rule that the
+delay cells stay out of every other repair holds only through
+``set_dont_use``, which keeps them from being chosen, not from being
+resized or removed. Holding them through every repair after the tree is
+not done: it changes ``flow/route.tcl``, and so would restart R7 at global
+route.
 
 The trunk route (263 trunk nets on R7's tree, against R6's 224) left 3
 markers with the pin-window blockages in place, which its second check
