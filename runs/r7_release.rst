@@ -202,8 +202,22 @@ R7 was stopped at 18:23 UTC, at the start of the change stage's route,
 for the end of the working time on the machine. Every database through
 ``12_eco_placed.odb`` is saved in its build. The run resumes in the same
 clone (at ``a33cf77``) and build with the same ``make signoff
-SIGNOFF_FLAGS=--record``, which starts again at the change stage's route,
-since no input of an earlier stage has changed.
+SIGNOFF_FLAGS=--record``, which starts again at the change stage, since
+no input of an earlier stage has changed.
+
+Second resumption
+=================
+
+The same ``make signoff SIGNOFF_FLAGS=--record`` was started again in the
+same clone (still at ``a33cf77``, no file changed) and build at 18:54 UTC
+on 2026-12-23, one minute after the machine's first step of work that day,
+with nothing else of the flow beside it. The flow stamps the change stage
+as one stage, so it ran again from its extraction, not from its route: the
+extraction wrote ``12_eco.spef`` again, and the stage logged the figures
+of its first pass (hold +9.5 / +0.2 ps at SS / FF in shift mode before
+repair, 53 buffers added, 0 cells resized, 106 nets to route again) and
+saved ``12_eco_placed.odb`` again at 19:02 UTC (the same size as the first), after which its route
+started.
 
 Not yet run: the change stage's route, final, GDS, views, the ``signoff``
 command, the project's checks, ``--release``, the DRC seeds, and the
