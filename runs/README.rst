@@ -266,15 +266,15 @@ file named in the last column.
      - not counted
      - ``r6_release.rst``
    * - R7
-     - ``b7c1cdc`` (RTL of ``a8341f6``; synthesis keeps array element names), whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone; stopped after global route and resumed at the route stage with ``a33cf77`` (setup repaired again after the hold repair)
-     - the change stage's placement (``12_eco_placed.odb``); detailed route 0 markers, 0 clock-layer pieces on 263 trunk nets; stopped at the start of the change stage's route, to be resumed
-     - -0.1 at global route (first pass: -24.6)
-     - -0.1
-     - +14.6 ps at FF at global route; 1,620 hold cells (847 after the tree, 18 in shift mode, 755 at global route)
+     - ``b7c1cdc`` (RTL of ``a8341f6``; synthesis keeps array element names), whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone; stopped after global route and resumed at the route stage with ``a33cf77`` (setup repaired again after the hold repair); stopped at the change stage's route and resumed in the same build
+     - final, GDS, views; SIGNOFF PASS (28 passed) and the project's 18 checks passed
+     - +13.6 after extraction (global route: -0.1; first pass -24.6)
      - 0
-     - 0 router markers; signoff not yet run
-     - 96,485 at global route
-     - 27,762 with RAMs at global route
+     - +2.1 ps at FF in both modes (signoff); 1,668 hold cells, 402 on scan links
+     - 0
+     - 0 router markers; signoff DRC passed on 113 of 561 windows
+     - 96,538
+     - 14,294.0 (signoff's count)
      - ``r7_release.rst``
    * - C3
      - release build's ``9_cts.odb``, stage scripts of ``158945f``, chains stitched again by clock leaf

@@ -219,6 +219,254 @@ repair, 53 buffers added, 0 cells resized, 106 nets to route again) and
 saved ``12_eco_placed.odb`` again at 19:02 UTC (the same size as the first), after which its route
 started.
 
-Not yet run: the change stage's route, final, GDS, views, the ``signoff``
-command, the project's checks, ``--release``, the DRC seeds, and the
-counts and power on the final database.
+The change stage's route ran from 19:02 to 19:50 UTC (43 min of detailed
+routing, peak 36.7 GB): 39, then 9, then 0 violations, 0 markers, 0
+clock-layer pieces on the 263 trunk nets, every supply pin on the grid.
+The final stage, GDS (19:53) and the three timing views, each corner in a
+session of its own (19:54 to 19:57), followed; the ``signoff`` command
+started at 19:57 and ended at 20:42 with SIGNOFF PASS, and the project's
+18 checks ended at 21:10 with none failed. The run's wall time, from its
+first start to the end of its checks, is 8 h 9 min over three sessions of
+work (13:01 to 18:23, with the stop of 15:03 to 15:09, and 18:54 to
+21:10); the change stage's extraction and placement ran twice.
+
+Final figures
+=============
+
+The flow's own extraction of the final database, functional constraints::
+
+   flow: 13_final slow corner setup WNS 13.6 ps, TNS 0.0 ps, hold WNS 33.7 ps
+   flow: 13_final fast corner setup WNS 312.0 ps, TNS 0.0 ps, hold WNS 2.1 ps
+
+The ``signoff`` command (``make signoff SIGNOFF_FLAGS=--record``, report
+in the build's ``signoff/dpfe``)::
+
+   SIGNOFF PASS dpfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: 0 of 18 parts failed
+
+``record`` is not applicable in a run with ``--record``: it wrote 16
+figures to ``runs/signoff.csv`` (committed) and compared none. The
+command's setup and hold slack, with the constraints' uncertainty (27 ps
+setup, 8 ps hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, R7
+     - Hold, R7
+     - Setup, R4
+     - Hold, R4
+   * - functional, SS
+     - +13.6
+     - +33.7
+     - +34.9
+     - +21.2
+   * - functional, TT
+     - +263.4
+     - +20.1
+     - 
+     - +15.3
+   * - functional, FF
+     - +312.1
+     - +2.1
+     - 
+     - +6.7
+   * - shift, SS
+     - +425.7
+     - +27.1
+     - 
+     - +21.2
+   * - shift, TT
+     - +572.4
+     - +19.6
+     - 
+     - +12.9
+   * - shift, FF
+     - +653.4
+     - +2.1
+     - 
+     - +6.7
+
+The flow's extraction and the command's agree to 0.1 ps on both worst
+figures (setup at SS, hold at FF). One end point lies below 8 ps at FF:
+``u_combine.u_phase_ram_0.u_macro/addr_in[1]`` from
+``u_combine.read_addr[1]`` through a NAND2 and an OA21, +2.1 ps with the 8
+ps uncertainty and the RAM view's 50 ps hold time, in both modes; the next
+are +10.1 ps. The change stage repairs hold in shift mode only and left
+its own worst at +0.2 ps before repair; this end point was not among the
+shift-mode misses. Setup at SS lost 21.3 ps against R4 (+13.6 against
++34.9); R7's pre-tree slack was already 48 ps below R6's (+20.0 against
++68.2) with the new synthesis netlist, and global route ended at -0.1 ps,
+so extraction gained 13.7 ps (R6: 22 ps).
+
+Counts on the final database (``scripts/placed_cells.tcl``,
+``scripts/hold_buffers.tcl`` with ``13_final.spef``, every stage's
+database and ``scan_chains_tree.txt``)::
+
+   placed_cells: 11_groute.odb: 96485 cells, 14290.5 um2, 1619 hold buffers
+   placed_cells: 13_final.odb: 96538 cells, 14294.0 um2, 1668 hold buffers
+   hold_buffers: 10_cts_repair adds 847 hold buffers
+   hold_buffers: 10_shift_hold adds 18 hold buffers
+   hold_buffers: 11_groute adds 755 hold buffers
+   hold_buffers: 12_eco_placed adds 49 hold buffers
+
+Of the 1,669 names the stages added, 1,668 remain (``hold7875`` was
+removed at global route, above). By kind of link: 378 scan links within
+one unit and 24 between units (402 in all: 385 from a scan output to the
+next scan input, 13 from scan input ports, 4 from logic behind them), 892
+functional paths within one unit and 374 between units (706 from flop
+outputs to RAM inputs, 87 from logic to RAM inputs, 379 from flop outputs
+to flop D, the rest from input ports).
+
+The project's checks on the final database: the rule check (below), the
+floorplan and scan check, the scan shift through all 16 chains with the
+leaf-stitch record (0 errors, 0 flops mismatched in every chain, and the
+bad case's swap seen), clock skew and insertion, SLVT share (3.0%, every
+flop, clock gate and clock driver LVT), the four-state reset simulation,
+the abstract check and the feed-point check, each with its bad input
+rejected. Clock skew and insertion (``make check-clocks``, limits 80 and
+350 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Skew R7
+     - Insertion R7
+     - Skew R4
+     - Insertion R4
+   * - ``pix_clk`` SS / TT / FF
+     - 68.8 / 45.1 / 36.0
+     - 321.7 / 249.7 / 208.2
+     - 61.0 / 36.8 / 27.8
+     - 303.8 / 230.5 / 188.9
+   * - ``af_clk`` SS / TT / FF
+     - 19.8 / 17.2 / 16.0
+     - 153.7 / 115.1 / 94.0
+     - 10.2 / 8.7 / 8.0
+     - 137.0 / 100.9 / 81.3
+
+The latest ``pix_clk`` sink is the stats unit's zone RAM at every corner.
+Static drop: 2.01% on VDD (at the gain unit's grid RAM's clock buffer) and
+1.64% on VSS, against R4's 1.77% and 1.58% (limit 3%).
+
+Rule check on ``13_final.odb`` (``make rules-check-final``), excerpt::
+
+   check_rules: clock layers: 1008 clock nets, 263 above the last buffer level, 0 violations
+   check_rules: padding: 22835 cells with 5 or more signal pins, 0 violations
+   check_rules: reserved tracks: 71489 shapes on M6 and M7 from 97824 nets, pins, fill and cells, 0 violations
+   check_rules: PASS
+
+Power and area against R4
+=========================
+
+``scripts/power_table.tcl`` on ``13_final.odb`` with the command's
+``power/instances.tsv`` (TT, the workload's activity) and the hold
+buffers' kinds of link, in mW; R4's figures from the measurement in
+``a1_recovery.rst`` (R5's build of R4's commit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells R4
+     - Cells R7
+     - Total R4
+     - Total R7
+     - Internal / switching / leakage R7
+   * - RAMs, Liberty
+     - 8
+     - 8
+     - 20.024
+     - 20.023
+     - 18.968 / 0.024 / 1.031
+   * - RAMs, added by the limits
+     -
+     -
+     - 22.000
+     - 22.000
+     -
+   * - registers
+     - 15,672
+     - 15,665
+     - 19.217
+     - 19.111
+     - 18.182 / 0.888 / 0.041
+   * - clock tree, clock gates included
+     - 983
+     - 1,006
+     - 11.455
+     - 11.310
+     - 5.137 / 6.169 / 0.004
+   * - other logic
+     - 78,826
+     - 78,199
+     - 9.207
+     - 9.273
+     - 4.563 / 4.608 / 0.103
+   * - hold buffers, scan links
+     - 4,133
+     - 402
+     - 0.153
+     - 0.014
+     - 0.008 / 0.007 / 0.000
+   * - hold buffers, functional paths
+     - 2,719
+     - 1,266
+     - 0.171
+     - 0.050
+     - 0.021 / 0.028 / 0.000
+   * - total
+     -
+     -
+     - 82.226
+     - 81.781
+     - 46.879 / 11.722 / 1.180
+
+Leakage by threshold voltage: LVT 0.121 mW (R4 0.128), SLVT 0.028 mW (R4
+0.033), RAMs 1.031 mW. The workload's power fell by 0.445 mW (0.54%):
+0.260 mW in the hold buffers, 0.145 mW in the clock tree, 0.106 mW in the
+registers, against 0.066 mW more in the other logic. The clock tree and
+register figures follow the scan wire, which toggles with the data (scan
+input wire 34,033 um against 38,116 um before the leaf stitch). Power
+remains an estimate on typical-only RAM views, with glitch power left out
+(the command's notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R4 (1.1)
+     - R7
+   * - hold buffers (target at most 3,426)
+     - 6,852
+     - 1,668
+   * - hold buffers on scan links (target under 1,000)
+     - 4,133
+     - 402
+   * - workload power, mW (target under R4)
+     - 82.226
+     - 81.781
+   * - placed cells (target under R4)
+     - 102,333
+     - 96,538
+   * - standard-cell area, um2 (target under R4)
+     - 14,748.2
+     - 14,294.0
+   * - synthesized cells (the command's count)
+     - 96,669
+     - 95,786
+   * - signal wire, um
+     - 535,000
+     - 524,277
+   * - SLVT share of cells
+     - 3.3%
+     - 3.0%
+
+Layout picture
+==============
+
+``runs/layout.png`` is R7's ``13_final.gds``, drawn by ``make picture``
+(``scripts/layout_picture.py``): the eight RAMs along the north edge, the
+logic below them, the sensor pins on the west edge.

@@ -1,17 +1,17 @@
 name,figure,value
 dpfe,bench_latency_cycles,7
 dpfe,bench_photosites_per_cycle,2
-dpfe,cell_area_um2,14746.6
+dpfe,cell_area_um2,14294
 dpfe,core_area_um2,52663.1
 dpfe,die_area_um2,54074.4
 dpfe,excepted_endpoints,536
 dpfe,exceptions,20
-dpfe,hold_slack_ns,0.007704
+dpfe,hold_slack_ns,0.00213
 dpfe,latency_spread_cycles,0
 dpfe,max_delays_ns,0.909
 dpfe,period_ns,0.909
-dpfe,power_mw,82.2382
-dpfe,setup_slack_ns,0.038717
-dpfe,synth_cells,96669
-dpfe,timed_endpoints,65167
-dpfe,wire_length_um,534757
+dpfe,power_mw,81.7806
+dpfe,setup_slack_ns,0.013562
+dpfe,synth_cells,95786
+dpfe,timed_endpoints,65139
+dpfe,wire_length_um,524277
