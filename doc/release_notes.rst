@@ -2,17 +2,15 @@
 Release notes, dpfe
 ===================
 
-dpfe 1.2 (in preparation, not released)
-=======================================
+dpfe 1.2
+========
 
 Release 1.2 is the block's first power and area recovery, with no change of
 function. The RTL is unchanged (frozen at the content of commit
 ``a8341f6``), and so are the outline, the supply grid, the RAM row and the
-constraints. This section is written ahead of the release; it is not a
-release until its release run has passed sign-off, which R7 has not yet
-done (the R7 record).
+constraints.
 
-What changes
+What changed
 ------------
 
 * The scan chains are stitched again after the clock tree, by clock leaf
@@ -23,8 +21,8 @@ What changes
   read another source than before. The hand-off chain file is now
   ``build/flow/scan_chains_tree.txt``.
 * Hold is repaired with the kit's delay cells (HB1xp67 to HB4xp67, LVT),
-  kept out of every other repair, with margins derived in the
-  specification (section "Hold margins").
+  kept out of every other repair's choice of cells, with margins derived
+  in the specification (section "Hold margins").
 * After the hold repair at global route, setup is repaired again with the
   delay cells held.
 * Synthesis maps the RTL's register arrays one word per element
@@ -34,10 +32,123 @@ What changes
   balance, on the placed and on the final database; the scan shift
   simulation reads each recorded flop by name.
 
-Leakage was not recovered: the step-1 table of the A1 record puts the
+Leakage was not recovered: the measurement in the A1 record puts the
 standard cells' leakage at 0.16 mW of the 82.2 mW workload power at TT,
 so moving logic off the critical paths to RVT could save at most about
-0.1 mW.
+0.1 mW. R7's standard cells leak 0.149 mW.
+
+The trials behind these changes are in the A1, C3 and T1 records, the
+release run in the R7 record (``runs/``).
+
+What 1.2 is
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - commit
+     - the commit that adds these notes. Its RTL, constraints and layout
+       stages are those of ``a33cf77``. Later commits changed only
+       documents, run records and ``runs/signoff.csv``.
+   * - release run
+     - R7, ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+       ``b7c1cdc``, resumed at the route stage after ``a33cf77`` was pulled
+       in (the stages before it have the same files in both), and resumed
+       again in the same build at the change stage with unchanged inputs
+   * - verdict of ``signoff``
+     - SIGNOFF PASS (28 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults, record), in ``make signoff``
+   * - ``signoff run --release``
+     - SIGNOFF PASS on the same build (29 passed, the record's figures
+       compared), with the same figures
+   * - project's own checks
+     - all pass (``signoff: 0 of 18 parts failed``); the routed-database
+       rule check finds 0 clock-layer pieces, 0 padding and 0
+       reserved-track violations
+
+R7 against R4
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R4 (1.1)
+     - R7 (1.2)
+   * - hold buffers (``scripts/hold_buffers.tcl``)
+     - 6,852
+     - 1,668
+   * - of them on scan links
+     - 4,133
+     - 402
+   * - workload power at TT (signoff)
+     - 82.226 mW
+     - 81.781 mW
+   * - placed cells
+     - 102,333
+     - 96,538
+   * - standard-cell area
+     - 14,748.2 um2
+     - 14,294.0 um2
+   * - setup WNS, SS, extracted
+     - +34.9 ps
+     - +13.6 ps
+   * - hold WNS, SS / TT / FF, functional
+     - +21.2 / +15.3 / +6.7 ps
+     - +33.7 / +20.1 / +2.1 ps
+   * - hold WNS, SS / TT / FF, shift
+     - +21.2 / +12.9 / +6.7 ps
+     - +27.1 / +19.6 / +2.1 ps
+   * - ``pix_clk`` skew / insertion, SS
+     - 61.0 / 303.8 ps
+     - 68.8 / 321.7 ps
+   * - ``af_clk`` skew / insertion, SS
+     - 10.2 / 137.0 ps
+     - 19.8 / 153.7 ps
+   * - static drop, VDD / VSS
+     - 1.77% / 1.58%
+     - 2.01% / 1.64%
+   * - SLVT share
+     - 3.3%
+     - 3.0%
+   * - clock-layer pieces, padding, reserved tracks
+     - 0, 0, 0
+     - 0, 0, 0
+   * - router markers
+     - 0
+     - 0
+
+Rebuilding it
+-------------
+
+In a clean checkout of the release commit, ``make signoff`` rebuilds
+everything. R7's parts ran about 7 h 30 min on 8 threads on the machine
+that ran them, with some stages run twice (global route, part of the trunk
+route, and the change stage's extraction and placement), and a peak of
+37.0 GB in detailed routing; a whole run without a stop would take about
+6 h 35 min there (the sum of its stages once each). Keep the build under ``/var/cache`` so that a stopped
+run resumes from its last saved stage. The hand-off list is 1.0's, with
+the chain file ``scan_chains_tree.txt`` in place of ``scan_chains.txt``.
+
+Open items
+----------
+
+Nothing in ``signoff/pending``. What stays open outside the sign-off:
+
+* DRC: signoff's draws cover part of the die's 561 windows (R7 record);
+  windows that no draw reached were not checked.
+* Hold at FF is +2.1 ps on one RAM address input (next +10.1 ps), and
+  setup at SS +13.6 ps: both thinner than 1.1's.
+* The delay cells are kept out of other repairs' choices, but a repair
+  may still resize or remove one (7 resized and 1 removed at R7's global
+  route, before its hold repair timed those paths again).
+* Figures that rest on the RAMs' typical-only views (every path through a
+  RAM, the power and the drop) are estimates.
+* Flat timing with two copies at the ISP top was not run.
+* R7 was stopped twice and resumed; a whole run of ``a33cf77`` without a
+  stop was not made.
 
 dpfe 1.1
 ========
