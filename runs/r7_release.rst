@@ -245,7 +245,19 @@ in the build's ``signoff/dpfe``)::
    signoff: 0 of 18 parts failed
 
 ``record`` is not applicable in a run with ``--record``: it wrote 16
-figures to ``runs/signoff.csv`` (committed) and compared none. The
+figures to ``runs/signoff.csv`` (committed) and compared none.
+
+``signoff run signoff/dpfe.toml --release -j 8 --out
+build/signoff/release`` on the same build, started at 20:49 UTC beside
+the end of the project's checks, ended at 21:35 UTC::
+
+   PASS  drc          3 of 3 items passed, 2174 s
+   PASS  rtl          6 of 6 items passed, 2734 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dpfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``release`` true in its report, nothing open, and the same figures
+(power 81.781 mW, setup +13.6 ps, hold +2.1 ps). The
 command's setup and hold slack, with the constraints' uncertainty (27 ps
 setup, 8 ps hold):
 
