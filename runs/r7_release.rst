@@ -482,3 +482,35 @@ Layout picture
 ``runs/layout.png`` is R7's ``13_final.gds``, drawn by ``make picture``
 (``scripts/layout_picture.py``): the eight RAMs along the north edge, the
 logic below them, the sensor pins on the west edge.
+
+DRC draws
+=========
+
+signoff's DRC on ASAP7 runs its deck on a fifth of the die's 561 windows
+of 10 um (113), as its help states; its note on each run says only "the
+deck ran on 113 of the die's 561 windows; --seed draws others", and its
+logs name each drawn window's cut file and nothing about how the windows
+are chosen. The default draw (the same 113 windows in the ``make
+signoff`` run and the ``--release`` run) and seven more draws
+(``signoff run signoff/dpfe.toml --only drc --seed N -j 4 --out
+/var/cache/drc7/sN``, N = 1 to 7, three side by side) all passed with 0
+markers on R7's final GDS. ``scripts/drc_windows.py`` over the default
+draw and seeds 1 to 3::
+
+   drc_windows: /var/cache/dpfe-rel13/signoff/dpfe: 113 windows, 113 not drawn before, 113 of 561 so far
+   drc_windows: /var/cache/drc7/s3: 113 windows, 31 not drawn before, 265 of 561 so far
+   drc_windows: 265 of the die's 561 windows drawn (47.2%), 296 not drawn
+
+(seed 1 added 79 new windows). Why the other windows are never drawn: the
+command's notes and logs give only the share per draw and the seed; each
+draw repeats many windows of the earlier ones, so every seed adds fewer
+new windows. Windows that no draw reached were not checked.
+
+Not run
+=======
+
+* A whole ``make signoff`` of the release flow without a stop.
+* ``.ci/run`` in full on the release commit (the flow, tests and CI are
+  unchanged since the commit whose hand-in CI passed in 21 min 25 s).
+* DRC on the windows that no draw reached.
+* Flat timing with two copies at the ISP top.
