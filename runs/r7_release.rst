@@ -501,7 +501,13 @@ draw and seeds 1 to 3::
    drc_windows: /var/cache/drc7/s3: 113 windows, 31 not drawn before, 265 of 561 so far
    drc_windows: 265 of the die's 561 windows drawn (47.2%), 296 not drawn
 
-(seed 1 added 79 new windows). Why the other windows are never drawn: the
+(seed 1 added 79 new windows). Over all eight draws, the same script
+ended::
+
+   drc_windows: /var/cache/drc7/s7: 113 windows, 11 not drawn before, 322 of 561 so far
+   drc_windows: 322 of the die's 561 windows drawn (57.4%), 239 not drawn
+
+(seeds 4 to 7 added 24, 16, 6 and 11 windows). Why the other windows are never drawn: the
 command's notes and logs give only the share per draw and the seed; each
 draw repeats many windows of the earlier ones, so every seed adds fewer
 new windows. Windows that no draw reached were not checked.
