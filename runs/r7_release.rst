@@ -509,8 +509,8 @@ ended::
 
 (seeds 4 to 7 added 24, 16, 6 and 11 windows). Why the other windows are never drawn: the
 command's notes and logs give only the share per draw and the seed; each
-draw repeats many windows of the earlier ones, so every seed adds fewer
-new windows. Windows that no draw reached were not checked.
+draw repeats many windows of the earlier ones, so the later seeds add
+few new windows (79 for seed 1, 6 to 24 for each of seeds 4 to 7). Windows that no draw reached were not checked.
 
 Not run
 =======
