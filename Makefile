@@ -37,7 +37,7 @@ SIGNOFF_CHECKS := power-sources-check power-sources-check-bad check-floorplan ch
   scan-shift-final scan-shift-bad-final check-floorplan-final check-clocks check-clocks-bad check-vt check-vt-bad xreset xreset-bad check-lef check-lef-bad
 SIGNOFF_SWAP_CHECKS := eco-power-sources-check eco-rules-check eco-rules-check-planted eco-scan-shift eco-scan-shift-bad \
   eco-check-floorplan eco-check-floorplan-bad eco-check-clocks eco-check-clocks-bad eco-check-vt eco-check-vt-bad \
-  eco-xreset eco-xreset-bad eco-check-lef eco-same eco-same-bad eco-frozen-check eco-frozen-check-bad
+  eco-xreset eco-xreset-bad eco-check-lef eco-same eco-same-bad eco-frozen-check eco-frozen-check-bad eco-time-check eco-time-check-bad
 SIGNOFF_THREADS ?= 8
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=

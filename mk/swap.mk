@@ -72,7 +72,7 @@ define eco_stage
 	@start=$$(date +%s); \
 	cd $(ECO_ROOT) && $(ECO_ENV) $(ECO_OPENROAD) $(1) > $(ECO_FLOW)/logs/$(notdir $(basename $(1))).log 2>&1 \
 	  || { tail -40 $(ECO_FLOW)/logs/$(notdir $(basename $(1))).log; echo "eco: $(notdir $(basename $(1))) failed"; exit 1; }; \
-	echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start ))" >> $(ECO_FLOW)/stage_times.txt
+	echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) $(ECO_THREADS)" >> $(ECO_FLOW)/stage_times.txt
 	@grep -E '^(eco|flow|rules|scan):' $(ECO_FLOW)/logs/$(notdir $(basename $(1))).log
 endef
 
@@ -100,7 +100,7 @@ $(eval $(call eco_stamp,views,$(ECO_ROOT)/flow/views.tcl $(ECO_ROOT)/flow/cover.
 eco-cones: $(ECO_FLOW)/cones.tcl
 $(ECO_FLOW)/cones.tcl: $(ECO_NETLIST) $(FLOW_NETLIST) $(ECO_FLOW)/stamps/cones.sum
 	@python3 $(ECO_ROOT)/scripts/eco/cones.py --start $(FLOW_NETLIST) --patched $(ECO_NETLIST) \
-	  --lef $(BACKEND_PLATFORM)/lef/*.lef --select beat_swap --stage u_gain.sample --out $@
+	  --lef $(BACKEND_PLATFORM)/lef/*.lef --select beat_swap --stage u_gain.sample --changed u_stats.ev_zone_overrun --out $@
 
 eco-netlist: $(ECO_FLOW)/12_swap_netlist.odb
 $(ECO_FLOW)/12_swap_netlist.odb: $(ECO_START) $(ECO_FLOW)/cones.tcl $(ECO_FLOW)/stamps/netlist.sum
@@ -143,7 +143,7 @@ $(ECO_FLOW)/13_final.gds: $(ECO_FLOW)/13_final.odb
 	  -rd out_file=13_final.partial.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	  -r $(BACKEND_FLOW_HOME)/util/def2stream.py > $(ECO_FLOW)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/gds.log; echo "eco: streaming failed"; exit 1; }; \
-	echo "gds $$(( $$(date +%s) - start ))" >> $(ECO_FLOW)/stage_times.txt
+	echo "gds $$(( $$(date +%s) - start )) $(ECO_THREADS)" >> $(ECO_FLOW)/stage_times.txt
 	@if grep -E 'ERROR|No such file|cannot' $(ECO_FLOW)/logs/gds.log; then echo "eco: streaming reported errors"; exit 1; fi
 	@mv $(ECO_FLOW)/13_final.partial.gds $@
 	@echo "eco: wrote $@"
@@ -160,14 +160,30 @@ $(ECO_FLOW)/views/dpfe.lef: $(ECO_FLOW)/13_final.odb $(ECO_FLOW)/13_final.gds $(
 	    || { tail -30 $(ECO_FLOW)/logs/views_$$corner.log; echo "eco: views failed"; exit 1; }; \
 	  grep '^flow:' $(ECO_FLOW)/logs/views_$$corner.log; \
 	done; \
-	echo "views $$(( $$(date +%s) - start ))" >> $(ECO_FLOW)/stage_times.txt
+	echo "views $$(( $$(date +%s) - start )) $(ECO_THREADS)" >> $(ECO_FLOW)/stage_times.txt
 	@cp $(ECO_FLOW)/13_final.v $(ECO_FLOW)/views/dpfe.v
 	@cp $(ECO_FLOW)/13_final.spef $(ECO_FLOW)/views/dpfe.spef
 	@cp $(ECO_FLOW)/13_final.gds $(ECO_FLOW)/views/dpfe.gds
 	@ls $(ECO_FLOW)/views
-	@echo "eco: stage times in seconds" && cat $(ECO_FLOW)/stage_times.txt
+	@echo "eco: stage times in seconds, and threads" && cat $(ECO_FLOW)/stage_times.txt
 
 eco: eco-views
+
+# Time of the change stages, from the start database to the views, against the target of
+# 90 minutes on 8 threads; the bad input is a copy with the route stage made too long
+ECO_STAGES := netlist place spef repair shift route final gds views
+ECO_STAGE_TIME = python3 $(ECO_ROOT)/scripts/eco/stage_time.py --stages $(ECO_STAGES) --threads 8 --minutes 90
+.PHONY: eco-time-check eco-time-check-bad
+eco-time-check:
+	@$(ECO_STAGE_TIME) $(ECO_FLOW)/stage_times.txt
+
+eco-time-check-bad:
+	@mkdir -p $(ECO_CHECK_DIR)/time
+	@awk '$$1 == "route" {$$2 = 5401} {print}' $(ECO_FLOW)/stage_times.txt > $(ECO_CHECK_DIR)/time/stage_times.txt
+	@if $(ECO_STAGE_TIME) $(ECO_CHECK_DIR)/time/stage_times.txt; then \
+	  echo "eco-time-check-bad: a route stage of 90 min passed, which the check must fail"; exit 1; \
+	fi
+	@echo "eco-time-check-bad: the check rejects a route stage of 90 min, as it must"
 
 # The project's own checks on the change's database, netlist, views and patched RTL
 # Each bad input is made from the change's own files where the check reads them.

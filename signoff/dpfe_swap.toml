@@ -52,3 +52,9 @@ reason = "a FIFO word is read only after the synchronized record count shows its
 
 [power]
 workload = "test=workload,then=swap_workload"
+
+# Targets of the change: at most 300 cells added to release 1.2's final database. The time of
+# the change stages (90 minutes on 8 threads) is held by make eco-time-check.
+[[goal]]
+figure = "cells_added"
+max = 300

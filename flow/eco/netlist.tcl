@@ -1,4 +1,4 @@
-# DPFE left/right exchange, netlist change
+# DPFE release 1.3 change, netlist
 
 source $::env(DPFE_ROOT)/flow/util.tcl
 set build $::env(DPFE_BUILD)
@@ -169,7 +169,7 @@ foreach lane {0 1 2 3} {
   }
 }
 if {[dict size $data] != $eco_stage_count} {
-  error "eco: [dict size $data] stage registers exchanged, the select reaches $eco_stage_count"
+  error "eco: [dict size $data] stage registers exchanged, $eco_stage_count take the exchange in the patched netlist"
 }
 puts "eco: 40 exchange multiplexers at the stage-1 register inputs"
 

@@ -32,6 +32,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--select", required=True, help="kept net that selects the exchange")
     parser.add_argument("--stage", required=True, help="register prefix of the stage that the exchange feeds")
+    parser.add_argument("--changed", action="append", default=[], metavar="REGISTER",
+                        help="register whose data cone the patch changed without a new register in it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     sys.setrecursionlimit(20000)
@@ -109,6 +111,17 @@ def main():
             changed.append(name)
     print(f"cones: registers whose next state takes a new register: {changed}")
 
+    # Registers named on the command line, whose cones changed without a new register
+    for wanted in args.changed:
+        matches = [name for name in sorted(patched_registers) if name == wanted or name.startswith(wanted + "$")]
+        if len(matches) != 1:
+            raise SystemExit(f"cones: --changed {wanted} matches {len(matches)} registers of the patched netlist")
+        if matches[0] not in start.cells:
+            raise SystemExit(f"cones: --changed {wanted} is not in the start netlist")
+        if matches[0] not in changed:
+            changed.append(matches[0])
+    print(f"cones: registers named as changed: {args.changed}")
+
     select_loads = set()
     frontier = [args.select]
     seen = set()
@@ -130,9 +143,11 @@ def main():
     strangers = sorted(name for name in select_loads if not name.startswith(args.stage))
     stage_tainted = sorted(name for name in patched_registers
                            if name.startswith(args.stage) and patched.cells[name][1].get("D") in tainted)
-    if set(stage_tainted) != select_loads:
-        raise SystemExit(f"cones: {len(stage_tainted)} stage registers take a new register, {len(select_loads)} take the select")
-    print(f"cones: the select reaches {len(select_loads)} registers of {args.stage}*")
+    # Synthesis may copy the select logic for some stage registers, so the select net need not
+    # reach every one of them, but it must reach no register that does not take the exchange
+    if not select_loads <= set(stage_tainted):
+        raise SystemExit(f"cones: the select reaches {len(select_loads - set(stage_tainted))} stage registers that take no new register")
+    print(f"cones: {len(stage_tainted)} registers of {args.stage}* take the exchange, the select net reaches {len(select_loads)} of them")
     if strangers:
         raise SystemExit(f"cones: the select reaches registers outside {args.stage}*: {strangers[:5]}")
 
@@ -217,7 +232,7 @@ def main():
         handle.write("}\n")
         handle.write(f"set eco_select {tcl_word(select)}\n")
         handle.write(f"set eco_stage {tcl_word(args.stage)}\n")
-        handle.write(f"set eco_stage_count {len(select_loads)}\n")
+        handle.write(f"set eco_stage_count {len(stage_tainted)}\n")
     masters = {}
     for master, _ in cells.values():
         masters[master] = masters.get(master, 0) + 1
