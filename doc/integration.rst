@@ -30,7 +30,7 @@ every view, with the layout stages before it. The final stage writes
      - layout for the merge at the top. The kit has no layout for the
        ``fakeram`` macros, so each RAM is an empty cell of its own name.
      - signoff ``drc`` (on the windows it drew) and ``lvs``, both passed in
-       R3
+       R7
    * - LEF
      - ``views/dpfe.lef``
      - ``make views``
@@ -44,14 +44,13 @@ every view, with the layout stages before it. The final stage writes
      - timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C,
        each written in a session with its corner alone and the final
        parasitics
-     - no check of its own. The clock arcs were compared with the clock
-       check (see Clocks).
+     - no check of its own
    * - netlist
      - ``13_final.v``, copied to ``views/dpfe.v``
      - ``make final``
      - final gate-level netlist with the stitched scan chains
      - ``make scan-shift-final``, and signoff ``gatesim`` and ``equiv`` on the
-       final database, all passed in R3
+       final database, all passed in R7
    * - SPEF
      - ``13_final.spef``, copied to ``views/dpfe.spef``
      - ``make final``
@@ -65,7 +64,7 @@ every view, with the layout stages before it. The final stage writes
        the file serves to time the block alone. Shift mode is in
        ``constraints/dpfe_shift.sdc``.
      - not checked as written. Its sources passed signoff's ``sdc``,
-       ``constrained`` and ``exceptions`` checks in R3.
+       ``constrained`` and ``exceptions`` checks in R7.
 
 Release 1.3 views
 -----------------
@@ -81,11 +80,14 @@ placement rules below hold unchanged. Release 1.2's views stay for a top
 that does not need
 ``SWAP``, where ``CONTROL[26]`` reads 0 and is ignored.
 
+Release 1.2's views are handed off from run R7. Release 1.3 has no hand-off
+run yet, because it is not signed off (see *Status* in the README).
+
 ``make check-lef`` reads the abstract, the final DEF and the kit's technology
 LEF, and fails unless the size equals the die, every reserved track is open
 across the die, no other M6 or M7 track can take a wire, every signal pin is
 on its edge and layer, and the supply straps are open from edge to edge. It
-passed on R3's views. The abstract that R2 wrote with the tool's bloated
+passed on R7's views. The abstract that R2 wrote with the tool's bloated
 obstructions fails it.
 
 Placement
@@ -104,11 +106,12 @@ east: R0 (DEF ``N``) and MX (DEF ``FS``). MX mirrors the block about the x
 axis, so north and south swap. The RAM row then lies along the south edge,
 and ``pix_clk``, ``pix_rst_n`` and the scan ports move to the north edge. The
 west and east pins keep their edges in reverse order. The M9 straps keep
-their x positions, and their ends change edges. In R3 every strap runs from
-1.071 um above the south edge to 1.071 um below the north edge, so MX leaves
-the gaps as they are. Read the ends from the abstract of the build you place.
-MY and R180 would put ``sen_*`` on the east edge, so they are not allowed,
-and neither is any rotation.
+their x positions, and their ends change edges. In R7 every strap runs from
+1.071 um above the south edge to 1.071 um below the north edge, as its feed
+points 1.0 um inside the ends show, so MX leaves the gaps as they are. Read
+the ends from the abstract of the build you place. MY and R180 would put
+``sen_*`` on the east edge, so they are not allowed, and neither is any
+rotation.
 
 Alignment with your tracks and mesh
 -----------------------------------
@@ -146,7 +149,7 @@ track of the layer's preferred direction, counted from its first track, as
 The MX column follows from the height, because 164.43 - 0.016 = 0.062 +
 642 x 0.256. The strap centres follow from the grid settings, a pair pitch of
 6.0 um offset by a quarter pitch from the core edge at 2.16 um, with 54
-straps of each rail, as R3's abstract shows them.
+straps of each rail, as R7's feed points show them.
 
 In x both the reserved M7 tracks and the straps must match. Their periods are
 256 nm and 6,000 nm, and their least common multiple in the 1 nm grid is
@@ -211,26 +214,19 @@ to edge, so your continuation can reach the strap end.
    * - Figure, per copy
      - Value
      - Source
-   * - power, workload and RAMs
-     - 82.2 mW
-     - R3 sign-off
-   * - current per rail at 0.7 V
-     - 117.5 mA
-     - R3 sign-off
+   * - power, workload and RAMs, at 0.7 V
+     - 81.8 mW
+     - R7 sign-off
    * - feed points per rail
      - 108 strap ends
-     - R3's feed points (R2, first grid: 44 on VDD, 46 on VSS)
-   * - mean current per strap end
-     - 1.09 mA, about 1.3 times that in the west half
-     - R3 power over the feed points
+     - R7's feed-point check
 
 The block's limit is 3% of the supply per rail (21 mV at 0.7 V), measured
 from the strap ends at the typical corner with this feed. In a hierarchy the
 limit is shared between the levels, because their drops add. Your own drop
 from the bumps to the strap ends comes on top of the block's, and it must be
 kept within what is left of the chip budget after the block's share. The
-block's own figure comes from its closing run. The closing run, |ir_run|,
-measured |ir_vdd| on VDD and |ir_vss| on VSS.
+block's own drop in R7 was 2.01% on VDD and 1.64% on VSS.
 
 Feed the strap ends that face the channel between the copies from the
 channel itself. A strap that ran on from one copy into the other with no feed
@@ -269,68 +265,55 @@ clock trees are inside the block.
 Insertion delay
 ---------------
 
-The Liberty views give each clock's insertion delay as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its pin. The
-figures are from R3's views, in ps, rise and fall. The clock check column is
-``make check-clocks`` on R3's final database.
+``make check-clocks`` measured each clock's insertion delay and skew on R7's
+final database, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Liberty min
-     - Liberty max
-     - Clock check, insertion and skew
-     - Pin capacitance (fF)
+     - Insertion
+     - Skew
    * - ``pix_clk``
      - SS
-     - 236.5 / 253.8
-     - 314.6 / 336.6
-     - 306.6, 60.7
-     - 2.38
+     - 321.7
+     - 68.8
    * - ``pix_clk``
      - TT
-     - 186.9 / 195.7
-     - 238.7 / 250.9
-     - 233.0, 38.7
-     - 2.56
+     - 249.7
+     - 45.1
    * - ``pix_clk``
      - FF
-     - 154.4 / 161.6
-     - 195.5 / 209.1
-     - 191.0, 30.7
-     - 2.83
+     - 208.2
+     - 36.0
    * - ``af_clk``
      - SS
-     - 123.8 / 123.5
-     - 140.3 / 138.9
-     - 136.9, 9.4
-     - 12.40
+     - 153.7
+     - 19.8
    * - ``af_clk``
      - TT
-     - 90.4 / 91.5
-     - 103.3 / 104.1
-     - 100.8, 7.7
-     - 12.58
+     - 115.1
+     - 17.2
    * - ``af_clk``
      - FF
-     - 71.8 / 73.5
-     - 83.1 / 84.9
-     - 81.1, 7.4
-     - 12.85
+     - 94.0
+     - 16.0
 
-The Liberty maximum is the late arrival without the OCV derate. The clock
-check takes the middle of the derated early and late arrivals, so the views
-show 4.5 to 8.0 ps more than the check on ``pix_clk`` and 2.0 to 3.4 ps more
-on ``af_clk``. Every figure is within the 350 ps limit. The RAM clock pins
-load the tree through typical-only views, so these figures are estimates.
+Every insertion delay is within 350 ps and every skew within 80 ps. The RAM
+clock pins load the tree through typical-only views, so these figures are
+estimates.
 
-The views are written with an ideal drive at every input, clock pins
-included, so their arcs start at an ideal edge at the pin. Your driver and
-its wire to the pin, loaded by the pin capacitance above, come on top. On
-R2's database at SS the SDC's driving cell (``BUFx2_ASAP7_75t_L``) at the
-pin gave the same clock latency as the ideal drive.
+The Liberty views give each clock's insertion delay as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its pin. Their
+maximum is the late arrival without the OCV derate, whereas the clock check
+takes the middle of the derated early and late arrivals, so the two do not
+agree exactly. The views are written with an ideal drive at every input,
+clock pins included, so their arcs start at an ideal edge at the pin. Your
+driver and its wire to the pin, loaded by the pin capacitance that the views
+give, come on top. On R2's database at SS the SDC's driving cell
+(``BUFx2_ASAP7_75t_L``) at the pin gave the same clock latency as the ideal
+drive.
 
 Port budgets
 ------------
@@ -398,39 +381,25 @@ In functional operation tie ``scan_mode`` and ``scan_en`` low. For shift,
 hold both high and run both clocks at 10 ns (100 MHz) from their own pins.
 ``scan_en`` opens every clock gate, and ``scan_mode`` keeps both domains out
 of reset. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and never
-mixes the two domains, so shift each chain with its own clock.
+mixes the two domains, so shift each chain with its own clock. A load takes
+as many shift cycles as the longest chain has flops.
 
-.. list-table::
-   :header-rows: 1
+The clock, length and flop order of each chain can change from one build to
+the next, so take them from the chain file of the build whose netlist you
+test. The layout stages of ``make views`` write release 1.2's chain file
+as ``build/flow/scan_chains_tree.txt``, and ``make eco`` writes release
+1.3's as ``build/eco/flow/scan_chains_tree.txt``. Each describes the final
+netlist of its release. A chain has a line ``chain N scan_in[N] scan_out[N]
+CLOCK LENGTH INVERTS``, followed by a line ``flop N POSITION INSTANCE`` for
+each of its flops in order from ``scan_in``. ``build/flow/scan_chains.txt``
+holds the chains of release 1.2's placed database only, before they are
+stitched again after the clock tree.
 
-   * - Chains
-     - Clock
-     - Flops each
-     - Inverts
-   * - 0 to 7
-     - ``pix_clk``
-     - 1,029
-     - yes
-   * - 8 to 14
-     - ``pix_clk``
-     - 1,028
-     - no
-   * - 15
-     - ``af_clk``
-     - 236
-     - no
-
-The lengths are from R3, 15,664 flops in all, so a load takes 1,029 shift
-cycles. The order of flops within a chain can change from one build to the
-next, but the lengths stay. The scan flops (``SDFHx1_ASAP7_75t_L`` and
-``SDFHx2_ASAP7_75t_L``) have only an inverted output, so a bit is inverted
-once per flop. A bit shifted in is held inverted in every odd position of its
-chain, counted from 0 at ``scan_in``, and a chain of odd length inverts from
-end to end. The chain file ``build/flow/scan_chains_tree.txt`` gives each
-chain's ports, clock, length and inversion on one line, and then its flops in
-order. It describes the final netlist, whose chains are stitched again after
-the clock tree. ``build/flow/scan_chains.txt`` holds the chains of the placed
-database only.
+The scan flops (``SDFHx1_ASAP7_75t_L`` and ``SDFHx2_ASAP7_75t_L``) have only
+an inverted output, so a bit is inverted once per flop. A bit shifted in is
+held inverted in every odd position of its chain, counted from 0 at
+``scan_in``. A chain of odd length therefore inverts from end to end, and one
+of even length does not, which is what ``INVERTS`` (1 or 0) gives.
 
 RAM models and open items
 =========================
@@ -443,18 +412,11 @@ each 256x256, 2.5 mW for each 256x128 and 1.5 mW for the 256x64.
 The following was not checked or is still open:
 
 * The kit has no antenna rules, so no antenna check ran.
-* Signoff's DRC ran on 113 of the die's 561 windows in R3, so the rest of the
-  layout was not checked by it.
+* Signoff's DRC checks the windows that it draws. In R7 its default draw and
+  seven seed draws together covered 322 of the die's 561 windows, so the
+  rest of the layout was not checked by it.
 * Flat timing across the two copies and the ISP top was not run. The views
   were not compared with a flat timing of the block at the top.
 * The router's pin access at a top was not tried on the abstract.
 * The abstract states ``SYMMETRY X``, which allows R0 and MX. Neither was
   tried at a top.
-* The routed-database rule check finds 232 pieces of clock metal off M5 and
-  M6 in R3 (114 before the change stage). Your buses on the reserved tracks
-  are not affected, since the reserved-track count is 0.
-
-.. Drop figures of run R3
-.. |ir_run| replace:: R3
-.. |ir_vdd| replace:: 1.76%
-.. |ir_vss| replace:: 1.59%

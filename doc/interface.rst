@@ -71,7 +71,7 @@ edge of their clock.
      - out
      - 1 each
      - pix
-     - markers of the image beat
+     - markers of the image beat, 0 while ``img_valid`` is low
    * - ``af_clk``
      - in
      - 1
@@ -123,6 +123,15 @@ stalls the input. A word on the autofocus port is transferred at a rising
 edge of ``af_clk`` where ``af_rec_valid`` and ``af_rec_ready`` are both high.
 Once ``af_rec_valid`` is high it stays high, with ``af_rec_data`` unchanged,
 until the word is transferred, except in a reset of the autofocus domain.
+
+Either clock may run slower than rated or stop. The image stays exact at any
+lower rate of either clock and with ``af_clk`` stopped. While ``af_clk`` is
+stopped, records are kept or dropped as while ``af_rec_ready`` is low, and
+with ``pix_clk`` stopped the records already in the FIFO are still sent. The
+promises on records that are given in ns or cycles (the longest ready gap
+that loses nothing, and readback requests 8 cycles apart) hold at the rated
+frequencies only. At other rates a record can be lost, and a lost record
+still sets its status bit.
 
 Lines, blanking and frames
 ==========================
@@ -187,7 +196,7 @@ The pixel side is in one of four frame states.
        ``DROP``
    * - ``DROP``
      - a dropped or aborted frame
-     - a beat with ``sen_eol`` and ``sen_eof`` high: to ``VBLANK``
+     - a line beat with ``sen_eol`` and ``sen_eof`` high: to ``VBLANK``
 
 In ``SYNC`` every beat is ignored, including the one that ends ``SYNC``. In
 the other states blanking beats are decoded as packets.
@@ -202,7 +211,8 @@ frame that starts sooner is dropped whole and sets ``START_LATE``. A line
 beat in ``VBLANK`` without ``sen_sof`` sets ``FRAME_ERR`` and its frame is
 dropped. A dropped frame gives no image beat and no record.
 
-In ``ACTIVE`` every line beat is compared with the expected markers above.
+In ``ACTIVE`` every line beat is compared with the expected markers above,
+and so is the accepted ``sen_sof`` beat, with the markers of position (0, 0).
 The first beat that disagrees aborts the frame. ``LINE_ERR`` is set when
 ``sen_sol`` or ``sen_eol`` disagrees and ``FRAME_ERR`` when ``sen_sof`` or
 ``sen_eof`` disagrees. The aborting beat and every later beat of the frame
@@ -612,7 +622,9 @@ An event in the same cycle as the clearing write leaves the bit set.
        cycles after the previous beat
    * - 1
      - ``GRID_HBLANK``
-     - a grid load outside vertical blanking is dropped
+     - a grid load outside vertical blanking is dropped. The bit is set at
+       the header, so a line beat that then cuts the load sets
+       ``PACKET_ERR`` as well.
    * - 2
      - ``LINE_ERR``
      - ``sen_sol`` or ``sen_eol`` disagrees with the programmed width
@@ -680,8 +692,13 @@ header gives the type in ``[31:28]`` and the number of payload words in
      - frame end
      - ``[16]`` aborted, ``[15:0]`` frame number (``FRAME_COUNT`` after this
        frame's start)
-     - ``[15:0]`` ``STATUS`` after the frame's last beat, ``[31:16]`` window
-       records dropped since the previous frame-end record was taken
+     - ``[15:0]`` ``STATUS`` after the frame's last beat (for an aborted
+       frame, the aborting beat). ``[31:16]`` window records dropped for
+       ``WINDOW_DROP`` or ``AF_RESET_DROP`` from the cycle in which the
+       previous frame-end record was taken (into the FIFO, or dropped in an
+       autofocus reset) to the cycle in which this one is taken, saturating
+       at 65,535. The span can include drops of later frames, so the count
+       is not the frame's own.
      -
 
 Bits not named are 0.
@@ -693,8 +710,9 @@ The records of one type leave in the order in which they were produced:
 window records in raster order, zone records in zone order 0 to 191, readback
 records in request order, and frame-end records in frame order. The order
 between types is free, with two exceptions. The zone records of a frame
-follow its last window record, and its frame-end record follows its last
-zone record.
+follow its last window record, and its frame-end record comes after all of
+the frame's window and zone records, also when it has no zone records
+because they are off or the frame was aborted.
 
 The zone drain of a frame starts only when the frame is complete, its last
 zone sum has been written and its last window record has been produced. A
@@ -728,12 +746,13 @@ fills with window records alone, since the other sources wait, so 21 records
 fit. A ready gap of up to 580 ns (20 window periods less the crossing delay)
 therefore loses nothing, and a longer one can drop window records.
 
-The autofocus side moves a whole record from the FIFO into its own output
-buffer before it raises ``af_rec_valid`` for the header, and then sends the
-words back to back as ``af_rec_ready`` allows. A record on the port is never
-cut by a pixel reset. The pixel side tells the autofocus side how many whole
-records the FIFO holds by a Gray-coded record count that steps by one for
-each record, so that a crossing never sees part of a record.
+The autofocus side holds up to two whole records beyond the FIFO, the one on
+the port and the next one in a stage behind it. It moves each record whole
+from the FIFO into the stage before ``af_rec_valid`` rises for its header,
+and then sends the words back to back as ``af_rec_ready`` allows. The pixel
+side tells the autofocus side how many whole records the FIFO holds by a
+Gray-coded record count that steps by one for each record, so that a
+crossing never sees part of a record.
 
 Resets
 ======
@@ -749,10 +768,12 @@ Cycles are counted on ``pix_clk``, and the rising edge that ends cycle
 ``n``, every pixel-domain register takes its reset value at the edges that
 end cycles ``n + 2`` onwards, for as long as the low level is seen. The last
 image beat is therefore the one from the line beat of cycle ``n - 5``, and
-line beats from cycle ``n - 4`` on give none. When ``pix_rst_n`` is high
-again from cycle ``m``, registers leave reset at the edge that ends cycle
-``m + 2``, and the beat of cycle ``m + 2`` is the first one taken. No port
-accepts or completes a transfer while the logic behind it is in reset.
+line beats from cycle ``n - 4`` on give none. The beat of cycle ``n`` is the
+last one taken, so a grid load whose last beat comes in cycle ``n + 1`` or
+later is not written. When ``pix_rst_n`` is high again from cycle ``m``,
+registers leave reset at the edge that ends cycle ``m + 2``, and the beat of
+cycle ``m + 2`` is the first one taken. No port accepts or completes a
+transfer while the logic behind it is in reset.
 The autofocus domain behaves the same on ``af_rst_n`` and ``af_clk``.
 
 .. list-table::
@@ -765,17 +786,17 @@ The autofocus domain behaves the same on ``af_rst_n`` and ``af_clk``.
      - every register to its reset value, the state to ``SYNC``, no image
        beats, the record FIFO flushed, records being made are lost. The grid
        RAM keeps its contents.
-     - the FIFO read side is flushed. A record already in the output buffer
-       is sent whole, and no later record is started until the pixel side
-       has left reset.
+     - the FIFO read side is flushed. The record on the port and the one in
+       the stage are both sent whole, and no later record is started until
+       the pixel side has left reset.
    * - ``af_rst_n`` alone
      - the FIFO write side is flushed. Every record made while the
        autofocus domain is in reset, as seen on the pixel side, is dropped
        and counted with ``AF_RESET_DROP``, including one that was being
        written. Image beats are unaffected.
      - ``af_rec_valid`` falls on the edge that starts the reset, and the
-       output buffer and FIFO read side are cleared. The record on the port
-       at that moment is cut.
+       port, the stage and the FIFO read side are cleared. The record on
+       the port at that moment is cut.
 
 After a pixel reset, nothing is decoded until the first ``sen_eol`` (state
 ``SYNC``). The frame in progress is dropped, and a frame whose ``sen_sof``

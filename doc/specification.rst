@@ -218,8 +218,10 @@ Readback and frame-end records wait until they fit. The FIFO is a flop array
 of 64 words. The pixel side publishes the number of whole records as a Gray
 count that steps by one per record, so that the autofocus side never sees
 part of a record and never sees several pointer bits change at once. The
-autofocus side moves a whole record into its output buffer before it raises
-``af_rec_valid``.
+autofocus side holds up to two whole records beyond the FIFO, the one on the
+port and the next one in a stage behind it, and it moves each record whole
+into the stage before it raises ``af_rec_valid`` for it. A pixel reset lets
+both go out whole and starts no later record.
 
 The FIFO depth follows from two cases. With ``af_rec_ready`` high the sources
 are paced and the autofocus side drains a word each ``af_clk`` cycle, so the
