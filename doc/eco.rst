@@ -1,9 +1,14 @@
-=====================================================
-Release 1.3 functional change: the left/right exchange
-=====================================================
+=====================================
+Release 1.3 functional change
+=====================================
 
 Release 1.3 adds ``CONTROL[26]`` (``SWAP``), which the interface document
-specifies under *Registers*, *Left and right exchange*. The change is made on
+specifies under *Registers*, *Left and right exchange*, and mends two faults of
+the record output that release 1.2 has: readback records that enter the FIFO
+during a ready gap and take the room of the gap's window records, and a false
+``ZONE_OVERRUN`` when the last zone record of a drain is taken in the cycle of
+the next accepted ``sen_sof`` (interface document, *Autofocus records*,
+*Sources and priority*, and *Status bits*). The change is made on
 release 1.2's routed database. Release 1.2's RTL, constraints, testbench, RAM
 models and scripts are not changed, so ``make`` still rebuilds release 1.2's
 database, and ``signoff/dpfe.toml`` still judges it. The change has its own
@@ -38,6 +43,17 @@ only with fuzz or an offset stops the copy.
   beats are not valid in the datapath. The select is therefore settled from
   registers at the start of the cycle and needs no frame-start decode.
 
+``eco/record.patch``
+  * ``dpfe_afout_write``: a readback record is granted only while the FIFO
+    holds at most two words (``used <= 2``), or once the read pointer has
+    moved twice since the last readback grant (``moved_words``, a new 2-bit
+    register, cleared on each readback grant and by either reset). The
+    pixel side cannot see ``af_rec_ready``, so a read pointer that stands
+    still while the FIFO holds records is taken as a stopped autofocus side.
+    Frame-end and zone records still wait behind a waiting readback record.
+  * ``dpfe_stats``: the overrun term leaves out the cycle in which the last
+    zone record is taken (``drain_last``), since that take ends the drain.
+
 ``eco/model.patch``, ``eco/tb.patch``, ``eco/design.patch``
   The reference model with ``SWAP``, the vector generator with the change's
   cases, the testbench's tests of the bit, and the design file of the copy.
@@ -56,15 +72,21 @@ which they read and never write, and keep their own databases under
    ``scripts/eco/cones.py`` writes):
 
    * *New registers*: every register of the patched netlist that the start
-     database lacks (``u_packet.pending_swap``, ``u_packet.active_swap``),
-     made as scan flops (``SDFHx1``).
-   * *Changed registers*: the registers whose next state the patch changes
-     other than through the exchange, listed in ``eco/swap.eco`` with the
-     reason: ``u_packet.rb_data[26]``. The fan-in cone of each new or changed
+     database lacks (``u_packet.pending_swap``, ``u_packet.active_swap``,
+     ``u_afout.u_write.moved_words[1:0]``), made as scan flops (``SDFHx1``).
+   * *Changed registers*: the registers whose data input depends on a new
+     register other than through the exchange (``u_packet.rb_data[26]``,
+     ``u_afout.u_write.grant_readback``, ``u_afout.u_write.granted``), and
+     those named to ``scripts/eco/cones.py`` with ``--changed`` because the
+     patch changes their cone without a new register
+     (``u_stats.ev_zone_overrun``). The fan-in cone of each new or changed
      register's data input is copied from the patched netlist up to
      registers, ports and RAM outputs; the leaves are found in the start
      database by register and port name.
    * *Select*: the cone of the kept net ``beat_swap``, copied the same way.
+     The patched synthesis copies part of the select logic into some
+     stage-1 cones, so the kept net reaches only some of the 40 stage-1
+     registers. The multiplexers below serve all 40.
    * *Exchange multiplexers*: one ``AO22x1`` at the data input of each of
      the 40 stage-1 registers (``u_gain.sample[L][b]``), which takes the
      register's own data when the select is 0 and the data of lane ``L^1``,
@@ -115,11 +137,25 @@ which they read and never write, and keep their own databases under
    pieces on M4 (run E2). Held, the trunk wires stay as release 1.2 signed
    them off, but the router does not judge corner spacing against them: in
    run E3 it rerouted one untouched signal net beside a trunk pin and left
-   an M3 corner-spacing fault that signoff's routing check found. A second
-   pass with the trunk nets as ordinary nets is not written yet.
+   an M3 corner-spacing fault that signoff's routing check found. After the
+   held route the trunk wires become ordinary wires again and the router's
+   checker (``drt::check_drc``) runs on the whole block. Where it finds
+   markers, detailed routing runs once more with the trunk nets' guides set
+   aside, so that it judges every rule against the trunk wires but routes
+   only the other nets.
 6. **Final, GDS and views**: release 1.2's own final stage and view scripts,
    and its stream recipe, on the change's folder: GDS, LEF, Liberty at three corners (each
    in a session of its own), netlist, SPEF and SDC.
+
+Targets
+=======
+
+The change adds at most 300 cells to release 1.2's final database, which the
+goal on ``cells_added`` in ``signoff/dpfe_swap.toml`` holds, and its stages
+from the start database to the views take at most 90 minutes on 8 threads,
+which ``make eco-time-check`` holds from the stage times that ``make eco``
+records. Setup, hold, slew, drop, DRC, LVS and the rules are release 1.2's
+limits.
 
 Frozen
 ======
@@ -147,4 +183,8 @@ Risks
   clocks), against +13.6 ps for the whole block at sign-off.
 * The new cells must find free sites near the input register bank and the
   gain unit's stage 1, which sit where the placement is densest.
-* The new flops add two scan links, and so hold paths in shift mode.
+* The new flops add four scan links, and so hold paths in shift mode.
+* The copied cones of the record mends repeat logic that the start netlist
+  already has (the FIFO word count and the read pointer's Gray decode), since
+  the copy stops only at registers. On the patched synthesis of this release
+  the cones hold 187 cells.
