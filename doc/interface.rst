@@ -401,7 +401,8 @@ is the first to use the new set, in every stage. Writes to ``STATUS`` and
 A readback request returns the register as a readback record. A
 configuration register returns its pending copy, and the others their
 current value, all as they stand after every earlier beat. Up to two
-requests wait for room in the record FIFO. A request that finds two waiting
+requests wait to enter the record FIFO (*Autofocus records*, *Sources and
+priority*). A request that finds two waiting
 is dropped and sets ``RB_DROP``. Requests at least 8 cycles apart are never
 dropped while ``af_rec_ready`` is high.
 
@@ -515,7 +516,9 @@ ISP's two sensor ports. ``CONTROL[26]`` (``SWAP``) undoes that.
 made on release 1.2's routed database (the change's netlist, design
 ``dpfe_swap``). Release 1.2's netlist (design ``dpfe``) does not have it:
 there ``CONTROL[26]`` is an unused bit, reads as 0 and is ignored on write.
-Everything else in this document holds for both netlists.
+Everything else in this document holds for both netlists, except the two
+record-output faults of release 1.2 given in *Autofocus records*, *Release
+1.2's netlist*.
 
 **Register.** ``SWAP`` is read/write with reset value 0, so the reset value
 of ``CONTROL`` stays ``0x03040000``. It is a configuration register bit like
@@ -741,10 +744,26 @@ frame-end record, then a zone record.
 With ``af_rec_ready`` high the FIFO never holds more than about 16 words,
 because the autofocus side takes a word every ``af_clk`` cycle and the
 sources are paced. A window record takes 3 words, and at most one is made
-every 32 ``pix_clk`` cycles (29.1 ns). While ``af_rec_ready`` is low the FIFO
-fills with window records alone, since the other sources wait, so 21 records
-fit. A ready gap of up to 580 ns (20 window periods less the crossing delay)
-therefore loses nothing, and a longer one can drop window records.
+every 32 ``pix_clk`` cycles (29.1 ns).
+
+The pixel side cannot see ``af_rec_ready``. It sees the FIFO read pointer,
+and takes a pointer that stands still as an autofocus side that has stopped.
+A readback record therefore enters the FIFO only while the FIFO holds at most
+2 words, or once the autofocus side has taken 2 words since the previous
+readback record entered. Otherwise the request waits, and so do the
+frame-end and zone records behind it. While ``af_rec_ready`` is low the FIFO
+thus holds at most two readback records, two more requests wait, and further
+requests are dropped with ``RB_DROP``. Frame-end and zone records come only
+after their frame's window records, and the next frame's window records come
+more than a band later.
+
+So, in a ready gap that begins with the FIFO empty, at least 20 window records
+fit in the FIFO (21 when no readback is requested in the gap), besides the two
+records that the autofocus side holds beyond it. Room is seen again on the
+pixel side at most 12 ns after ``af_rec_ready`` rises (three ``af_clk``
+cycles to send a record and move the next, and the read pointer's crossing).
+A ready gap of up to 570 ns (20 window periods less that delay) therefore
+loses no window record, and a longer one can drop window records.
 
 The autofocus side holds up to two whole records beyond the FIFO, the one on
 the port and the next one in a stage behind it. It moves each record whole
@@ -753,6 +772,20 @@ and then sends the words back to back as ``af_rec_ready`` allows. The pixel
 side tells the autofocus side how many whole records the FIFO holds by a
 Gray-coded record count that steps by one for each record, so that a
 crossing never sees part of a record.
+
+Release 1.2's netlist
+---------------------
+
+Release 1.2's netlist (design ``dpfe``) differs from release 1.3's in two
+points of the record output, both mended in release 1.3:
+
+* A readback record enters the FIFO whenever its two words fit, also while
+  ``af_rec_ready`` is low, so readbacks requested in a ready gap take the
+  room of the gap's window records. 16 readbacks 8 cycles apart in a 560 ns
+  gap cost one window record.
+* ``ZONE_OVERRUN`` is also set when the last zone record of a drain is taken
+  in the cycle of the next accepted ``sen_sof``, though no zone record is
+  lost.
 
 Resets
 ======
@@ -831,6 +864,9 @@ Where requests meet
      - the request is dropped with ``RB_DROP``
    * - a zone drain still running at the next accepted ``sen_sof``
      - the drain is abandoned with ``ZONE_OVERRUN``
+   * - the last zone record of a drain taken into the FIFO in the cycle of
+       the next accepted ``sen_sof``
+     - the drain is finished, and ``ZONE_OVERRUN`` is not set
    * - a frame ends while its predecessor's frame-end record still waits
      - the waiting record is dropped with ``FEND_DROP``
    * - drops from two sources in one cycle

@@ -14,6 +14,18 @@ release 1.2: the reset value of ``CONTROL``, every other register, the
 latency (7 cycles), the throughput (2 photosites per cycle), the ports and
 the clocks are unchanged.
 
+Release 1.3 also mends two faults of release 1.2's record output, which the
+interface specification describes under *Autofocus records*:
+
+* A readback record no longer enters the record FIFO while the autofocus
+  side has stopped taking words, so readback requests made during a ready
+  gap wait or are dropped with ``RB_DROP`` and no longer take the room of
+  the gap's window records. In release 1.2, 16 readbacks 8 cycles apart in
+  a 560 ns gap cost one window record.
+* ``ZONE_OVERRUN`` is no longer set when the last zone record of a drain is
+  taken in the cycle of the next accepted ``sen_sof``. Release 1.2 set it,
+  though no zone record was lost.
+
 Release 1.3 is not signed off yet. Its status, and the run and commit of
 every figure, are in the README.
 
@@ -22,12 +34,13 @@ What changed
 
 * The change is made on release 1.2's routed database, by a chain of
   scripted stages (``make eco``, ``doc/eco.rst``): synthesis of the patched
-  RTL with release 1.2's settings, the cones of the two new registers and
-  of the readback bit copied from it, 40 exchange multiplexers at the
+  RTL with release 1.2's settings, the cones of the four new registers and
+  of the four changed ones copied from it, 40 exchange multiplexers at the
   stage-1 register inputs, the dead cells removed, the new cells placed in
-  free sites with every start cell in place, the two new scan flops on a
-  free-running ``pix_clk`` leaf and in the two shortest ``pix_clk``
-  chains, repair on extracted wires, an incremental route, fill and release
+  free sites with every start cell in place, the four new scan flops on
+  free-running ``pix_clk`` leaves and in the shortest ``pix_clk`` chains,
+  repair on extracted wires, an incremental route with a second pass where
+  the router's checker finds a fault beside a trunk wire, fill and release
   1.2's own final, stream and view stages.
 * Release 1.2's RTL, constraints, testbench and RAM models are unchanged
   and locked; the changes to them are the patches in ``eco/``, applied to a
