@@ -260,8 +260,9 @@ written. Cases that needed no change are not listed.
        by hand.
      - medium
      - The changed registers are found by ``scripts/eco/cones.py``: every
-       register whose next state reads a new register, and the stage-1
-       registers that the select reaches, which must be the same set.
+       register whose next state reads a new register, and those named to
+       it because their cone changed without one. The select must reach no
+       register outside stage 1.
        Sign-off also compares the final netlist with the patched RTL
        (``rtl``), and runs the bench on it (``gatesim``).
      - sign-off ``equiv``, ``rtl`` and ``gatesim`` on ``dpfe_swap``
