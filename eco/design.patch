@@ -53,7 +53,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -53,19 +53,19 @@
+@@ -53,31 +53,31 @@
    "bench": {
      "top": "dpfe_tb",
      "files": [
@@ -79,7 +79,13 @@
        "+test=new_set",
        "+test=geometry",
        "+test=extremes",
-@@ -77,7 +77,7 @@
+       "+test=ready_gap",
+       "+test=markers",
+-      "+test=readback_queue",
+-      "+test=zone_tail",
++      "+test=readback_queue +then=readback_gap,readback_after_gap +missing_readback_gap=readback +missing_readback_after_gap=window",
++      "+test=zone_tail +then=zone_race,readback_drain +missing_zone_race=overrun",
+       "+test=record_enables"
      ]
    },
    "spec": "doc/interface.rst",

@@ -30,6 +30,19 @@ diff -ruN a/model/README.rst b/model/README.rst
  builds the phase plane, the lane sums with ``SHIFTS`` lanes (24 by
  default), bands, windows and zone sums, and makes the window, zone,
  readback and frame-end records with their words.
+@@ -116,6 +125,12 @@
+ modelled only when ``af_rec_ready`` stays low from the start of the drain
+ to that ``sen_sof``.
+ 
++The ``zone_race`` run is the exception, because it moves the end of a
++drain across the next ``sen_sof`` on purpose. For that run the model lists
++every zone record as if each drain finished, leaves ``ZONE_OVERRUN`` clear,
++and names those frames under ``open-drains`` in ``info.txt``. The testbench
++then judges the bit from the zone records that are missing.
++
+ Readings of the specification
+ -----------------------------
+ 
 diff -ruN a/model/dpfe_model.py b/model/dpfe_model.py
 --- a/model/dpfe_model.py
 +++ b/model/dpfe_model.py
@@ -73,25 +86,26 @@ diff -ruN a/model/dpfe_model.py b/model/dpfe_model.py
          pixel_even = image_pixel(left_even, right_even, config.pedestal)
          pixel_odd = image_pixel(left_odd, right_odd, config.pedestal)
          self.model.image.append(ImageBeat(t, markers, pixel_even | (pixel_odd << 12)))
-@@ -392,10 +402,16 @@
+@@ -392,10 +402,17 @@
  
  
  class Model:
 -    def __init__(self, shifts=SHIFTS):
-+    def __init__(self, shifts=SHIFTS, design="dpfe_swap"):
++    def __init__(self, shifts=SHIFTS, design="dpfe_swap", open_drains=False):
          if shifts % 2 or not 2 <= shifts <= 32:
              raise ValueError("SHIFTS must be even and at most 32")
 +        if design not in DESIGNS:
 +            raise ValueError(f"design must be one of {', '.join(DESIGNS)}")
          self.shifts = shifts
 +        self.design = design
++        self.open_drains = open_drains
 +        self.masks = dict(CONFIG_MASK)
 +        if design == "dpfe_swap":
 +            self.masks[REG_CONTROL] |= SWAP_BIT
          self.grid = [0] * 256
          self.grid_written = [False] * 256
  
-@@ -429,8 +445,8 @@
+@@ -429,8 +446,8 @@
          return self.frame_count
  
      def write(self, address, value):
@@ -102,7 +116,15 @@ diff -ruN a/model/dpfe_model.py b/model/dpfe_model.py
          elif address == REG_STATUS:
              self.status &= ~value & STATUS_MASK
          elif address == REG_DROP_COUNT:
-@@ -648,7 +664,8 @@
+@@ -452,6 +469,7 @@
+         self.records = []
+         self.log = []
+         self.frames = []
++        self.drains_open = []
+         self.reset()
+ 
+         # place commands on the cycle axis
+@@ -648,7 +666,8 @@
          self.frame = Frame(self, config, self.frame_count)
          self.frames.append(self.frame)
          self.state = ACTIVE
@@ -112,6 +134,22 @@ diff -ruN a/model/dpfe_model.py b/model/dpfe_model.py
  
      def active_beat(self, t, data, sol, eol, sof, eof):
          frame = self.frame
+@@ -727,8 +746,13 @@
+                 updated.append(record)
+             self.records = updated
+             return
+-        raise StimulusError(f"cycle {t}: the zone drain of frame {drain['frame']} may or may not finish "
+-                            f"before this frame starts")
++        if not self.open_drains:
++            raise StimulusError(f"cycle {t}: the zone drain of frame {drain['frame']} may or may not finish "
++                                f"before this frame starts")
++
++        # List the whole drain and leave ZONE_OVERRUN clear, for the bench to judge from the records it gets
++        self.drains_open.append(drain["frame"])
++        self.log.append((t, f"zone drain of frame {drain['frame']} may or may not finish before this frame starts"))
+ 
+     def ordered_records(self):
+         # Merge the types by estimated time, keeping each type in the order it was produced
 diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
@@ -124,7 +162,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  )
  from stimulus import Region, Scene, Stimulus, beat_word, packet_word  # noqa: E402
  
-@@ -657,6 +657,191 @@
+@@ -657,8 +657,314 @@
      return stimulus
  
  
@@ -313,10 +351,133 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +    return stimulus
 +
 +
++# Runs of the record output
++
++# Ready gaps of 560 ns and of 580 ns, the longest that the FIFO must cover, in pixel cycles
++READY_GAPS = (616, 638)
++
++
++def run_readback_gap(shifts):
++    stimulus = Stimulus()
++    stimulus.start()
++    end = None
++
++    # readback requests 8 cycles apart, one per register in turn, in the blanking before the last
++    # phase row of band 1, with af_rec_ready low from the end of row 30
++    short, longest = READY_GAPS
++    for index, (requests, gap_cycles) in enumerate(((16, short), (18, short), (30, short), (16, longest))):
++        scene = Scene(2048, 32, 1701 + index, regions=split_regions(1024, 32, [-8.6, 2.9, -1.3, 6.8]))
++        options = {"zones": 0, "phase_shift": 4 + index, "pedestal": 40 * index - 30}
++        if end is None:
++            program(stimulus, scene, **options)
++            stimulus.idle(64)
++        else:
++            stimulus.idle(300)
++            program(stimulus, scene, grid=False, **options)
++            next_frame(stimulus, end)
++
++        def gap(s, requests=requests):
++            s.ready(0)
++            readbacks(s, [n % 16 for n in range(requests)])
++
++        end = stimulus.frame(scene, blanking={30: gap},
++                             before={(31, gap_cycles - 8 * requests): lambda s: s.ready(1)})
++        stimulus.idle(300)
++        readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
++        clear_status(stimulus)
++    return stimulus
++
++
++def run_readback_after_gap(shifts):
++    stimulus = Stimulus()
++    stimulus.start()
++    end = None
++
++    # af_rec_ready low through row 31, whose window records fill the FIFO, then readback requests
++    # 8 cycles apart from the first cycle of the blanking in which it is high again
++    for index, requests in enumerate((16, 30)):
++        scene = Scene(2048, 48, 1801 + index, regions=split_regions(1024, 48, [5.1, -9.7, 0.4, 10.9]))
++        if end is None:
++            program(stimulus, scene, zones=0)
++            stimulus.idle(64)
++        else:
++            stimulus.idle(300)
++            program(stimulus, scene, grid=False, zones=0)
++            next_frame(stimulus, end)
++
++        def rise(s, requests=requests):
++            s.ready(1)
++            readbacks(s, [n % 16 for n in range(requests)])
++
++        end = stimulus.frame(scene, before={(31, 0): lambda s: s.ready(0)}, blanking={31: rise})
++        stimulus.idle(300)
++        readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
++        clear_status(stimulus)
++    return stimulus
++
++
++def run_readback_drain(shifts):
++    stimulus = Stimulus()
++    stimulus.start()
++    scene = Scene(2048, 32, 1901, regions=split_regions(1024, 32, [-4.4, 7.7, -11.5, 1.8]))
++    program(stimulus, scene, zone=(64, 2))
++    stimulus.idle(64)
++    end = stimulus.frame(scene)
++
++    # readback requests 8 cycles apart while the zone drain keeps the FIFO at its 8 free words
++    stimulus.idle(100)
++    readbacks(stimulus, [n % 16 for n in range(96)])
++    stimulus.idle(300)
++    readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT, REG_FRAME_COUNT])
++
++    # again after a frame with other settings, with requests in another order, and a longer
++    # vertical blanking, which the model needs to be sure that each drain has ended
++    second = Scene(2048, 32, 1902, regions=split_regions(1024, 32, [9.2, -2.6, 3.3, -7.0]))
++    program(stimulus, second, grid=False, zone=(64, 2), phase_shift=6)
++    next_frame(stimulus, end, 6000)
++    stimulus.frame(second)
++    stimulus.idle(100)
++    readbacks(stimulus, [(5 * n) % 16 for n in range(96)])
++    stimulus.idle(300)
++    readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT, REG_FRAME_COUNT])
++    return stimulus
++
++
++# Ready rises from this many cycles to this many cycles before the next sen_sof, one more each round
++RACE_LEAD = (1370, 1450)
++
++
++def run_zone_race(shifts):
++    stimulus = Stimulus()
++    stimulus.start()
++    scene = Scene(64, 16, 2001, regions=split_regions(32, 16, [0.0]))
++    program(stimulus, scene, windows=0)
++    stimulus.idle(64)
++
++    # af_rec_ready low from the start of the last row, so that the zone drain waits, then high a
++    # sweep of lead times before the next frame, whose STATUS readback shows whether it was cut
++    first, last = RACE_LEAD
++    hold = {(15, 0): lambda s: s.ready(0)}
++    end = stimulus.frame(scene, before=hold, blanking={2: clear_status})
++    for lead in range(first, last + 1):
++        stimulus.wait_until(end + VBLANK - lead)
++        stimulus.ready(1)
++        next_frame(stimulus, end)
++        end = stimulus.frame(scene, before=hold if lead < last else {}, blanking={2: clear_status})
++    stimulus.idle(300)
++    readbacks(stimulus, [REG_STATUS, REG_FRAME_COUNT])
++    return stimulus
++
++
  NO_DROPS = ()
  
++# Runs whose zone drains may end either side of the next sen_sof, judged by the bench from ZONE_OVERRUN
++OPEN_DRAINS = ("zone_race",)
++
  RUNS = {
-@@ -752,6 +937,34 @@
+     "workload": (run_workload, NO_DROPS, """
+ Two frames 8,192 wide and 32 rows tall at full rate, with 64 cycles of horizontal blanking and
+@@ -752,6 +1058,64 @@
  off, both off, both on, and zone records off for a last frame that a short row aborts in row 21.
  No frame follows, so the aborted frame's frame-end record must come without a later sen_sof.
  """),
@@ -348,10 +509,40 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +An exchanged frame 8,192 wide and 32 rows tall at full rate, with left and right differing in every
 +photosite and regions at the first and last lane. No record may be lost.
 +"""),
++    "readback_gap": (run_readback_gap, (READBACK,), """
++Four 2,048 by 32 frames with window records on and zone records off. In the blanking before row
++31, the last phase row of band 1, readback requests come 8 cycles apart, one per register in turn,
++and af_rec_ready is low from the cycle after row 30's last beat. The frames have 16, 18 and 30
++requests with a gap of 560 ns, then 16 requests with a gap of 580 ns, the longest that must lose
++nothing. The FIFO must keep room for every window record made in the gap. Readback requests made while it cannot
++drain may wait, and beyond the two that wait they may be dropped (RB_DROP). STATUS and DROP_COUNT
++are read back after each frame, and DROP_COUNT must show no drop.
++"""),
++    "readback_after_gap": (run_readback_after_gap, (WINDOW,), """
++Two 2,048 by 48 frames with window records on and zone records off. af_rec_ready is low through
++row 31, so its window records fill the FIFO and some are dropped. It rises in the first cycle of the
++blanking after row 31, where 16 and then 30 readback requests follow 8 cycles apart while the last
++window records of the row are still made. No readback record may be lost. Window records may be
++missing, and DROP_COUNT and the frame-end records must count them.
++"""),
++    "readback_drain": (run_readback_drain, NO_DROPS, """
++Two 2,048 by 32 frames with window and zone records on and af_rec_ready high. In each vertical
++blanking 96 readback requests come 8 cycles apart while the zone drain keeps the FIFO at the 8
++free words that it leaves for a window and a readback record. No record may be lost.
++"""),
++    "zone_race": (run_zone_race, (ZONE,), """
++82 frames of 64 by 16 with zone records on and window records off, each sen_sof 4,097 cycles after
++the previous sen_eof. af_rec_ready is low from the start of each frame's last row and rises again
++1,370 to 1,450 cycles before the next sen_sof, one cycle more for each frame, so that the zone
++drain of the earlier frame is cut, ends in the cycle of the sen_sof, or ends before it. STATUS is
++read back and cleared in the third horizontal blanking of every frame. The model cannot tell which
++drains end in time, so rec.hex lists every zone record. Zone records may be missing where the
++STATUS readback that follows shows ZONE_OVERRUN, and only there.
++"""),
  }
  
  
-@@ -779,8 +992,9 @@
+@@ -779,8 +1143,9 @@
  def info_text(name, summary, allowed, model, records, sizes, shifts):
      counts = {kind: sum(1 for r in records if r.kind == kind) for kind in ALL_TYPES}
      words = sum(len(r.words) for r in records)
@@ -362,7 +553,23 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
          "",
          f"Run {name}",
          "",
-@@ -828,13 +1042,13 @@
+@@ -810,6 +1175,15 @@
+         ]
+     else:
+         lines += ["allow-missing: none", "", "Every image beat and every record must arrive exactly as listed."]
++    if model.drains_open:
++        lines += [
++            "",
++            "open-drains: frames " + " ".join(str(frame) for frame in model.drains_open),
++            "",
++            "The zone drains of these frames may end before or after the next sen_sof. rec.hex lists all",
++            "their zone records and no ZONE_OVERRUN. A STATUS readback must show ZONE_OVERRUN exactly when",
++            "a zone record listed since the STATUS readback before it is missing.",
++        ]
+     lines += ["", "Events of the model (pixel cycle, event)"]
+     lines += [f"  {cycle:>9} {note}" for cycle, note in model.log if cycle >= 0]
+     return "\n".join(lines) + "\n"
+@@ -828,13 +1202,13 @@
              raise ValueError(f"frame {frame}: the frame-end record precedes a zone record")
  
  
@@ -375,11 +582,11 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 -    print(f"{name}: running the model over {stimulus.cycle} cycles", flush=True)
 -    model = Model(shifts)
 +    print(f"{name}: running the model of {design} over {stimulus.cycle} cycles", flush=True)
-+    model = Model(shifts, design)
++    model = Model(shifts, design, open_drains=name in OPEN_DRAINS)
      image, records = model.run(stimulus.commands)
      if READBACK not in allowed:
          requests = [record.made for record in records if record.kind == READBACK]
-@@ -866,6 +1080,8 @@
+@@ -866,6 +1240,8 @@
      parser.add_argument("folder", help="output folder, normally tests/cases")
      parser.add_argument("--only", action="append", metavar="NAME", help="generate only this run (repeatable)")
      parser.add_argument("--shifts", type=int, default=SHIFTS, help="SHIFTS of the design")
@@ -388,7 +595,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      parser.add_argument("--list", action="store_true", help="list the runs and exit")
      arguments = parser.parse_args()
      if arguments.list:
-@@ -879,7 +1095,8 @@
+@@ -879,7 +1255,8 @@
      cycles = 0
      size = 0
      for name in names:
@@ -412,10 +619,33 @@ diff -ruN a/model/selftest.py b/model/selftest.py
      image, records = model.run(stimulus.commands)
      return model, image, records
  
-@@ -369,6 +369,134 @@
+@@ -369,6 +369,157 @@
      raise AssertionError("abort inside the last row of a band was accepted")
  
  
++@test
++def drain_across_sof_is_refused_unless_open():
++    # af_rec_ready rises 1,400 cycles before the next sen_sof, so the drain may end on either side
++    stimulus, scene = small_stream()
++    stimulus.idle(100)
++    end = stimulus.frame(scene, before={(15, 0): lambda s: s.ready(0)})
++    stimulus.wait_until(end + 4097 - 1400)
++    stimulus.ready(1)
++    stimulus.wait_until(end + 4097)
++    stimulus.frame(scene, blanking={2: lambda s: s.readback(dm.REG_STATUS)})
++    try:
++        run(stimulus)
++    except dm.StimulusError:
++        pass
++    else:
++        raise AssertionError("a drain that may end after sen_sof was accepted")
++    model = dm.Model(open_drains=True)
++    _, records = model.run(stimulus.commands)
++    assert model.drains_open == [1]
++    assert sum(1 for r in records if r.kind == dm.ZONE) == 2 * dm.ZONES
++    assert readback_values(records) == [(dm.REG_STATUS, 0)]
++
++
 +# Left and right exchange
 +
 +UNIT_LEFT_DOUBLE_RIGHT = sum((0x4000 if n < 4 else 0x8000) << (16 * n) for n in range(8))

@@ -1,7 +1,15 @@
 diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 --- a/tb/dpfe_tb.sv
 +++ b/tb/dpfe_tb.sv
-@@ -119,9 +119,14 @@
+@@ -30,6 +30,7 @@
+   // STATUS bits that depend on the record FIFO and the clock crossing: RB_DROP, WINDOW_DROP, AF_RESET_DROP, FEND_DROP
+   localparam logic [31:0] CrossingStatusBits = 32'h0000_03C0;
+   localparam int FendDropBit = 9;
++  localparam int ZoneOverrunBit = 5;
+ 
+   // Event and observation states in the drop checks
+   localparam int Absent = 0;
+@@ -119,12 +120,20 @@
    int          group_count = 0;
    int          received_records = 0;
  
@@ -17,7 +25,28 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    real         period_ns = 0;
    bit          drops_allowed = 0;
    bit [4:0]    missing_allowed = '0;
-@@ -530,22 +535,15 @@
++  bit          overrun_judged = 0;
++  longint      overrun_clear_cycles [$];
++  bit          zone_arrived [$];
+   bit          midrun_pixel_reset = 0;
+   bit          midrun_af_reset = 0;
+   bit          readbacks_mapped = 0;
+@@ -372,6 +381,8 @@
+                     clear_cycles.push_back(at);
+                   if (command[35:32] == StatusAddress && command[FendDropBit])
+                     status_clear_cycles.push_back(at);
++                  if (command[35:32] == StatusAddress && command[ZoneOverrunBit])
++                    overrun_clear_cycles.push_back(at);
+                 end
+                 4'h2: grid_left = 4;
+                 4'h3: begin
+@@ -526,26 +537,23 @@
+     end
+     foreach (readback_records[i])
+       readback_value.push_back(-1);
++    foreach (zone_records[i])
++      zone_arrived.push_back(1'b0);
+     if (restarts > 0)
        $display("dpfe_tb: %0d expected frame(s) end without a frame-end record", restarts);
    endtask
  
@@ -42,13 +71,44 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        missing_allowed = 5'b10010;
 +    if (test_name == "swap_af_reset")
 +      missing_allowed = 5'b00010;
++    overrun_judged = 1'b0;
++    read_missing_types();
      drops_allowed = missing_allowed != '0;
  
      read_vectors("stim.hex", stimulus_count, StimulusDepth, 0);
-@@ -569,6 +567,115 @@
+@@ -569,6 +577,146 @@
                 missing_allowed[4:0], midrun_pixel_reset, midrun_af_reset);
        loaded = 1'b1;
      end
++  endtask
++
++  // Record types that +missing_NAME=TYPE,TYPE allows case NAME to lose. The type overrun allows
++  // zone records to be missing where a STATUS readback shows ZONE_OVERRUN, and only there.
++  task automatic read_missing_types();
++    string types;
++    string name;
++    int    start;
++
++    if (!$value$plusargs({"missing_", test_name, "=%s"}, types))
++      return;
++    start = 0;
++    for (int i = 0; i <= types.len(); i++)
++      if (i == types.len() || types[i] == ",") begin
++        name = types.substr(start, i - 1);
++        start = i + 1;
++        case (name)
++          "window":    missing_allowed[Window] = 1'b1;
++          "zone":      missing_allowed[Zone] = 1'b1;
++          "readback":  missing_allowed[Readback] = 1'b1;
++          "frame-end": missing_allowed[FrameEnd] = 1'b1;
++          "overrun": begin
++            missing_allowed[Zone] = 1'b1;
++            overrun_judged = 1'b1;
++          end
++          default: fail($sformatf("+missing_%s=%s names an unknown record type %s", test_name, types, name));
++        endcase
++      end
++    $display("dpfe_tb: case %s allows missing records by +missing_%s=%s", test_name, test_name, types);
 +  endtask
 +
 +  // Return every per-case variable to its starting value
@@ -70,6 +130,8 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +    drop_clear_upper.delete();
 +    status_clear_lower.delete();
 +    status_clear_upper.delete();
++    overrun_clear_cycles.delete();
++    zone_arrived.delete();
 +    group_count = 0;
 +    received_records = 0;
 +    midrun_pixel_reset = 1'b0;
@@ -161,13 +223,115 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    end
  
    // Image port check
-@@ -1135,15 +1242,29 @@
+@@ -710,6 +858,8 @@
+       keep = 32'h0000_FFFF & ~CrossingStatusBits;
+     if (masked && kind == Readback && received.header[3:0] == StatusAddress)
+       keep = ~CrossingStatusBits;
++    if (masked && kind == Readback && received.header[3:0] == StatusAddress && overrun_judged)
++      keep[ZoneOverrunBit] = 1'b0;
+     if (masked && kind == Readback && received.header[3:0] == DropCountAddress)
+       keep = 32'hFFFF_0000;
+     if ((expected.first & keep) != (received.first & keep))
+@@ -787,7 +937,10 @@
+     // Zone records follow the frame's last window record, frame-end records its last zone record
+     case (kind)
+       Window: window_position[found] = received_records;
+-      Zone: close_records(Window, expected.group, received);
++      Zone: begin
++        close_records(Window, expected.group, received);
++        zone_arrived[found] = 1'b1;
++      end
+       FrameEnd: begin
+         close_records(Window, expected.group, received);
+         close_records(Zone, expected.group, received);
+@@ -1019,6 +1172,74 @@
+     end
+   endtask
+ 
++  // ZONE_OVERRUN of each STATUS readback against the zone records listed between it and the STATUS
++  // readback before it, which must have a write that clears the bit between their requests
++  task automatic check_overrun_readbacks();
++    int     previous_line;
++    longint previous_request;
++    bit     cleared;
++    int     lost;
++    int     set_count;
++    int     clear_count;
++
++    if (!readbacks_mapped) begin
++      fail("the readback requests of stim.hex do not match the readback records of rec.hex, so ZONE_OVERRUN cannot be judged");
++      return;
++    end
++    previous_line = 0;
++    previous_request = -1;
++    set_count = 0;
++    clear_count = 0;
++    foreach (readback_records[r]) begin
++      if (readback_records[r].header[3:0] != StatusAddress)
++        continue;
++      if (previous_request >= 0) begin
++        cleared = 1'b0;
++        foreach (overrun_clear_cycles[c])
++          if (overrun_clear_cycles[c] > previous_request && overrun_clear_cycles[c] < request_cycles[r])
++            cleared = 1'b1;
++        if (!cleared) begin
++          fail($sformatf("no write clears ZONE_OVERRUN between the STATUS readbacks of rec.hex lines %0d and %0d",
++                         previous_line, readback_records[r].line));
++          return;
++        end
++      end
++      if (readback_value[r] < 0) begin
++        fail($sformatf("STATUS readback (rec.hex line %0d) is missing, so ZONE_OVERRUN cannot be judged", readback_records[r].line));
++        return;
++      end
++
++      lost = -1;
++      foreach (zone_records[z])
++        if (lost < 0 && zone_records[z].line > previous_line && zone_records[z].line < readback_records[r].line && !zone_arrived[z])
++          lost = z;
++      if (readback_value[r][ZoneOverrunBit] && lost < 0) begin
++        fail($sformatf("STATUS readback (rec.hex line %0d) reads %08h with ZONE_OVERRUN set, but every zone record listed since rec.hex line %0d arrived",
++                       readback_records[r].line, readback_value[r], previous_line));
++        return;
++      end
++      if (!readback_value[r][ZoneOverrunBit] && lost >= 0) begin
++        fail($sformatf("STATUS readback (rec.hex line %0d) reads %08h with ZONE_OVERRUN clear, but zone record %s (rec.hex line %0d) is missing",
++                       readback_records[r].line, readback_value[r], record_text(zone_records[lost]), zone_records[lost].line));
++        return;
++      end
++      set_count += (lost >= 0) ? 1 : 0;
++      clear_count += (lost < 0) ? 1 : 0;
++      previous_line = readback_records[r].line;
++      previous_request = request_cycles[r];
++    end
++
++    // a zone record lost after the last STATUS readback cannot be judged
++    foreach (zone_records[z])
++      if (zone_records[z].line > previous_line && !zone_arrived[z]) begin
++        fail($sformatf("zone record %s (rec.hex line %0d) is missing, and no STATUS readback follows it",
++                       record_text(zone_records[z]), zone_records[z].line));
++        return;
++      end
++    $display("dpfe_tb: ZONE_OVERRUN of %0d STATUS readbacks matches the missing zone records, %0d set and %0d clear",
++             set_count + clear_count, set_count, clear_count);
++  endtask
++
+   task automatic take_word(logic [31:0] word);
+     int kind;
+ 
+@@ -1135,15 +1356,35 @@
                 drop_bits_checked, drop_bits_unchecked);
      end
  
 -    if (image_next > 0)
 -      $display("FIGURE latency_cycles %0d", latency);
 -    if (test_name == "workload") begin
++    if (overrun_judged) begin
++      check_overrun_readbacks();
++      if (finished)
++        return;
++    end
++
 +    // Throughput of the sustained workloads, the lowest of the run
 +    latency_measured = latency_measured || image_next > 0;
 +    if (test_name == "workload" || test_name == "swap_workload") begin
