@@ -206,7 +206,8 @@ netlist (``--design dpfe`` or ``dpfe_swap``). A run may hold several cases
 with ``+then=NAME``: each case starts from its own reset, and the bench
 clears every checking state between cases. Release 1.2's twelve runs keep
 their names and their cases, with ``SWAP`` clear, and four of them go on
-with a case that sets it. Every new case gives left and right different
+with a case that sets it. Two more go on with cases of the record output,
+which release 1.3 also changes. Every ``SWAP`` case gives left and right different
 values in every photosite and the right side its own radial coefficients, so
 that the exchange shows in the image as well as in the records.
 
@@ -244,6 +245,103 @@ that the exchange shows in the image as well as in the records.
        whose next ``sen_sof`` comes in ``DROP`` after a write there.
        ``CONTROL`` is read back after every write.
      - E4, E10
+   * - ``readback_queue``
+     - ``readback_gap``
+     - four 2,048 by 32 frames, window records on and zone records off.
+       In the blanking before row 31, the last phase row of band 1,
+       readback requests come 8 cycles apart, one per register in turn,
+       and ``af_rec_ready`` is low from the cycle after row 30's last beat:
+       16, 18 and 30 requests with a 560 ns gap (616 cycles), then 16
+       requests with a 580 ns gap (638 cycles). Readback records may be
+       missing (``+missing_readback_gap=readback``), window records may
+       not, and ``DROP_COUNT`` must read 0.
+     -
+   * - ``readback_queue``
+     - ``readback_after_gap``
+     - two 2,048 by 48 frames, window records on. ``af_rec_ready`` is low
+       through row 31, so its window records fill the FIFO and 14 are
+       dropped. It rises in the first cycle of the blanking, where 16 and
+       then 30 requests follow 8 cycles apart while the row's last window
+       records are made. Window records may be missing and must be counted
+       (``+missing_readback_after_gap=window``), readback records may not.
+     -
+   * - ``zone_tail``
+     - ``zone_race``
+     - 82 frames of 64 by 16, zone records on and window records off, each
+       ``sen_sof`` 4,097 cycles after the previous ``sen_eof``.
+       ``af_rec_ready`` is low from the start of each frame's last row and
+       rises 1,370 to 1,450 cycles before the next ``sen_sof``, one cycle
+       more for each frame, so that the drain is cut, ends in the cycle of
+       the ``sen_sof``, or ends before it. ``STATUS`` is read back and
+       cleared in the third horizontal blanking of every frame, and
+       ``ZONE_OVERRUN`` is judged from the missing zone records
+       (``+missing_zone_race=overrun``).
+     -
+   * - ``zone_tail``
+     - ``readback_drain``
+     - two 2,048 by 32 frames with both record types on and
+       ``af_rec_ready`` high. In each vertical blanking 96 requests come 8
+       cycles apart while the zone drain holds the FIFO at its 8 free
+       words. No record may be lost.
+     -
+
+A case may lose records of the types that ``+missing_NAME=TYPES`` names
+for case ``NAME``, a comma list of ``window``, ``zone``, ``readback``,
+``frame-end`` and ``overrun``. The option is given per case because a run
+holds several, and release 1.2's cases keep the allowances that their names
+give them. With ``overrun`` zone records may be missing, and the bench
+compares ``ZONE_OVERRUN`` in every ``STATUS`` readback with the zone
+records listed in ``rec.hex`` between that readback and the ``STATUS``
+readback before it. The bit must be set exactly when one of them is
+missing. The case fails if no write clears the bit between two ``STATUS``
+readback requests, if a ``STATUS`` readback is missing, or if a zone record
+is missing after the last one. The model cannot tell on which side of the
+next ``sen_sof`` a drain in ``zone_race`` ends, so it lists every zone record
+of those frames, leaves ``ZONE_OVERRUN`` clear, and names them under
+``open-drains`` in ``info.txt``. Any other run still refuses such a
+stimulus.
+
+``readback_gap`` and ``zone_race`` show the two defects of the record output
+that release 1.3 mends. ``readback_after_gap`` and ``readback_drain`` hold
+the mend to what it must keep: requests 8 cycles apart are never dropped
+while ``af_rec_ready`` is high, right after a gap that filled the FIFO or
+behind a zone drain held back by the 8 free words. The table gives the
+bench of the patched sources with the record mend left out (``eco/record.patch``
+removed from a clone, ``signoff run signoff/dpfe_swap.toml --only
+design,bench``) and with it (``make eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Without the record mend
+     - With the record mend
+   * - ``readback_gap``
+     - ``BENCH FAIL cycle 74689: expected window record 1800000a 03fb5385
+       00000622 (rec.hex line 200) missing``. With window records allowed
+       to be missing, the frames lose 0, 2, 7 and 1 window records.
+     - passes. All 124 window records arrive, 56 of 92 readback records
+       are dropped with ``RB_DROP``.
+   * - ``zone_race``
+     - ``BENCH FAIL cycle 457471: STATUS readback (rec.hex line 23201)
+       reads 00000020 with ZONE_OVERRUN set, but every zone record listed
+       since rec.hex line 22621 arrived``. This is the frame whose
+       ``af_rec_ready`` rose 1,409 cycles before the ``sen_sof``.
+     - passes. ``ZONE_OVERRUN of 83 STATUS readbacks matches the missing
+       zone records, 40 set and 43 clear``, with 122 zone records missing.
+   * - ``readback_after_gap``
+     - passes, 14 window records missing and counted, no readback missing
+     - the same
+   * - ``readback_drain``
+     - passes, nothing missing
+     - the same
+
+Note that the first frame of ``readback_gap``, which has the 16 requests and
+the 560 ns gap, loses no window record even without the mend at this
+bench's clock phase. A window record is lost from a gap of 618 cycles
+(562 ns) on, so that frame passes by a few cycles, and the 580 ns frame
+covers it. The new cases add about 5 s of simulation, and the bench takes
+about 22 s of its 40 s.
 
 ``make eco-same`` checks that the patched generator writes release 1.2's
 twelve cases for ``dpfe`` byte for byte as committed, and for ``dpfe_swap``
@@ -256,7 +354,7 @@ The mutants and coverage of ``signoff/dpfe_swap.toml`` met release 1.2's
 bars on the patched RTL: 28 of 30 mutants over all modules and 19 of 20 in
 control logic, 99.9% of lines and 99.8% of branches. No drawn mutant fell in
 the new logic, and the survivors are release 1.2's. Mutants of the new logic
-made by hand and run on the four runs above were caught: the select held at
+made by hand and run on the four ``SWAP`` cases above were caught: the select held at
 either copy or inverted, the multiplexer off, the wrong lanes exchanged,
 readback bit 26 stuck or reading the active copy, a lost reset of the
 pending copy, the pending copy written by any register or from bit 25, and
@@ -266,8 +364,17 @@ active copy, and the active copy loaded throughout vertical blanking. Every
 path into an accepted frame loads the active copy again, and only accepted
 frames reach the datapath. These hand-made mutants have no make target.
 
+With the record output cases added and the record mend in the RTL, the
+mutants and coverage ran again with the same results: 28 of 30 and 19 of
+20 mutants, 99.9% of lines and 99.8% of branches, and the same survivors.
+One drawn mutant fell in the mend, a bit of the count of words taken since
+the last readback record stuck at 1, and ``readback_gap`` caught it.
+
 Known weaknesses of these runs: a ``BENCH FAIL`` line in a run of several
 cases does not name the case (the log's earlier ``next case`` line does);
+``RB_DROP`` is not compared with the readback records that are missing;
+the ``overrun`` check relies on the stimulus to clear ``ZONE_OVERRUN``
+before the frame end whose drain the next readback judges;
 ``swap_af_reset`` allows any window record to be missing; the pixel reset
 case stops the sensor stream at the first beat after release, so a stream
 that goes on through a reset is covered only with ``SWAP`` clear; in
