@@ -751,19 +751,19 @@ and takes a pointer that stands still as an autofocus side that has stopped.
 A readback record therefore enters the FIFO only while the FIFO holds at most
 2 words, or once the autofocus side has taken 2 words since the previous
 readback record entered. Otherwise the request waits, and so do the
-frame-end and zone records behind it. While ``af_rec_ready`` is low the FIFO
-thus holds at most two readback records, two more requests wait, and further
-requests are dropped with ``RB_DROP``. Frame-end and zone records come only
-after their frame's window records, and the next frame's window records come
-more than a band later.
+frame-end and zone records behind it. Beyond the two requests that wait,
+further requests are dropped with ``RB_DROP``.
 
-So, in a ready gap that begins with the FIFO empty, at least 20 window records
-fit in the FIFO (21 when no readback is requested in the gap), besides the two
-records that the autofocus side holds beyond it. Room is seen again on the
-pixel side at most 12 ns after ``af_rec_ready`` rises (three ``af_clk``
-cycles to send a record and move the next, and the read pointer's crossing).
-A ready gap of up to 570 ns (20 window periods less that delay) therefore
-loses no window record, and a longer one can drop window records.
+While ``af_rec_ready`` is low, window records fill the FIFO. Readback records
+wait, apart from those that entered before the pixel side saw the autofocus
+side stop, and frame-end and zone records come only after their frame's
+window records. Without readback records the FIFO takes 21
+window records, which cover 21 window periods less the crossing delay (about
+600 ns). Readback requests come only in blanking, and a phase row makes its
+first window record more than 120 cycles after its first beat, so readback
+records in the FIFO are followed by at least that long without a window
+record. A ready gap of up to 580 ns therefore loses nothing, and a longer one
+can drop window records.
 
 The autofocus side holds up to two whole records beyond the FIFO, the one on
 the port and the next one in a stage behind it. It moves each record whole

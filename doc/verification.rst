@@ -343,6 +343,17 @@ bench's clock phase. A window record is lost from a gap of 618 cycles
 covers it. The new cases add about 5 s of simulation, and the bench takes
 about 22 s of its 40 s.
 
+The longest ready gap that loses no window record with the mend was also
+measured with stimuli that are not committed, on the patched RTL: a 2,048 by
+32 frame, two to six readback requests 16 to 19 cycles before
+``af_rec_ready`` falls (so that the port and stage hold records), four more
+just after the fall, and row 31 starting 9 cycles after it. Over 4 such
+arrangements and 6 clock phases, window records are lost from a gap of 743
+cycles (675 ns) on, against 849 cycles with no readback request. A gap that
+starts in the middle of row 31, with requests in the blanking that follows,
+was not measured. These are the figures behind the 580 ns of the interface
+specification, *Sources and priority*.
+
 ``make eco-same`` checks that the patched generator writes release 1.2's
 twelve cases for ``dpfe`` byte for byte as committed, and for ``dpfe_swap``
 with stimulus and image unchanged and record words that differ only in bit
