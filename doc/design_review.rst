@@ -282,3 +282,79 @@ written. Cases that needed no change are not listed.
      - The specification says that the correlation compares the sides the
        other way round, and why the disparity is not simply negated.
      - bench, ``SWAP`` set against the reference model
+
+Record output mends of release 1.3
+==================================
+
+The readback rule and the ``ZONE_OVERRUN`` mend were worked through in the
+same way, with only the requirements, the interface specification and the
+plan at hand, using a cycle model of the record output built from the
+documents alone. The findings came after the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E11
+     - Readback requests every 8 cycles through a ready gap of 22.5 ns leave
+       two waiting when ``af_rec_ready`` rises. A request 5.4 ns after the
+       rise finds both still waiting and is dropped, because the pixel side
+       sees the read pointer move only 7.5 to 15 ns after the rise. No
+       grant rule can see the rise sooner.
+     - high
+     - The specification's promise on requests 8 cycles apart now leaves out
+       the first 20 ns after ``af_rec_ready`` rises while two requests made
+       during the gap still wait.
+     - none: no case requests readbacks through a short gap. Listed as open.
+   * - E12
+     - "Room is seen again at most 12 ns after ``af_rec_ready`` rises"
+       counted the first free word, but a full FIFO needs three for a
+       window record: up to 15.3 ns.
+     - low
+     - The sentence is gone. The gap promise rests on 21 window records
+       (21 periods less the crossing, about 600 ns) without readbacks, and
+       on readback requests coming only in blanking, more than 120 cycles
+       before a phase row's first window record.
+     - bench ``readback_gap`` (a 580 ns gap with readbacks), and the
+       measurement in the verification plan
+   * - E13
+     - The plan still said that only window records keep coming in a gap and
+       that 21 records fit, against the interface specification.
+     - low
+     - The plan's *Record output* gives the readback wait and the same
+       reason as the interface specification.
+     - none (documents)
+   * - E14
+     - "While ``af_rec_ready`` is low the FIFO holds at most two readback
+       records" fails after a gap, when readbacks enter by the moved-word
+       rule while the FIFO is still full of window records and
+       ``af_rec_ready`` falls again.
+     - low
+     - The statement is gone. The specification says only which readback
+       records can be in the FIFO during a gap.
+     - none (documents)
+   * - E15
+     - "With ``af_rec_ready`` high the FIFO never holds more than about 16
+       words" fails in a zone drain, which keeps it at 56 to 61 words. This
+       is release 1.2's text.
+     - low
+     - Both documents say that only a zone drain fills the FIFO with
+       ``af_rec_ready`` high, up to 8 words short of its depth.
+     - bench ``readback_drain``
+   * - E16
+     - A pixel reset alone was thought to reset the FIFO words and the
+       published record count while the autofocus side still moves a
+       record, so that a record with zero payload or a record that does not
+       exist could be sent.
+     - none
+     - No fault in the RTL: the FIFO words have no reset, a move cut by the
+       reset leaves the stage empty so the partial record is not sent, and
+       the count is cleared at least two cycles after the reset pin, when
+       the autofocus side is already in reset.
+     - bench ``pix_reset`` and ``swap_pix_reset``
+

@@ -404,7 +404,9 @@ current value, all as they stand after every earlier beat. Up to two
 requests wait to enter the record FIFO (*Autofocus records*, *Sources and
 priority*). A request that finds two waiting
 is dropped and sets ``RB_DROP``. Requests at least 8 cycles apart are never
-dropped while ``af_rec_ready`` is high.
+dropped while ``af_rec_ready`` is high, except in the first 20 ns after it
+rises while two requests made during the gap still wait, because the pixel
+side sees the autofocus side move again only after a crossing.
 
 Registers
 =========
@@ -741,9 +743,9 @@ frame-end record, then a zone record.
   window record and one readback record still fit behind it. The drain never
   starves them.
 
-With ``af_rec_ready`` high the FIFO never holds more than about 16 words,
-because the autofocus side takes a word every ``af_clk`` cycle and the
-sources are paced. A window record takes 3 words, and at most one is made
+With ``af_rec_ready`` high the autofocus side takes a word every ``af_clk``
+cycle, faster than window and readback records come, and only a zone drain
+fills the FIFO, up to 8 words short of its depth. A window record takes 3 words, and at most one is made
 every 32 ``pix_clk`` cycles (29.1 ns).
 
 The pixel side cannot see ``af_rec_ready``. It sees the FIFO read pointer,

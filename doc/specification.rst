@@ -214,7 +214,10 @@ Record output
 
 Window records have priority because nothing can hold them back. Zone
 records yield, since their drain is paced by the free space in the FIFO.
-Readback and frame-end records wait until they fit. The FIFO is a flop array
+Readback and frame-end records wait until they fit, and in release 1.3 a
+readback record also waits while the read pointer stands still with more
+than 2 words in the FIFO, so that a ready gap does not fill the FIFO with
+readback records. The FIFO is a flop array
 of 64 words. The pixel side publishes the number of whole records as a Gray
 count that steps by one per record, so that the autofocus side never sees
 part of a record and never sees several pointer bits change at once. The
@@ -223,12 +226,16 @@ port and the next one in a stage behind it, and it moves each record whole
 into the stage before it raises ``af_rec_valid`` for it. A pixel reset lets
 both go out whole and starts no later record.
 
-The FIFO depth follows from two cases. With ``af_rec_ready`` high the sources
-are paced and the autofocus side drains a word each ``af_clk`` cycle, so the
-FIFO never holds more than about 16 words. With ``af_rec_ready`` low only
-window records keep coming, at most one 3-word record every 32 ``pix_clk``
-cycles (29.1 ns). Sixty-four words hold 21 records, so a ready gap of up to
-580 ns loses nothing.
+The FIFO depth follows from two cases. With ``af_rec_ready`` high the
+autofocus side drains a word each ``af_clk`` cycle, faster than window and
+readback records come, and only a zone drain keeps the FIFO full, up to 8
+words short of its depth. With ``af_rec_ready`` low window records keep
+coming, at most one 3-word record every 32 ``pix_clk`` cycles (29.1 ns).
+Sixty-four words hold 21 of them. Readback records that entered before the
+pixel side saw the stop take some of that room, but they come in blanking,
+more than 120 cycles before the next phase row's first window record, so a
+ready gap of up to 580 ns loses nothing (interface specification, *Sources
+and priority*).
 
 Memories
 ========
