@@ -137,12 +137,13 @@ which they read and never write, and keep their own databases under
    pieces on M4 (run E2). Held, the trunk wires stay as release 1.2 signed
    them off, but the router does not judge corner spacing against them: in
    run E3 it rerouted one untouched signal net beside a trunk pin and left
-   an M3 corner-spacing fault that signoff's routing check found. After the
-   held route the trunk wires become ordinary wires again and the router's
-   checker (``drt::check_drc``) runs on the whole block. Where it finds
-   markers, detailed routing runs once more with the trunk nets' guides set
-   aside, so that it judges every rule against the trunk wires but routes
-   only the other nets.
+   an M3 corner-spacing fault that signoff's routing check found. The
+   router's checker (``drt::check_drc``) can judge the trunk wires as
+   ordinary wires once they are released, but over the whole die it took
+   8 minutes and 43 GB on release 1.2's routed database, a 50 um tile took
+   60 s and 13 GB, and it reports markers between two nets at its own tile
+   edges that signoff leaves out, so the route stage does not run it. A
+   fault of this kind is left to signoff's routing check.
 6. **Final, GDS and views**: release 1.2's own final stage and view scripts,
    and its stream recipe, on the change's folder: GDS, LEF, Liberty at three corners (each
    in a session of its own), netlist, SPEF and SDC.

@@ -63,28 +63,6 @@ for {set attempt 1} {1} {incr attempt} {
 set markers [route_markers $reports/12_eco.drc.rpt]
 puts "flow: detailed routing of the change left $markers markers"
 release_wires $held
-
-# Check again with the trunk wires as ordinary wires, and route once more where that finds faults
-# The trunk guides are set aside, so the router leaves the trunk wires where they are and moves
-# the other net of each fault. In run E3 one M3 corner-spacing fault beside a trunk pin came
-# through the first pass.
-file delete -force $reports/12_eco.check.rpt
-drt::check_drc -output_file $reports/12_eco.check.rpt
-set faults [route_markers $reports/12_eco.check.rpt]
-puts "flow: $faults markers with the trunk wires checked as ordinary wires"
-if {$faults > 0} {
-  set aside [set_aside $trunks]
-  detailed_route \
-    -output_drc $reports/12_eco.second.drc.rpt \
-    -no_pin_access \
-    -drc_report_iter_step 5 \
-    -verbose 1
-  bring_back $aside
-  file delete -force $reports/12_eco.check.rpt
-  drt::check_drc -output_file $reports/12_eco.check.rpt
-  set markers [route_markers $reports/12_eco.check.rpt]
-  puts "flow: second pass of the change left $markers markers"
-}
 set antennas [check_antennas -report_file $reports/12_eco.antenna.txt]
 if {$antennas > 0} {
   error "flow: $antennas nets break the antenna rules"
