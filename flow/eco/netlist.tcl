@@ -110,7 +110,9 @@ foreach flop $eco_flops {
   if {$master_name ne "DFFHQNx1_ASAP7_75t_L"} {
     error "eco: new register $name is a $master_name"
   }
-  set inst [odb::dbInst_create $block [master SDFHx1_ASAP7_75t_L] $name]
+  # Keep the escaped brackets that the start database's names carry, or the written SPEF and
+  # netlist name the flop differently from the database
+  set inst [odb::dbInst_create $block [master SDFHx1_ASAP7_75t_L] [string map {[ \\[ ] \\]} $name]]
   [$inst findITerm D] connect [cone_net $data]
   [$inst findITerm QN] connect [cone_net $output]
   [$inst findITerm SI] connect [cone_net $output]
@@ -138,12 +140,19 @@ foreach change $eco_changed {
 # The low select drives 40 multiplexer inputs spread over the stage, so its inverter is sized
 # for them: in run E3 an INVx1 gave 342 ps of slew at SS after extraction (limit 320 ps),
 # where the placement estimate had shown nothing for repair to do.
+# Both select nets are driven for their 40 loads: in run E4 the copied cone's own cell gave
+# 326.5 ps of slew at SS on the high select (limit 320 ps), so a buffer drives it.
 set select [cone_net $eco_select]
 set inverter [odb::dbInst_create $block [master INVx4_ASAP7_75t_L] swap_select_inverter]
 [$inverter findITerm A] connect $select
 set select_low [odb::dbNet_create $block swap_select_low]
 [$inverter findITerm Y] connect $select_low
 lappend added $inverter
+set buffer [odb::dbInst_create $block [master BUFx4f_ASAP7_75t_L] swap_select_buffer]
+[$buffer findITerm A] connect $select
+set select_high [odb::dbNet_create $block swap_select_high]
+[$buffer findITerm Y] connect $select_high
+lappend added $buffer
 set data [dict create]
 foreach lane {0 1 2 3} {
   for {set bit 0} {$bit < 10} {incr bit} {
@@ -160,7 +169,7 @@ foreach lane {0 1 2 3} {
     [$mux findITerm A1] connect $own
     [$mux findITerm A2] connect $select_low
     [$mux findITerm B1] connect $other
-    [$mux findITerm B2] connect $select
+    [$mux findITerm B2] connect $select_high
     [$mux findITerm Y] connect $exchanged
     [$register findITerm D] disconnect
     [$register findITerm D] connect $exchanged
@@ -236,10 +245,10 @@ puts $record [join [dict keys $touched] \n]
 close $record
 set record [open $build/swap_cells.txt w]
 foreach inst $added {
-  puts $record "added [$inst getName] [[$inst getMaster] getName]"
+  puts $record [list added [$inst getName] [[$inst getMaster] getName]]
 }
 foreach cell $removed {
-  puts $record "removed [join $cell]"
+  puts $record [list removed {*}$cell]
 }
 close $record
 puts "eco: [llength $added] cells added, [llength $removed] removed, [expr {[llength [$block getInsts]] - $start_count}] more instances"
