@@ -90,7 +90,7 @@ $(eval $(call eco_stamp,place,$(ECO_ROOT)/flow/eco/place.tcl $(ECO_ROOT)/flow/sc
 $(eval $(call eco_stamp,spef,$(ECO_ROOT)/flow/eco/spef.tcl $(ECO_ROOT)/scripts/eco/spef_drop.py $(ECO_COMMON)))
 $(eval $(call eco_stamp,repair,$(ECO_ROOT)/flow/eco/repair.tcl $(ECO_ROOT)/constraints/dpfe_func.sdc $(ECO_COMMON)))
 $(eval $(call eco_stamp,shift,$(ECO_ROOT)/flow/eco/shift.tcl $(ECO_ROOT)/constraints/dpfe_shift.sdc $(ECO_COMMON)))
-$(eval $(call eco_stamp,route,$(ECO_ROOT)/flow/eco/route.tcl $(ECO_ROOT)/flow/clock_nets.tcl $(ECO_ROOT)/flow/locked.tcl $(ECO_COMMON)))
+$(eval $(call eco_stamp,route,$(ECO_ROOT)/flow/eco/route.tcl $(ECO_ROOT)/eco/route_faults.txt $(ECO_ROOT)/flow/clock_nets.tcl $(ECO_ROOT)/flow/locked.tcl $(ECO_COMMON)))
 $(eval $(call eco_stamp,final,$(ECO_ROOT)/flow/final.tcl $(ECO_COMMON) $(ECO_ROOT)/constraints/dpfe_func.sdc))
 $(eval $(call eco_stamp,views,$(ECO_ROOT)/flow/views.tcl $(ECO_ROOT)/flow/cover.tcl $(ECO_COMMON) $(ECO_ROOT)/constraints/dpfe_func.sdc))
 
