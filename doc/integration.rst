@@ -80,8 +80,8 @@ placement rules below hold unchanged. Release 1.2's views stay for a top
 that does not need
 ``SWAP``, where ``CONTROL[26]`` reads 0 and is ignored.
 
-Release 1.2's views are handed off from run R7. Release 1.3 has no hand-off
-run yet, because it is not signed off (see *Status* in the README).
+Release 1.2's views are handed off from run R7, and release 1.3's from run
+E5 (see *Status* in the README).
 
 ``make check-lef`` reads the abstract, the final DEF and the kit's technology
 LEF, and fails unless the size equals the die, every reserved track is open

@@ -26,8 +26,9 @@ interface specification describes under *Autofocus records*:
   taken in the cycle of the next accepted ``sen_sof``. Release 1.2 set it,
   though no zone record was lost.
 
-Release 1.3 is not signed off yet. Its status, and the run and commit of
-every figure, are in the README.
+Release 1.3's configuration, ``signoff/dpfe_swap.toml``, gave SIGNOFF PASS
+on the database of run E5. Its status, and the run and commit of every
+figure, are in the README.
 
 What changed
 ------------

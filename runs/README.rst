@@ -100,6 +100,28 @@ file named in the last column.
      - R2's
      - R2's
      - ``c1_closure_trials.rst``
+   * - E5
+     - build of E4, change stages of ``138bd08`` from the netlist on
+     - change to views; signoff on ``dpfe_swap`` with ``--record``
+     - +13.5 at SS after extraction
+     - 0
+     - +2.1 ps at FF (release 1.2's end point)
+     - 0
+     - 0 router markers, the listed trunk fault routed again, 0 clock-layer pieces; SIGNOFF PASS (29 passed)
+     - 238 added, 17 removed against R7
+     - 14,317 um2
+     - ``e4_record_mends.rst``
+   * - E4
+     - fresh build of ``58360af`` (repeats R7), change stages of ``d94213f``
+     - change to views; signoff on ``dpfe_swap`` with ``--record``
+     - +13.5 at SS after extraction
+     - 0
+     - +2.1 ps at FF (release 1.2's end point)
+     - 0
+     - 0 router markers, 0 clock-layer pieces; signoff failed parasitics, power, ir (flop names), electrical (40 select pins at 326.5 ps), routing (one M3 corner fault beside a trunk)
+     - 237 added, 17 removed against R7
+     - 14,317 um2
+     - ``e4_record_mends.rst``
    * - E3
      - build of E2, change stages of ``0ce0010``, ``make eco``
      - change to views; signoff on ``dpfe_swap`` (no ``--release``)
