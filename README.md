@@ -53,7 +53,7 @@ The new cells are outlined in cyan.
 | DRC and LVS | pass | both passed (DRC on the default draw only) |
 | Rule check on the routed database | 0, 0, 0 | 0 clock-layer pieces, 0 padding, 0 reserved-track violations (`make eco-rules-check`) |
 | SIGNOFF PASS for `dpfe_swap` | pass | SIGNOFF PASS, 29 passed (`--record`; `--release` not run) |
-| Release 1.2 stays as signed off | `signoff/dpfe.toml --release` passes on the same build | SIGNOFF PASS, 29 passed, the record's 18 figures equal |
+| Release 1.2 stays as signed off | `signoff/dpfe.toml --release` passes on the same build | SIGNOFF PASS, 29 passed, the record's 18 figures equal (release 1.2 part of the E4 and E5 build, `58360af`) |
 
 `signoff run signoff/dpfe_swap.toml --record` on E5's database gave SIGNOFF
 PASS with 29 checks passed, among them equiv, rtl, gatesim, frozen,
