@@ -1,32 +1,145 @@
---- a/rtl/dpfe_afout_write.sv
-+++ b/rtl/dpfe_afout_write.sv
-@@ -49,6 +49,8 @@
-   logic fits_long;
-   logic fits_short;
-   logic zone_room;
-+  logic [1:0] moved_words;
-+  logic readback_room;
+--- a/rtl/dpfe_afout.sv
++++ b/rtl/dpfe_afout.sv
+@@ -35,6 +35,7 @@
+   logic [63:0][31:0] fifo_words;
+   logic [5:0] record_gray;
+   logic [6:0] read_gray;
++  logic read_ready;
  
-   logic grant_window;
-   logic grant_readback;
-@@ -168,12 +170,27 @@
-   assign fits_short = drop_mode | (used <= 7'd62);
-   assign zone_room = drop_mode | (used <= 7'd56);
+   // Pixel side
+   dpfe_afout_write u_write (
+@@ -58,7 +59,8 @@
+     .ev_drop_count    (ev_drop_count),
+     .fifo_words       (fifo_words),
+     .record_gray      (record_gray),
+-    .read_gray        (read_gray)
++    .read_gray        (read_gray),
++    .read_ready       (read_ready)
+   );
  
-+  // Let a readback record in only while the FIFO holds at most two words, or once the af side has
-+  // taken two words since the last readback record went in. With af_rec_ready low, at most two
-+  // readback records then wait in the FIFO, and the window records of the gap keep their room.
+   // Autofocus side
+@@ -69,6 +71,7 @@
+     .fifo_words   (fifo_words),
+     .record_gray  (record_gray),
+     .read_gray    (read_gray),
++    .read_ready   (read_ready),
+     .af_rec_valid (af_rec_valid),
+     .af_rec_ready (af_rec_ready),
+     .af_rec_data  (af_rec_data)
+--- a/rtl/dpfe_afout_read.sv
++++ b/rtl/dpfe_afout_read.sv
+@@ -8,6 +8,7 @@
+   input  logic [63:0][31:0] fifo_words,
+   input  logic [5:0]        record_gray,
+   output logic [6:0]        read_gray,
++  output logic              read_ready,
+ 
+   output logic              af_rec_valid,
+   input  logic              af_rec_ready,
+@@ -122,6 +123,15 @@
+     end
+   end
+ 
++  // Register af_rec_ready for the pixel side, which has its own synchronizer
 +  always_ff @(posedge clk) begin
-+    if (flush) begin
-+      moved_words <= 2'd0;
-+    end else if (grant_readback_next) begin
-+      moved_words <= 2'd0;
-+    end else if ((read_decoded != read_ptr) && (moved_words != 2'd2)) begin
-+      moved_words <= moved_words + 2'd1;
++    if (rst) begin
++      read_ready <= 1'b0;
++    end else begin
++      read_ready <= af_rec_ready;
 +    end
 +  end
 +
-+  assign readback_room = drop_mode | (moved_words == 2'd2) | (used <= 7'd2);
+   // Send the staged record word by word from the port register
+   always_ff @(posedge clk) begin
+     if (rst) begin
+--- a/rtl/dpfe_afout_write.sv
++++ b/rtl/dpfe_afout_write.sv
+@@ -26,7 +26,8 @@
+ 
+   output logic [63:0][31:0] fifo_words,
+   output logic [5:0]        record_gray,
+-  input  logic [6:0]        read_gray
++  input  logic [6:0]        read_gray,
++  input  logic              read_ready
+ );
+ 
+   logic flush;
+@@ -49,6 +50,13 @@
+   logic fits_long;
+   logic fits_short;
+   logic zone_room;
++  logic ready_seen;
++  logic readback_room;
++  logic [1:0][2:0] rb_age;
++  logic [1:0] rb_high;
++  logic [1:0] rb_gap;
++  logic drop_tail;
++  logic drop_head;
+ 
+   logic grant_window;
+   logic grant_readback;
+@@ -124,6 +132,8 @@
+       rb_count <= rb_count + 2'd1;
+     end else if (take_readback && !rb_push) begin
+       rb_count <= rb_count - 2'd1;
++    end else if (drop_tail || drop_head) begin
++      rb_count <= rb_count - 2'd1;
+     end
+   end
+ 
+@@ -168,12 +178,62 @@
+   assign fits_short = drop_mode | (used <= 7'd62);
+   assign zone_room = drop_mode | (used <= 7'd56);
+ 
++  // Bring af_rec_ready across
++  dpfe_sync #(
++    .WIDTH (1)
++  ) u_ready_sync (
++    .clk      (clk),
++    .rst      (flush),
++    .data_in  (read_ready),
++    .data_out (ready_seen)
++  );
++
++  // Age each waiting request, and note whether af_rec_ready was seen high in its first 7 cycles.
++  // ready_seen follows af_rec_ready by at most one af_clk and three pix_clk cycles, so a request
++  // made while af_rec_ready is high always sees it.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      rb_age <= '0;
++      rb_high <= '0;
++    end else begin
++      if (rb_push && !rb_slot) begin
++        rb_age[0] <= 3'd0;
++        rb_high[0] <= ready_seen;
++      end else if (take_readback) begin
++        rb_age[0] <= rb_age[1] + {2'd0, rb_age[1] != 3'd6};
++        rb_high[0] <= rb_high[1] | (ready_seen & (rb_age[1] != 3'd6));
++      end else begin
++        rb_age[0] <= rb_age[0] + {2'd0, rb_age[0] != 3'd6};
++        rb_high[0] <= rb_high[0] | (ready_seen & (rb_age[0] != 3'd6));
++      end
++      if (rb_push && rb_slot) begin
++        rb_age[1] <= 3'd0;
++        rb_high[1] <= ready_seen;
++      end else begin
++        rb_age[1] <= rb_age[1] + {2'd0, rb_age[1] != 3'd6};
++        rb_high[1] <= rb_high[1] | (ready_seen & (rb_age[1] != 3'd6));
++      end
++    end
++  end
++
++  assign rb_gap[0] = (rb_age[0] == 3'd6) & ~rb_high[0];
++  assign rb_gap[1] = (rb_age[1] == 3'd6) & ~rb_high[1];
++
++  // Drop a request made while af_rec_ready was low once it is known as such, 7 cycles after it
++  // came, so that a request made after the rise finds room. The tail goes first. The head goes
++  // only when nothing else moves the queue in that cycle.
++  assign drop_tail = (rb_count == 2'd2) & rb_gap[1] & ~take_readback;
++  assign drop_head = (rb_count == 2'd1) & rb_gap[0] & ~take_readback & ~rb_valid & ~grant_readback_next;
++
++  // Let a readback record in while af_rec_ready is seen high, or while the FIFO holds at most two words
++  assign readback_room = drop_mode | ready_seen | (used <= 7'd2);
 +
    // Arbitrate one cycle ahead of the take, while the writer is on its last two words
    assign decide = ~granted & (write_left != 2'd3);
@@ -38,6 +151,15 @@
    assign grant_fend_next = decide & ~win_held & (rb_count == 2'd0) & fend_valid & fits_short;
    assign grant_zone_next = decide & ~win_held & (rb_count == 2'd0) & ~fend_valid & zone_valid
                             & zone_room;
+@@ -303,7 +363,7 @@
+     end else begin
+       take_drop_late <= take_drop;
+       window_take_drop_late <= take_window & drop_mode;
+-      ev_rb_drop <= rb_valid & ~rb_push;
++      ev_rb_drop <= (rb_valid & ~rb_push) | drop_tail | drop_head;
+       ev_window_drop <= window_full;
+       ev_af_reset_drop <= abort | take_drop_late;
+       ev_drop_count <= drop_now;
 --- a/rtl/dpfe_stats.sv
 +++ b/rtl/dpfe_stats.sv
 @@ -140,6 +140,7 @@

@@ -46,6 +46,11 @@ from = ["u_afout.u_read.read_gray", "u_afout.u_write.record_gray"]
 reason = "Gray-coded count of whole records and word read pointer of the record FIFO, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_afout.u_read.read_ready"]
+reason = "af_rec_ready, registered on af_clk, through a two-flop synchronizer into the record arbiter"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_afout.u_write.fifo_words"]
 reason = "a FIFO word is read only after the synchronized record count shows its whole record written, and is not written again until the synchronized read pointer has passed it"

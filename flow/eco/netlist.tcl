@@ -105,8 +105,9 @@ puts "eco: [llength $added] cone cells copied"
 
 # Make the new registers as scan flops, their scan input on their own output until stitched
 set flops {}
+set flop_clocks [dict create]
 foreach flop $eco_flops {
-  lassign $flop name master_name data output
+  lassign $flop name master_name data output clock
   if {$master_name ne "DFFHQNx1_ASAP7_75t_L"} {
     error "eco: new register $name is a $master_name"
   }
@@ -118,6 +119,7 @@ foreach flop $eco_flops {
   [$inst findITerm SI] connect [cone_net $output]
   lappend flops $inst
   lappend added $inst
+  dict set flop_clocks [$inst getName] $clock
 }
 puts "eco: [llength $flops] scan flops added: [lmap inst $flops {$inst getName}]"
 
@@ -245,7 +247,11 @@ puts $record [join [dict keys $touched] \n]
 close $record
 set record [open $build/swap_cells.txt w]
 foreach inst $added {
-  puts $record [list added [$inst getName] [[$inst getMaster] getName]]
+  if {[dict exists $flop_clocks [$inst getName]]} {
+    puts $record [list added [$inst getName] [[$inst getMaster] getName] [dict get $flop_clocks [$inst getName]]]
+  } else {
+    puts $record [list added [$inst getName] [[$inst getMaster] getName]]
+  }
 }
 foreach cell $removed {
   puts $record [list removed {*}$cell]

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 
 # Read the cells that the netlist stage added
 set added {}
+set flop_clocks [dict create]
 set record [open $build/swap_cells.txt]
 foreach line [split [string trim [read $record]] \n] {
   if {[lindex $line 0] eq "added"} {
@@ -17,10 +18,18 @@ foreach line [split [string trim [read $record]] \n] {
       error "eco: [lindex $line 1] is not in the database"
     }
     lappend added $inst
+    if {[llength $line] == 4} {
+      dict set flop_clocks [$inst getName] [lindex $line 3]
+    }
   }
 }
 close $record
 set new_flops [lmap inst $added {expr {[scan::is_flop $inst] ? $inst : [continue]}}]
+foreach flop $new_flops {
+  if {![dict exists $flop_clocks [$flop getName]]} {
+    error "eco: the cell list gives no clock for the new flop [$flop getName]"
+  }
+}
 puts "eco: [llength $added] new cells, [llength $new_flops] of them flops"
 
 proc nearest_flop {point flops} {
@@ -88,7 +97,7 @@ foreach inst $added {
   dict set initial [$inst getName] [$inst getLocation]
 }
 
-# Join each new flop to the clock leaf and scan enable of the nearest pix_clk flop
+# Join each new flop to the clock leaf and scan enable of the nearest flop of its clock
 # Only a leaf with no clock gate on its way from the port is taken: a gated leaf would stop
 # the new flop, and it arrives later than the free-running leaves of the stage-1 registers.
 proc free_running {net} {
@@ -109,9 +118,9 @@ proc free_running {net} {
   return 0
 }
 set free [dict create]
-set candidates {}
+set candidates [dict create]
 foreach inst [$block getInsts] {
-  if {![scan::is_flop $inst] || [lsearch -exact $new_flops $inst] >= 0 || [scan::clock_port $inst] ne "pix_clk"} {
+  if {![scan::is_flop $inst] || [lsearch -exact $new_flops $inst] >= 0} {
     continue
   }
   set leaf [[$inst findITerm CLK] getNet]
@@ -119,11 +128,15 @@ foreach inst [$block getInsts] {
     dict set free [$leaf getName] [free_running $leaf]
   }
   if {[dict get $free [$leaf getName]]} {
-    lappend candidates $inst
+    dict lappend candidates [scan::clock_port $inst] $inst
   }
 }
 foreach flop $new_flops {
-  set neighbour [nearest_flop [scan::center $flop] $candidates]
+  set clock [dict get $flop_clocks [$flop getName]]
+  if {![dict exists $candidates $clock]} {
+    error "eco: no free-running $clock leaf for [$flop getName]"
+  }
+  set neighbour [nearest_flop [scan::center $flop] [dict get $candidates $clock]]
   set leaf [[$neighbour findITerm CLK] getNet]
   [$flop findITerm CLK] connect $leaf
   [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
@@ -151,15 +164,16 @@ proc read_chains {path} {
 }
 set chains [read_chains $::env(DPFE_ECO_CHAINS)]
 
-# Put each new flop into the nearest link of a shortest pix_clk chain
+# Put each new flop into the nearest link of a shortest chain of its clock
 # The flop goes in front of the later flop of the link, so any delay cells of the link stay
 # on the new flop's scan input. The shortest chains are found again for each flop, to keep
 # every clock's chains within one flop of each other.
 foreach flop $new_flops {
+  set clock [dict get $flop_clocks [$flop getName]]
   set shortest -1
   dict for {number chain} $chains {
     lassign $chain port names
-    if {$port eq "pix_clk" && ($shortest < 0 || [llength $names] < $shortest)} {
+    if {$port eq $clock && ($shortest < 0 || [llength $names] < $shortest)} {
       set shortest [llength $names]
     }
   }
@@ -167,13 +181,13 @@ foreach flop $new_flops {
   set best_distance -1
   dict for {number chain} $chains {
     lassign $chain port names
-    if {$port ne "pix_clk" || [llength $names] != $shortest} {
+    if {$port ne $clock || [llength $names] != $shortest} {
       continue
     }
     for {set position 1} {$position < [llength $names]} {incr position} {
       set before [$block findInst [lindex $names [expr {$position - 1}]]]
       set after [$block findInst [lindex $names $position]]
-      if {[scan::clock_port $before] ne "pix_clk" || [scan::clock_port $after] ne "pix_clk"} {
+      if {[scan::clock_port $before] ne $clock || [scan::clock_port $after] ne $clock} {
         continue
       }
       set distance [expr {[scan::distance [scan::center $flop] [scan::center $before]] + [scan::distance [scan::center $flop] [scan::center $after]]}]
@@ -184,7 +198,7 @@ foreach flop $new_flops {
     }
   }
   if {$best eq ""} {
-    error "eco: no link of a shortest pix_clk chain for [$flop getName]"
+    error "eco: no link of a shortest $clock chain for [$flop getName]"
   }
   lassign $best number position
   lassign [dict get $chains $number] port names

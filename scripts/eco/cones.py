@@ -198,10 +198,18 @@ def main():
                 connections.append((pin, net_token(net)))
         cells[inst] = (master, connections)
 
+    # Each new flop's clock, which synthesis connects straight to a clock port
+    def clock_port(name):
+        net = source_net(patched.cells[name][1]["CLK"])
+        driver = patched.drivers.get(net)
+        if driver is None or driver[0] != "<port>":
+            raise SystemExit(f"cones: new register {name} is clocked by {net}, which is not a clock port")
+        return net
+
     flops = []
     for name in new_registers:
         master, pins = patched.cells[name]
-        flops.append((name, master, net_token(pins["D"]), f"new {pins['QN']}"))
+        flops.append((name, master, net_token(pins["D"]), f"new {pins['QN']}", clock_port(name)))
     data = [(name, net_token(patched.cells[name][1]["D"])) for name in changed]
     select = net_token(args.select)
 
@@ -223,8 +231,8 @@ def main():
             handle.write(f"  {{{tcl_word(inst)} {master} {{{pins}}}}}\n")
         handle.write("}\n")
         handle.write("set eco_flops {\n")
-        for name, master, d, q in flops:
-            handle.write(f"  {{{tcl_word(name)} {master} {tcl_word(d)} {tcl_word(q)}}}\n")
+        for name, master, d, q, clock in flops:
+            handle.write(f"  {{{tcl_word(name)} {master} {tcl_word(d)} {tcl_word(q)} {tcl_word(clock)}}}\n")
         handle.write("}\n")
         handle.write("set eco_changed {\n")
         for name, d in data:
