@@ -213,12 +213,38 @@ def main():
     data = [(name, net_token(patched.cells[name][1]["D"])) for name in changed]
     select = net_token(args.select)
 
-    # Check that each new register's loads are copied or are the select's cone
+    # Registers that a cell reaches through logic alone
+    def reached_registers(inst):
+        reached = set()
+        seen = set()
+        frontier = [inst]
+        while frontier:
+            cell = frontier.pop()
+            if cell in seen:
+                continue
+            seen.add(cell)
+            master, pins = patched.cells[cell]
+            for pin in outs(master):
+                for load, _ in patched.loads.get(pins.get(pin), []):
+                    if load == "<port>":
+                        reached.add(load)
+                    elif is_register(patched.cells[load][0]) or is_macro(patched.cells[load][0]):
+                        reached.add(load)
+                    else:
+                        frontier.append(load)
+        return reached
+
+    # Check that each new register's loads are copied, or reach only stage registers, whose
+    # patched cones the exchange multiplexers replace
     for name in new_registers:
         qn = patched.cells[name][1]["QN"]
         for inst, _ in patched.loads.get(qn, []):
-            if inst not in cells and inst not in new_registers and not is_buffer(patched.cells[inst][0]):
-                raise SystemExit(f"cones: {name} feeds {inst}, which no copied cone holds")
+            if inst in cells or inst in new_registers or is_buffer(patched.cells[inst][0]):
+                continue
+            outside = sorted(load for load in reached_registers(inst) if not load.startswith(args.stage))
+            if outside:
+                raise SystemExit(f"cones: {name} feeds {inst}, which no copied cone holds and which reaches {outside[:3]}")
+            print(f"cones: {name} feeds {inst}, which reaches only {args.stage}* registers and is not copied")
 
     # Write the change as Tcl lists
     path = Path(args.out)
