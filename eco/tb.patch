@@ -1,15 +1,26 @@
 diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 --- a/tb/dpfe_tb.sv
 +++ b/tb/dpfe_tb.sv
-@@ -30,6 +30,7 @@
+@@ -30,6 +30,8 @@
    // STATUS bits that depend on the record FIFO and the clock crossing: RB_DROP, WINDOW_DROP, AF_RESET_DROP, FEND_DROP
    localparam logic [31:0] CrossingStatusBits = 32'h0000_03C0;
    localparam int FendDropBit = 9;
 +  localparam int ZoneOverrunBit = 5;
++  localparam int ReadbackDropBit = 6;
  
    // Event and observation states in the drop checks
    localparam int Absent = 0;
-@@ -119,12 +120,20 @@
+@@ -110,6 +112,9 @@
+   longint      readback_value [$];
+   longint      request_cycles [$];
+   logic [3:0]  request_addresses [$];
++  bit          request_ready [$];
++  longint      request_ready_since [$];
++  longint      readback_drop_clears [$];
+   longint      clear_cycles [$];
+   longint      status_clear_cycles [$];
+   int          drop_clear_lower [$];
+@@ -119,12 +124,22 @@
    int          group_count = 0;
    int          received_records = 0;
  
@@ -26,21 +37,75 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    bit          drops_allowed = 0;
    bit [4:0]    missing_allowed = '0;
 +  bit          overrun_judged = 0;
++  bit          gap_readback = 0;
++  real         af_half_ns = AfHalfPeriodNs;
 +  longint      overrun_clear_cycles [$];
 +  bit          zone_arrived [$];
    bit          midrun_pixel_reset = 0;
    bit          midrun_af_reset = 0;
    bit          readbacks_mapped = 0;
-@@ -372,6 +381,8 @@
+@@ -276,9 +291,9 @@
+     #(AfOffsetNs);
+     forever begin
+       af_clk = 1'b1;
+-      #(AfHalfPeriodNs);
++      #(af_half_ns);
+       af_clk = 1'b0;
+-      #(AfHalfPeriodNs);
++      #(af_half_ns);
+     end
+   end
+ 
+@@ -331,6 +346,8 @@
+     bit          beat_seen;
+     bit          line_beat;
+     int          grid_left;
++    bit          ready;
++    longint      ready_since;
+ 
+     at = 0;
+     reset_held = 1'b1;
+@@ -341,6 +358,8 @@
+     sync = 1'b1;
+     beat_seen = 1'b0;
+     grid_left = 0;
++    ready = 1'b0;
++    ready_since = 0;
+     for (int i = 0; i < stimulus_count && !finished; i++) begin
+       command = stimulus[i];
+       case (command[63:60])
+@@ -372,11 +391,17 @@
                      clear_cycles.push_back(at);
                    if (command[35:32] == StatusAddress && command[FendDropBit])
                      status_clear_cycles.push_back(at);
 +                  if (command[35:32] == StatusAddress && command[ZoneOverrunBit])
 +                    overrun_clear_cycles.push_back(at);
++                  if (command[35:32] == StatusAddress && command[ReadbackDropBit])
++                    readback_drop_clears.push_back(at);
                  end
                  4'h2: grid_left = 4;
                  4'h3: begin
-@@ -526,26 +537,23 @@
+                   request_cycles.push_back(at);
+                   request_addresses.push_back(command[35:32]);
++                  request_ready.push_back(ready);
++                  request_ready_since.push_back(ready_since);
+                 end
+                 default: ;
+               endcase
+@@ -403,7 +428,11 @@
+           if (!command[0] && beat_seen)
+             midrun_af_reset = 1'b1;
+         end
+-        4'h5: ;
++        4'h5: begin
++          if (command[0] != ready)
++            ready_since = at;
++          ready = command[0];
++        end
+         default: fail($sformatf("stim.hex line %0d: unknown command %016h", i + 1, command));
+       endcase
+     end
+@@ -526,28 +555,36 @@
      end
      foreach (readback_records[i])
        readback_value.push_back(-1);
@@ -60,10 +125,11 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 -    end
 -    if (!$value$plusargs("cases=%s", case_folder))
 -      case_folder = "tests/cases";
--
--    // Runs that allow missing records, and of which types
-+  // Which record types a case may lose, and its vectors
++  // Which record types a case may lose, its af_clk period and its vectors
 +  task automatic load_case();
++    real af_period;
+ 
+-    // Runs that allow missing records, and of which types
 +    missing_allowed = '0;
      if (test_name == "pix_reset" || test_name == "af_reset" || test_name == "readback_queue" || $test$plusargs("drops"))
        missing_allowed = 5'b11110;
@@ -72,18 +138,46 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +    if (test_name == "swap_af_reset")
 +      missing_allowed = 5'b00010;
 +    overrun_judged = 1'b0;
++    gap_readback = 1'b0;
 +    read_missing_types();
      drops_allowed = missing_allowed != '0;
  
++    // Set the case's af_clk period, which the clock takes from its next edge
++    af_half_ns = AfHalfPeriodNs;
++    if ($value$plusargs({"af_period_ns_", test_name, "=%f"}, af_period)) begin
++      if (af_period < 1.0 || af_period > 100.0)
++        fail($sformatf("+af_period_ns_%s=%0f is out of range", test_name, af_period));
++      af_half_ns = af_period / 2.0;
++    end
++
      read_vectors("stim.hex", stimulus_count, StimulusDepth, 0);
-@@ -569,6 +577,146 @@
+     read_vectors("img.hex", image_count, ImageDepth, 1);
+     read_vectors("rec.hex", record_word_count, RecordDepth, 2);
+@@ -556,12 +593,14 @@
+       parse_records();
+       place_clears();
+     end
++    if (!finished && gap_readback && !readbacks_mapped)
++      fail("the readback requests of stim.hex do not match the readback records of rec.hex, so gap-readback cannot be judged");
+     for (int i = 1; i < image_count; i++)
+       if (image_expected[i][63:32] <= image_expected[i - 1][63:32])
+         fail($sformatf("img.hex line %0d: line beat cycle does not increase", i + 1));
+ 
+     if (!finished) begin
+-      $display("dpfe_tb: test %s, pix_clk %0.3f ns, af_clk %0.3f ns", test_name, period_ns, 2.0 * AfHalfPeriodNs);
++      $display("dpfe_tb: test %s, pix_clk %0.3f ns, af_clk %0.3f ns", test_name, period_ns, 2.0 * af_half_ns);
+       $display("dpfe_tb: %0d commands, %0d line beats, %0d image beats, records %0d window %0d zone %0d readback %0d frame-end",
+                stimulus_count, line_beat_count, image_count, expected_size(Window),
+                expected_size(Zone), expected_size(Readback), expected_size(FrameEnd));
+@@ -569,6 +608,154 @@
                 missing_allowed[4:0], midrun_pixel_reset, midrun_af_reset);
        loaded = 1'b1;
      end
 +  endtask
 +
 +  // Record types that +missing_NAME=TYPE,TYPE allows case NAME to lose. The type overrun allows
-+  // zone records to be missing where a STATUS readback shows ZONE_OVERRUN, and only there.
++  // zone records to be missing where a STATUS readback shows ZONE_OVERRUN, and only there. The type
++  // gap-readback allows a readback record to be missing only where af_rec_ready was low at its request.
 +  task automatic read_missing_types();
 +    string types;
 +    string name;
@@ -105,6 +199,10 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +            missing_allowed[Zone] = 1'b1;
 +            overrun_judged = 1'b1;
 +          end
++          "gap-readback": begin
++            missing_allowed[Readback] = 1'b1;
++            gap_readback = 1'b1;
++          end
 +          default: fail($sformatf("+missing_%s=%s names an unknown record type %s", test_name, types, name));
 +        endcase
 +      end
@@ -124,6 +222,9 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +    readback_value.delete();
 +    request_cycles.delete();
 +    request_addresses.delete();
++    request_ready.delete();
++    request_ready_since.delete();
++    readback_drop_clears.delete();
 +    clear_cycles.delete();
 +    status_clear_cycles.delete();
 +    drop_clear_lower.delete();
@@ -223,7 +324,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    end
  
    // Image port check
-@@ -710,6 +858,8 @@
+@@ -710,6 +897,8 @@
        keep = 32'h0000_FFFF & ~CrossingStatusBits;
      if (masked && kind == Readback && received.header[3:0] == StatusAddress)
        keep = ~CrossingStatusBits;
@@ -232,7 +333,59 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      if (masked && kind == Readback && received.header[3:0] == DropCountAddress)
        keep = 32'hFFFF_0000;
      if ((expected.first & keep) != (received.first & keep))
-@@ -787,7 +937,10 @@
+@@ -717,6 +906,12 @@
+     return expected.second == received.second;
+   endfunction
+ 
++  function automatic string request_text(int index);
++    return $sformatf("readback request of cycle %0d (register %0h, af_rec_ready %s since cycle %0d, %0d cycles before it)",
++                     request_cycles[index], request_addresses[index], request_ready[index] ? "high" : "low",
++                     request_ready_since[index], request_cycles[index] - request_ready_since[index]);
++  endfunction
++
+   task automatic note_missing(int kind, int index, string reason);
+     record_t record;
+ 
+@@ -725,9 +920,29 @@
+       fail($sformatf("expected %s record %s (rec.hex line %0d) missing%s", type_name(kind), record_text(record), record.line, reason));
+       return;
+     end
++
++    // Only a request made in a ready gap may lose its record under gap-readback
++    if (kind == Readback && readbacks_mapped && request_ready[index]) begin
++      if (gap_readback) begin
++        fail($sformatf("%s returned no record, expected %s (rec.hex line %0d)%s", request_text(index), record_text(record),
++                       record.line, reason));
++        return;
++      end
++      $display("dpfe_tb: cycle %0d: %s returned no record", cycle, request_text(index));
++    end
+     missing_count[kind]++;
+   endtask
+ 
++  // A readback record that equals both a request made in a ready gap and a later one made with
++  // af_rec_ready high, with only gap requests between, is taken as the later one's, because the gap's
++  // requests may be dropped and the later one may not. The later request must come before the record.
++  function automatic int later_readback(int first, record_t received);
++    for (int i = first + 1; i < readback_records.size() && request_cycles[i] < cycle; i++)
++      if (request_ready[i])
++        return same_record(Readback, readback_records[i], received, 1'b1) ? i : first;
++    return first;
++  endfunction
++
+   // Close the window or zone records of every frame up to a group
+   task automatic close_records(int kind, int group, record_t later);
+     while (next_expected[kind] < expected_size(kind) && expected_record(kind, next_expected[kind]).group <= group && !finished) begin
+@@ -759,6 +974,8 @@
+       for (int i = start; i < count && found < 0; i++)
+         if (same_record(kind, expected_record(kind, i), received, 1'b1))
+           found = i;
++      if (found >= 0 && kind == Readback && gap_readback && !request_ready[found])
++        found = later_readback(found, received);
+       if (found < 0) begin
+         fail($sformatf("received %s record %s is not among the %0d remaining expected ones (next expected %s)",
+                        type_name(kind), record_text(received), count - start,
+@@ -787,7 +1004,10 @@
      // Zone records follow the frame's last window record, frame-end records its last zone record
      case (kind)
        Window: window_position[found] = received_records;
@@ -244,7 +397,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        FrameEnd: begin
          close_records(Window, expected.group, received);
          close_records(Zone, expected.group, received);
-@@ -1019,6 +1172,74 @@
+@@ -1019,6 +1239,134 @@
      end
    endtask
  
@@ -316,10 +469,70 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +             set_count + clear_count, set_count, clear_count);
 +  endtask
 +
++  // RB_DROP of each STATUS readback against the readback records missing between the last write
++  // that clears the bit and the STATUS request. A request is dropped when it is made.
++  task automatic check_readback_drops();
++    longint cleared;
++    int     lost;
++    int     set_count;
++    int     clear_count;
++    int     unjudged;
++    longint next_status;
++    bit     shown;
++
++    if (midrun_pixel_reset || midrun_af_reset) begin
++      $display("dpfe_tb: RB_DROP not compared after a mid-run reset");
++      return;
++    end
++    set_count = 0;
++    clear_count = 0;
++    foreach (readback_records[r]) begin
++      if (readback_records[r].header[3:0] != StatusAddress || readback_value[r] < 0)
++        continue;
++      cleared = -1;
++      foreach (readback_drop_clears[c])
++        if (readback_drop_clears[c] < request_cycles[r])
++          cleared = readback_drop_clears[c];
++      lost = -1;
++      for (int i = 0; i < r && lost < 0; i++)
++        if (request_cycles[i] > cleared && readback_value[i] < 0)
++          lost = i;
++      if (readback_value[r][ReadbackDropBit] && lost < 0) begin
++        fail($sformatf("STATUS readback of cycle %0d (rec.hex line %0d) reads %08h with RB_DROP set, but every readback record requested since cycle %0d arrived",
++                       request_cycles[r], readback_records[r].line, readback_value[r], cleared + 1));
++        return;
++      end
++      if (!readback_value[r][ReadbackDropBit] && lost >= 0) begin
++        fail($sformatf("STATUS readback of cycle %0d (rec.hex line %0d) reads %08h with RB_DROP clear, but the %s returned no record",
++                       request_cycles[r], readback_records[r].line, readback_value[r], request_text(lost)));
++        return;
++      end
++      set_count += (lost >= 0) ? 1 : 0;
++      clear_count += (lost < 0) ? 1 : 0;
++    end
++
++    // Count the missing records that no later STATUS readback shows
++    unjudged = 0;
++    next_status = -1;
++    for (int i = readback_records.size() - 1; i >= 0; i--) begin
++      if (readback_value[i] < 0) begin
++        shown = next_status >= 0;
++        foreach (readback_drop_clears[c])
++          if (readback_drop_clears[c] > request_cycles[i] && readback_drop_clears[c] < next_status)
++            shown = 1'b0;
++        unjudged += shown ? 0 : 1;
++      end
++      if (readback_records[i].header[3:0] == StatusAddress && readback_value[i] >= 0)
++        next_status = request_cycles[i];
++    end
++    $display("dpfe_tb: RB_DROP of %0d STATUS readbacks matches the missing readback records, %0d set and %0d clear, %0d missing records shown by none",
++             set_count + clear_count, set_count, clear_count, unjudged);
++  endtask
++
    task automatic take_word(logic [31:0] word);
      int kind;
  
-@@ -1135,15 +1356,35 @@
+@@ -1135,15 +1483,40 @@
                 drop_bits_checked, drop_bits_unchecked);
      end
  
@@ -328,6 +541,11 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 -    if (test_name == "workload") begin
 +    if (overrun_judged) begin
 +      check_overrun_readbacks();
++      if (finished)
++        return;
++    end
++    if (gap_readback) begin
++      check_readback_drops();
 +      if (finished)
 +        return;
 +    end
