@@ -30,7 +30,7 @@ diff -ruN a/model/README.rst b/model/README.rst
  builds the phase plane, the lane sums with ``SHIFTS`` lanes (24 by
  default), bands, windows and zone sums, and makes the window, zone,
  readback and frame-end records with their words.
-@@ -116,6 +125,12 @@
+@@ -116,6 +125,20 @@
  modelled only when ``af_rec_ready`` stays low from the start of the drain
  to that ``sen_sof``.
  
@@ -39,6 +39,14 @@ diff -ruN a/model/README.rst b/model/README.rst
 +every zone record as if each drain finished, leaves ``ZONE_OVERRUN`` clear,
 +and names those frames under ``open-drains`` in ``info.txt``. The testbench
 +then judges the bit from the zone records that are missing.
++
++In the runs whose readback records may be missing only where
++``af_rec_ready`` was low at the request (``gap-readback`` in ``info.txt``),
++the testbench finds the request of each readback record by its place in
++order. The generator therefore checks that the readback requests of the
++stimulus and the model's readback records pair up one for one, in order and
++by cycle, and stops with an error if they do not. ``info.txt`` says how many
++of the requests are made with ``af_rec_ready`` low.
 +
  Readings of the specification
  -----------------------------
@@ -158,11 +166,22 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      REG_CENTER_R, REG_CONTROL, REG_DROP_COUNT, REG_FRAME_COUNT, REG_GEOMETRY, REG_ID, REG_RADIAL_K,
      REG_RADIAL_L, REG_RADIAL_R, REG_STATUS, REG_STEP_X, REG_STEP_Y, REG_ZONE, SHIFTS, WINDOW, ZONE,
 -    GRID_WORDS, Model, PACKET_ERR,
-+    DESIGNS, GRID_WORDS, Model, PACKET_ERR, SWAP_BIT,
++    DESIGNS, GRID_WORDS, OP_GRID, OP_READBACK, Model, PACKET_ERR, SWAP_BIT,
  )
  from stimulus import Region, Scene, Stimulus, beat_word, packet_word  # noqa: E402
  
-@@ -657,8 +657,314 @@
+@@ -20,6 +20,10 @@
+ VBLANK = 4097
+ ALL_TYPES = (WINDOW, ZONE, READBACK, FRAME_END)
+ 
++# Readback records that may be missing only where af_rec_ready was low at their request
++GAP_READBACK = 5
++ALLOWANCE_NAMES = {**RECORD_NAMES, GAP_READBACK: "gap readback"}
++
+ 
+ def split_regions(beats, rows, values, kinds=None, first_row=0):
+     width = beats // len(values)
+@@ -657,8 +661,414 @@
      return stimulus
  
  
@@ -469,6 +488,106 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +    return stimulus
 +
 +
++# Readback requests 8 cycles apart, the closest spacing that is never dropped while af_rec_ready is high
++
++def request_train(stimulus, addresses, levels=None, values=None):
++    # Request each address in turn, 8 cycles apart. levels maps a cycle offset from the first
++    # request to an af_rec_ready level, set ahead of a request in the same cycle. values gives
++    # each request's register a value of its own, written 4 cycles before the request.
++    start = stimulus.cycle + (4 if values else 0)
++    events = [(start + offset, 0, lambda s, level=level: s.ready(level)) for offset, level in (levels or {}).items()]
++    for index, address in enumerate(addresses):
++        if values:
++            events.append((start + 8 * index - 4, 1, lambda s, a=address, v=values[index]: s.write(a, v)))
++        events.append((start + 8 * index, 1, lambda s, a=address: s.readback(a)))
++    for cycle, _, action in sorted(events, key=lambda event: event[:2]):
++        stimulus.wait_until(cycle)
++        action(stimulus)
++    return start
++
++
++# Each train's start moves against af_clk, so that three trains meet every phase within 8 ps
++TRAIN_REQUESTS = 140
++TRAIN_SPACING = 2070
++
++
++def run_readback_train(shifts):
++    stimulus = Stimulus()
++    stimulus.start()
++    stimulus.idle(64)
++
++    # every register in turn, af_rec_ready high throughout, no frame
++    for _ in range(3):
++        request_train(stimulus, [n % 16 for n in range(TRAIN_REQUESTS)])
++        stimulus.idle(TRAIN_SPACING)
++    readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
++    return stimulus
++
++
++# Ready gaps from 8 to 876 cycles in steps of 7, so that the rise meets every phase of the request
++# grid, and 440 and 880 exactly
++GAP_LENGTHS = sorted(set(range(8, 881, 7)) | {440, 880})
++GAP_BEFORE = 8
++GAP_AFTER = 40
++WRITABLE = (REG_GEOMETRY, REG_BLACK_A, REG_BLACK_B, REG_CONTROL, REG_STEP_X, REG_STEP_Y, REG_CENTER_L,
++            REG_CENTER_R, REG_RADIAL_K, REG_RADIAL_L, REG_RADIAL_R, REG_ZONE)
++
++
++def run_readback_gaps(shifts):
++    stimulus = Stimulus()
++    stimulus.start()
++    stimulus.idle(64)
++    slot = 0
++
++    for index, gap in enumerate(GAP_LENGTHS):
++        # the fall moves one cycle against the request grid every 8 trains
++        fall = 8 * GAP_BEFORE + (index // 8) % 8
++        rise = fall + gap
++        count = (rise + 7) // 8 + GAP_AFTER
++        slots = range(slot, slot + count)
++        slot += count
++
++        # read back the configuration registers, each holding a value of its own, so that a
++        # received record names its request even where many around it are dropped
++        request_train(stimulus, [WRITABLE[n % len(WRITABLE)] for n in slots], levels={fall: 0, rise: 1},
++                      values=[1 + n % 1000 for n in slots])
++
++        # wait for the FIFO to empty, then read and clear RB_DROP
++        stimulus.idle(300)
++        clear_status(stimulus)
++        stimulus.idle(100)
++    return stimulus
++
++
++# af_rec_ready rises this many cycles after the last beat of a band's last row
++FULL_RISE = 16
++
++
++def run_readback_full_gap(shifts):
++    stimulus = Stimulus()
++    stimulus.start()
++    scene = Scene(2048, 160, 2101, regions=split_regions(1024, 160, [6.3, -10.2, 1.7, -4.9]))
++    program(stimulus, scene, zones=0)
++    stimulus.idle(64)
++
++    # af_rec_ready low through the last row of bands 1 to 8, whose window records fill the FIFO,
++    # and the first request 1 to 8 cycles ahead of the rise in the blanking after it
++    lows = {}
++    rises = {}
++    for lead, row in enumerate(range(31, 159, 16), start=1):
++        lows[(row, 0)] = lambda s: s.ready(0)
++
++        def rise(s, lead=lead):
++            s.idle(FULL_RISE - lead)
++            request_train(s, [n % 16 for n in range(16)], levels={lead: 1})
++
++        rises[row] = rise
++    stimulus.frame(scene, before=lows, blanking=rises)
++    stimulus.idle(300)
++    readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
++    return stimulus
++
++
  NO_DROPS = ()
  
 +# Runs whose zone drains may end either side of the next sen_sof, judged by the bench from ZONE_OVERRUN
@@ -477,7 +596,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  RUNS = {
      "workload": (run_workload, NO_DROPS, """
  Two frames 8,192 wide and 32 rows tall at full rate, with 64 cycles of horizontal blanking and
-@@ -752,6 +1058,64 @@
+@@ -752,6 +1162,89 @@
  off, both off, both on, and zone records off for a last frame that a short row aborts in row 21.
  No frame follows, so the aborted frame's frame-end record must come without a later sen_sof.
  """),
@@ -509,14 +628,14 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +An exchanged frame 8,192 wide and 32 rows tall at full rate, with left and right differing in every
 +photosite and regions at the first and last lane. No record may be lost.
 +"""),
-+    "readback_gap": (run_readback_gap, (READBACK,), """
++    "readback_gap": (run_readback_gap, (GAP_READBACK,), """
 +Four 2,048 by 32 frames with window records on and zone records off. In the blanking before row
 +31, the last phase row of band 1, readback requests come 8 cycles apart, one per register in turn,
 +and af_rec_ready is low from the cycle after row 30's last beat. The frames have 16, 18 and 30
 +requests with a gap of 560 ns, then 16 requests with a gap of 580 ns, the longest that must lose
 +nothing. The FIFO must keep room for every window record made in the gap. Readback requests made while it cannot
 +drain may wait, and beyond the two that wait they may be dropped (RB_DROP). STATUS and DROP_COUNT
-+are read back after each frame, and DROP_COUNT must show no drop.
++are read back after each frame with af_rec_ready high, and DROP_COUNT must show no drop.
 +"""),
 +    "readback_after_gap": (run_readback_after_gap, (WINDOW,), """
 +Two 2,048 by 48 frames with window records on and zone records off. af_rec_ready is low through
@@ -530,6 +649,31 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +blanking 96 readback requests come 8 cycles apart while the zone drain keeps the FIFO at the 8
 +free words that it leaves for a window and a readback record. No record may be lost.
 +"""),
++    "readback_train": (run_readback_train, (GAP_READBACK,), """
++Three trains of 140 readback requests 8 cycles apart in vertical blanking with no frame, every
++register in turn, af_rec_ready high throughout. The FIFO holds readback records alone. The trains
++start 2,070 cycles apart, so that together they meet every phase of af_clk within 8 ps. No readback
++record may be missing, and no STATUS readback may show RB_DROP.
++"""),
++    "readback_gaps": (run_readback_gaps, (GAP_READBACK,), """
++127 trains of readback requests 8 cycles apart in vertical blanking with no frame, each through one
++ready gap: 8 requests with af_rec_ready high, a gap of 8 to 876 cycles in steps of 7, and of 440
++and 880 cycles, and 40 requests after the rise. The fall moves one cycle against the request grid
++every 8 trains, so that the fall and the rise meet every phase of it. The requests read the twelve
++configuration registers in turn, each written with a value of its own 4 cycles before. A readback
++record may be missing only where af_rec_ready was low at its request. After each train the FIFO
++empties, and STATUS is read back, where RB_DROP must show whether a record of the train is
++missing, and cleared.
++"""),
++    "readback_full_gap": (run_readback_full_gap, (WINDOW, GAP_READBACK), """
++A 2,048 by 160 frame with window records on and zone records off. af_rec_ready is low through the
++last row of bands 1 to 8, so that each of these rows fills the FIFO with its window records and
++drops the rest. It rises 16 cycles after the row's last beat. Readback requests come 8 cycles apart
++in that horizontal blanking, 16 of them, the first 1 to 8 cycles before the rise, one cycle earlier
++for each band. Window records may be missing, and DROP_COUNT and the frame-end records must count
++them. A readback record may be missing only where af_rec_ready was low at its request, which is
++only the first request of each blanking.
++"""),
 +    "zone_race": (run_zone_race, (ZONE,), """
 +82 frames of 64 by 16 with zone records on and window records off, each sen_sof 4,097 cycles after
 +the previous sen_eof. af_rec_ready is low from the start of each frame's last row and rises again
@@ -542,8 +686,12 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  }
  
  
-@@ -779,8 +1143,9 @@
- def info_text(name, summary, allowed, model, records, sizes, shifts):
+@@ -776,11 +1269,12 @@
+             yield (codes[kind] << 60) | command[1]
+ 
+ 
+-def info_text(name, summary, allowed, model, records, sizes, shifts):
++def info_text(name, summary, allowed, model, records, sizes, shifts, requests):
      counts = {kind: sum(1 for r in records if r.kind == kind) for kind in ALL_TYPES}
      words = sum(len(r.words) for r in records)
 +    design = "" if model.design == "dpfe" else f", design {model.design}"
@@ -553,8 +701,26 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
          "",
          f"Run {name}",
          "",
-@@ -810,6 +1175,15 @@
+@@ -799,7 +1293,7 @@
+         lines.append(f"  {file_name:19}{size} bytes")
+     lines += ["", "Drops"]
+     if allowed:
+-        names = " ".join(RECORD_NAMES[kind].replace(" ", "-") for kind in allowed)
++        names = " ".join(ALLOWANCE_NAMES[kind].replace(" ", "-") for kind in allowed)
+         lines += [
+             f"allow-missing: {names}",
+             "drop-dependent: frame-end payload [31:16]; STATUS bits "
+@@ -808,13 +1302,68 @@
+             "Records of the listed types may be missing, and the fields above may differ from rec.hex,",
+             "which lists every record that the run makes when nothing is dropped.",
          ]
++        if GAP_READBACK in allowed:
++            lows = sum(1 for _, level in requests if not level)
++            lines += [
++                "",
++                f"gap-readback: {lows} of {len(requests)} readback requests are made with af_rec_ready low. Only their",
++                "records may be missing. The i-th readback request of stim.hex gives the i-th readback record.",
++            ]
      else:
          lines += ["allow-missing: none", "", "Every image beat and every record must arrive exactly as listed."]
 +    if model.drains_open:
@@ -569,7 +735,51 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      lines += ["", "Events of the model (pixel cycle, event)"]
      lines += [f"  {cycle:>9} {note}" for cycle, note in model.log if cycle >= 0]
      return "\n".join(lines) + "\n"
-@@ -828,13 +1202,13 @@
+ 
+ 
++# The model dates a readback record this many cycles after its request beat
++READBACK_DELAY = 3
++
++
++def readback_requests(commands):
++    # Cycle and af_rec_ready level of every readback request beat that is decoded, from the first
++    # beat taken after the opening reset. Runs with a later pixel reset are not covered.
++    requests = []
++    cycle = 0
++    ready = 0
++    taken = False
++    in_line = False
++    payload = 0
++    for command in commands:
++        kind = command[0]
++        if kind == "ready":
++            ready = command[1]
++        elif kind == "idle":
++            cycle += command[1]
++        elif kind == "pixel":
++            if command[1] == 0 and taken:
++                raise ValueError("readback requests are not mapped across a pixel reset")
++        elif kind == "beat":
++            _, data, sol, eol, _, _ = command
++            if not taken:
++                taken = bool(eol)
++            elif sol or in_line:
++                in_line = not eol
++                payload = 0
++            elif payload:
++                payload -= 1
++            elif data >> 36 & 0xF == OP_GRID:
++                payload = 4
++            elif data >> 36 & 0xF == OP_READBACK:
++                requests.append((cycle, ready))
++            cycle += 1
++    return requests
++
++
+ def check_order(records):
+     # Zone records follow their frame's last window record, and the frame-end record its last zone record
+     position = {}
+@@ -828,13 +1377,13 @@
              raise ValueError(f"frame {frame}: the frame-end record precedes a zone record")
  
  
@@ -586,7 +796,34 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      image, records = model.run(stimulus.commands)
      if READBACK not in allowed:
          requests = [record.made for record in records if record.kind == READBACK]
-@@ -866,6 +1240,8 @@
+@@ -845,6 +1394,17 @@
+ 
+     check_order(records)
+ 
++    # the i-th readback request must give the i-th readback record
++    requests = []
++    if GAP_READBACK in allowed:
++        requests = readback_requests(stimulus.commands)
++        made = [record.made - READBACK_DELAY for record in records if record.kind == READBACK]
++        cycles = [cycle for cycle, _ in requests]
++        if made != cycles:
++            first = next((i for i, pair in enumerate(zip(made, cycles)) if pair[0] != pair[1]), min(len(made), len(cycles)))
++            raise ValueError(f"{name}: readback request {first} of {len(cycles)} in the stimulus does not give "
++                             f"readback record {first} of {len(made)} of the model")
++
+     os.makedirs(folder, exist_ok=True)
+     stim_path = os.path.join(folder, "stim.hex")
+     img_path = os.path.join(folder, "img.hex")
+@@ -854,7 +1414,7 @@
+     write_hex(rec_path, (word for record in records for word in record.words))
+     sizes = [(os.path.basename(p), os.path.getsize(p)) for p in (stim_path, img_path, rec_path)]
+     with open(os.path.join(folder, "info.txt"), "w") as handle:
+-        handle.write(info_text(name, summary, allowed, model, records, sizes, shifts))
++        handle.write(info_text(name, summary, allowed, model, records, sizes, shifts, requests))
+     total = sum(size for _, size in sizes)
+     print(f"{name}: {model.stats['cycles']} cycles, {len(image)} image beats, {len(records)} records, "
+           f"{total} bytes, {time.time() - started:.1f} s", flush=True)
+@@ -866,6 +1426,8 @@
      parser.add_argument("folder", help="output folder, normally tests/cases")
      parser.add_argument("--only", action="append", metavar="NAME", help="generate only this run (repeatable)")
      parser.add_argument("--shifts", type=int, default=SHIFTS, help="SHIFTS of the design")
@@ -595,7 +832,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      parser.add_argument("--list", action="store_true", help="list the runs and exit")
      arguments = parser.parse_args()
      if arguments.list:
-@@ -879,7 +1255,8 @@
+@@ -879,7 +1441,8 @@
      cycles = 0
      size = 0
      for name in names:
