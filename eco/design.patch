@@ -72,20 +72,24 @@
 -      "+test=pix_reset",
 -      "+test=af_reset",
 -      "+test=packets",
+-      "+test=new_set",
 +      "+test=workload +then=swap_workload",
 +      "+test=pix_reset +then=swap_pix_reset",
-+      "+test=af_reset +then=swap_af_reset",
++      "+test=af_reset +then=swap_af_reset,readback_train +missing_readback_train=gap-readback +af_period_ns_readback_train=2.51",
 +      "+test=packets +then=swap_frames",
-       "+test=new_set",
++      "+test=new_set +then=readback_full_gap +missing_readback_full_gap=window,gap-readback",
        "+test=geometry",
-       "+test=extremes",
+-      "+test=extremes",
++      "+test=extremes +then=readback_gaps +missing_readback_gaps=gap-readback",
        "+test=ready_gap",
-       "+test=markers",
+-      "+test=markers",
 -      "+test=readback_queue",
 -      "+test=zone_tail",
-+      "+test=readback_queue +then=readback_gap,readback_after_gap +missing_readback_gap=readback +missing_readback_after_gap=window",
+-      "+test=record_enables"
++      "+test=markers +then=readback_train +missing_readback_train=gap-readback",
++      "+test=readback_queue +then=readback_gap,readback_after_gap +missing_readback_gap=gap-readback +missing_readback_after_gap=window",
 +      "+test=zone_tail +then=zone_race,readback_drain +missing_zone_race=overrun",
-       "+test=record_enables"
++      "+test=record_enables +then=readback_train +missing_readback_train=gap-readback +af_period_ns_readback_train=2.48"
      ]
    },
    "spec": "doc/interface.rst",
