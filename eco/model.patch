@@ -181,7 +181,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  
  def split_regions(beats, rows, values, kinds=None, first_row=0):
      width = beats // len(values)
-@@ -657,8 +661,414 @@
+@@ -657,8 +661,422 @@
      return stimulus
  
  
@@ -566,25 +566,33 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +def run_readback_full_gap(shifts):
 +    stimulus = Stimulus()
 +    stimulus.start()
-+    scene = Scene(2048, 160, 2101, regions=split_regions(1024, 160, [6.3, -10.2, 1.7, -4.9]))
-+    program(stimulus, scene, zones=0)
-+    stimulus.idle(64)
++    end = None
 +
 +    # af_rec_ready low through the last row of bands 1 to 8, whose window records fill the FIFO,
-+    # and the first request 1 to 8 cycles ahead of the rise in the blanking after it
-+    lows = {}
-+    rises = {}
-+    for lead, row in enumerate(range(31, 159, 16), start=1):
-+        lows[(row, 0)] = lambda s: s.ready(0)
++    # and the first request 1 to 8 cycles ahead of the rise in the blanking after it. The second
++    # frame meets af_clk at other phases.
++    for index in range(2):
++        scene = Scene(2048, 160, 2101 + index, regions=split_regions(1024, 160, [6.3, -10.2, 1.7, -4.9]))
++        if end is None:
++            program(stimulus, scene, zones=0)
++            stimulus.idle(64)
++        else:
++            stimulus.idle(300)
++            program(stimulus, scene, grid=False, zones=0)
++            next_frame(stimulus, end)
++        lows = {}
++        rises = {}
++        for lead, row in enumerate(range(31, 159, 16), start=1):
++            lows[(row, 0)] = lambda s: s.ready(0)
 +
-+        def rise(s, lead=lead):
-+            s.idle(FULL_RISE - lead)
-+            request_train(s, [n % 16 for n in range(16)], levels={lead: 1})
++            def rise(s, lead=lead):
++                s.idle(FULL_RISE - lead)
++                request_train(s, [n % 16 for n in range(16)], levels={lead: 1})
 +
-+        rises[row] = rise
-+    stimulus.frame(scene, before=lows, blanking=rises)
-+    stimulus.idle(300)
-+    readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
++            rises[row] = rise
++        end = stimulus.frame(scene, before=lows, blanking=rises)
++        stimulus.idle(300)
++        readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
 +    return stimulus
 +
 +
@@ -596,7 +604,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  RUNS = {
      "workload": (run_workload, NO_DROPS, """
  Two frames 8,192 wide and 32 rows tall at full rate, with 64 cycles of horizontal blanking and
-@@ -752,6 +1162,89 @@
+@@ -752,6 +1170,89 @@
  off, both off, both on, and zone records off for a last frame that a short row aborts in row 21.
  No frame follows, so the aborted frame's frame-end record must come without a later sen_sof.
  """),
@@ -666,8 +674,8 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +missing, and cleared.
 +"""),
 +    "readback_full_gap": (run_readback_full_gap, (WINDOW, GAP_READBACK), """
-+A 2,048 by 160 frame with window records on and zone records off. af_rec_ready is low through the
-+last row of bands 1 to 8, so that each of these rows fills the FIFO with its window records and
++Two 2,048 by 160 frames with window records on and zone records off. af_rec_ready is low through
++the last row of bands 1 to 8, so that each of these rows fills the FIFO with its window records and
 +drops the rest. It rises 16 cycles after the row's last beat. Readback requests come 8 cycles apart
 +in that horizontal blanking, 16 of them, the first 1 to 8 cycles before the rise, one cycle earlier
 +for each band. Window records may be missing, and DROP_COUNT and the frame-end records must count
@@ -686,7 +694,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  }
  
  
-@@ -776,11 +1269,12 @@
+@@ -776,11 +1277,12 @@
              yield (codes[kind] << 60) | command[1]
  
  
@@ -701,7 +709,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
          "",
          f"Run {name}",
          "",
-@@ -799,7 +1293,7 @@
+@@ -799,7 +1301,7 @@
          lines.append(f"  {file_name:19}{size} bytes")
      lines += ["", "Drops"]
      if allowed:
@@ -710,7 +718,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
          lines += [
              f"allow-missing: {names}",
              "drop-dependent: frame-end payload [31:16]; STATUS bits "
-@@ -808,13 +1302,68 @@
+@@ -808,13 +1310,68 @@
              "Records of the listed types may be missing, and the fields above may differ from rec.hex,",
              "which lists every record that the run makes when nothing is dropped.",
          ]
@@ -779,7 +787,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  def check_order(records):
      # Zone records follow their frame's last window record, and the frame-end record its last zone record
      position = {}
-@@ -828,13 +1377,13 @@
+@@ -828,13 +1385,13 @@
              raise ValueError(f"frame {frame}: the frame-end record precedes a zone record")
  
  
@@ -796,7 +804,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      image, records = model.run(stimulus.commands)
      if READBACK not in allowed:
          requests = [record.made for record in records if record.kind == READBACK]
-@@ -845,6 +1394,17 @@
+@@ -845,6 +1402,17 @@
  
      check_order(records)
  
@@ -814,7 +822,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      os.makedirs(folder, exist_ok=True)
      stim_path = os.path.join(folder, "stim.hex")
      img_path = os.path.join(folder, "img.hex")
-@@ -854,7 +1414,7 @@
+@@ -854,7 +1422,7 @@
      write_hex(rec_path, (word for record in records for word in record.words))
      sizes = [(os.path.basename(p), os.path.getsize(p)) for p in (stim_path, img_path, rec_path)]
      with open(os.path.join(folder, "info.txt"), "w") as handle:
@@ -823,7 +831,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      total = sum(size for _, size in sizes)
      print(f"{name}: {model.stats['cycles']} cycles, {len(image)} image beats, {len(records)} records, "
            f"{total} bytes, {time.time() - started:.1f} s", flush=True)
-@@ -866,6 +1426,8 @@
+@@ -866,6 +1434,8 @@
      parser.add_argument("folder", help="output folder, normally tests/cases")
      parser.add_argument("--only", action="append", metavar="NAME", help="generate only this run (repeatable)")
      parser.add_argument("--shifts", type=int, default=SHIFTS, help="SHIFTS of the design")
@@ -832,7 +840,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      parser.add_argument("--list", action="store_true", help="list the runs and exit")
      arguments = parser.parse_args()
      if arguments.list:
-@@ -879,7 +1441,8 @@
+@@ -879,7 +1449,8 @@
      cycles = 0
      size = 0
      for name in names:
