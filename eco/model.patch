@@ -181,7 +181,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  
  def split_regions(beats, rows, values, kinds=None, first_row=0):
      width = beats // len(values)
-@@ -657,8 +661,422 @@
+@@ -657,8 +661,435 @@
      return stimulus
  
  
@@ -559,18 +559,36 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +    return stimulus
 +
 +
-+# af_rec_ready rises this many cycles after the last beat of a band's last row
++# af_rec_ready rises at least this many cycles after the last beat of a band's last row
 +FULL_RISE = 16
++PIX_PERIOD_PS = 909
++AF_PERIOD_PS = 2500
 +
 +
 +def run_readback_full_gap(shifts):
 +    stimulus = Stimulus()
 +    stimulus.start()
 +    end = None
++    rises = []
++
++    def rise(s, lead):
++        # Delay the rise so that the 16 rises meet af_clk at phases 156 ps apart. 11 cycles are 1 ps
++        # short of 4 af_clk cycles, so a fine step of phase takes a delay of many cycles.
++        earliest = s.cycle + FULL_RISE
++        first = rises[0] if rises else earliest
++        target = len(rises) * AF_PERIOD_PS / 16
++
++        def distance(delay):
++            phase = (earliest + delay - first) * PIX_PERIOD_PS - target
++            return abs((phase + AF_PERIOD_PS / 2) % AF_PERIOD_PS - AF_PERIOD_PS / 2)
++
++        delay = min(range(AF_PERIOD_PS), key=distance)
++        rises.append(earliest + delay)
++        s.idle(FULL_RISE + delay - lead)
++        request_train(s, [n % 16 for n in range(16)], levels={lead: 1})
 +
 +    # af_rec_ready low through the last row of bands 1 to 8, whose window records fill the FIFO,
-+    # and the first request 1 to 8 cycles ahead of the rise in the blanking after it. The second
-+    # frame meets af_clk at other phases.
++    # and the first request 1 to 8 cycles ahead of the rise in the blanking after it
 +    for index in range(2):
 +        scene = Scene(2048, 160, 2101 + index, regions=split_regions(1024, 160, [6.3, -10.2, 1.7, -4.9]))
 +        if end is None:
@@ -581,16 +599,11 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +            program(stimulus, scene, grid=False, zones=0)
 +            next_frame(stimulus, end)
 +        lows = {}
-+        rises = {}
++        blankings = {}
 +        for lead, row in enumerate(range(31, 159, 16), start=1):
 +            lows[(row, 0)] = lambda s: s.ready(0)
-+
-+            def rise(s, lead=lead):
-+                s.idle(FULL_RISE - lead)
-+                request_train(s, [n % 16 for n in range(16)], levels={lead: 1})
-+
-+            rises[row] = rise
-+        end = stimulus.frame(scene, before=lows, blanking=rises)
++            blankings[row] = lambda s, lead=lead: rise(s, lead)
++        end = stimulus.frame(scene, before=lows, blanking=blankings)
 +        stimulus.idle(300)
 +        readbacks(stimulus, [REG_STATUS, REG_DROP_COUNT])
 +    return stimulus
@@ -604,7 +617,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  RUNS = {
      "workload": (run_workload, NO_DROPS, """
  Two frames 8,192 wide and 32 rows tall at full rate, with 64 cycles of horizontal blanking and
-@@ -752,6 +1170,89 @@
+@@ -752,6 +1183,90 @@
  off, both off, both on, and zone records off for a last frame that a short row aborts in row 21.
  No frame follows, so the aborted frame's frame-end record must come without a later sen_sof.
  """),
@@ -676,9 +689,10 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
 +    "readback_full_gap": (run_readback_full_gap, (WINDOW, GAP_READBACK), """
 +Two 2,048 by 160 frames with window records on and zone records off. af_rec_ready is low through
 +the last row of bands 1 to 8, so that each of these rows fills the FIFO with its window records and
-+drops the rest. It rises 16 cycles after the row's last beat. Readback requests come 8 cycles apart
-+in that horizontal blanking, 16 of them, the first 1 to 8 cycles before the rise, one cycle earlier
-+for each band. Window records may be missing, and DROP_COUNT and the frame-end records must count
++drops the rest. It rises 16 to 2,515 cycles after the row's last beat, chosen so that the 16 rises
++meet af_clk at phases 156 ps apart at rated clocks. Readback requests come 8 cycles apart in that
++horizontal blanking, 16 of them, the first 1 to 8 cycles before the rise, one cycle earlier for
++each band. Window records may be missing, and DROP_COUNT and the frame-end records must count
 +them. A readback record may be missing only where af_rec_ready was low at its request, which is
 +only the first request of each blanking.
 +"""),
@@ -694,7 +708,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  }
  
  
-@@ -776,11 +1277,12 @@
+@@ -776,11 +1291,12 @@
              yield (codes[kind] << 60) | command[1]
  
  
@@ -709,7 +723,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
          "",
          f"Run {name}",
          "",
-@@ -799,7 +1301,7 @@
+@@ -799,7 +1315,7 @@
          lines.append(f"  {file_name:19}{size} bytes")
      lines += ["", "Drops"]
      if allowed:
@@ -718,7 +732,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
          lines += [
              f"allow-missing: {names}",
              "drop-dependent: frame-end payload [31:16]; STATUS bits "
-@@ -808,13 +1310,68 @@
+@@ -808,13 +1324,68 @@
              "Records of the listed types may be missing, and the fields above may differ from rec.hex,",
              "which lists every record that the run makes when nothing is dropped.",
          ]
@@ -787,7 +801,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
  def check_order(records):
      # Zone records follow their frame's last window record, and the frame-end record its last zone record
      position = {}
-@@ -828,13 +1385,13 @@
+@@ -828,13 +1399,13 @@
              raise ValueError(f"frame {frame}: the frame-end record precedes a zone record")
  
  
@@ -804,7 +818,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      image, records = model.run(stimulus.commands)
      if READBACK not in allowed:
          requests = [record.made for record in records if record.kind == READBACK]
-@@ -845,6 +1402,17 @@
+@@ -845,6 +1416,17 @@
  
      check_order(records)
  
@@ -822,7 +836,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      os.makedirs(folder, exist_ok=True)
      stim_path = os.path.join(folder, "stim.hex")
      img_path = os.path.join(folder, "img.hex")
-@@ -854,7 +1422,7 @@
+@@ -854,7 +1436,7 @@
      write_hex(rec_path, (word for record in records for word in record.words))
      sizes = [(os.path.basename(p), os.path.getsize(p)) for p in (stim_path, img_path, rec_path)]
      with open(os.path.join(folder, "info.txt"), "w") as handle:
@@ -831,7 +845,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      total = sum(size for _, size in sizes)
      print(f"{name}: {model.stats['cycles']} cycles, {len(image)} image beats, {len(records)} records, "
            f"{total} bytes, {time.time() - started:.1f} s", flush=True)
-@@ -866,6 +1434,8 @@
+@@ -866,6 +1448,8 @@
      parser.add_argument("folder", help="output folder, normally tests/cases")
      parser.add_argument("--only", action="append", metavar="NAME", help="generate only this run (repeatable)")
      parser.add_argument("--shifts", type=int, default=SHIFTS, help="SHIFTS of the design")
@@ -840,7 +854,7 @@ diff -ruN a/model/gen_vectors.py b/model/gen_vectors.py
      parser.add_argument("--list", action="store_true", help="list the runs and exit")
      arguments = parser.parse_args()
      if arguments.list:
-@@ -879,7 +1449,8 @@
+@@ -879,7 +1463,8 @@
      cycles = 0
      size = 0
      for name in names:
