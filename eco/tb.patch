@@ -333,20 +333,25 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      if (masked && kind == Readback && received.header[3:0] == DropCountAddress)
        keep = 32'hFFFF_0000;
      if ((expected.first & keep) != (received.first & keep))
-@@ -717,6 +906,12 @@
+@@ -717,6 +906,17 @@
      return expected.second == received.second;
    endfunction
  
 +  function automatic string request_text(int index);
++    string level;
++
++    level = "low";
++    if (request_ready[index])
++      level = "high";
 +    return $sformatf("readback request of cycle %0d (register %0h, af_rec_ready %s since cycle %0d, %0d cycles before it)",
-+                     request_cycles[index], request_addresses[index], request_ready[index] ? "high" : "low",
-+                     request_ready_since[index], request_cycles[index] - request_ready_since[index]);
++                     request_cycles[index], request_addresses[index], level, request_ready_since[index],
++                     request_cycles[index] - request_ready_since[index]);
 +  endfunction
 +
    task automatic note_missing(int kind, int index, string reason);
      record_t record;
  
-@@ -725,9 +920,29 @@
+@@ -725,9 +925,29 @@
        fail($sformatf("expected %s record %s (rec.hex line %0d) missing%s", type_name(kind), record_text(record), record.line, reason));
        return;
      end
@@ -376,7 +381,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    // Close the window or zone records of every frame up to a group
    task automatic close_records(int kind, int group, record_t later);
      while (next_expected[kind] < expected_size(kind) && expected_record(kind, next_expected[kind]).group <= group && !finished) begin
-@@ -759,6 +974,8 @@
+@@ -759,6 +979,8 @@
        for (int i = start; i < count && found < 0; i++)
          if (same_record(kind, expected_record(kind, i), received, 1'b1))
            found = i;
@@ -385,7 +390,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        if (found < 0) begin
          fail($sformatf("received %s record %s is not among the %0d remaining expected ones (next expected %s)",
                         type_name(kind), record_text(received), count - start,
-@@ -787,7 +1004,10 @@
+@@ -787,7 +1009,10 @@
      // Zone records follow the frame's last window record, frame-end records its last zone record
      case (kind)
        Window: window_position[found] = received_records;
@@ -397,7 +402,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        FrameEnd: begin
          close_records(Window, expected.group, received);
          close_records(Zone, expected.group, received);
-@@ -1019,6 +1239,134 @@
+@@ -1019,6 +1244,134 @@
      end
    endtask
  
@@ -532,7 +537,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    task automatic take_word(logic [31:0] word);
      int kind;
  
-@@ -1135,15 +1483,40 @@
+@@ -1135,15 +1488,40 @@
                 drop_bits_checked, drop_bits_unchecked);
      end
  
