@@ -206,8 +206,9 @@ netlist (``--design dpfe`` or ``dpfe_swap``). A run may hold several cases
 with ``+then=NAME``: each case starts from its own reset, and the bench
 clears every checking state between cases. Release 1.2's twelve runs keep
 their names and their cases, with ``SWAP`` clear, and four of them go on
-with a case that sets it. Two more go on with cases of the record output,
-which release 1.3 also changes. Every ``SWAP`` case gives left and right different
+with a case that sets it. Seven more go on with cases of the record output,
+which release 1.3 also changes. The bench holds at most twelve runs, so a
+new case follows a short run of release 1.2 rather than standing alone. Every ``SWAP`` case gives left and right different
 values in every photosite and the right side its own radial coefficients, so
 that the exchange shows in the image as well as in the records.
 
@@ -252,9 +253,10 @@ that the exchange shows in the image as well as in the records.
        readback requests come 8 cycles apart, one per register in turn,
        and ``af_rec_ready`` is low from the cycle after row 30's last beat:
        16, 18 and 30 requests with a 560 ns gap (616 cycles), then 16
-       requests with a 580 ns gap (638 cycles). Readback records may be
-       missing (``+missing_readback_gap=readback``), window records may
-       not, and ``DROP_COUNT`` must read 0.
+       requests with a 580 ns gap (638 cycles). Readback records of the
+       requests in the gap may be missing
+       (``+missing_readback_gap=gap-readback``), window records may not,
+       and ``DROP_COUNT`` must read 0.
      -
    * - ``readback_queue``
      - ``readback_after_gap``
@@ -284,10 +286,44 @@ that the exchange shows in the image as well as in the records.
        cycles apart while the zone drain holds the FIFO at its 8 free
        words. No record may be lost.
      -
+   * - ``markers``, ``record_enables``, ``af_reset``
+     - ``readback_train``
+     - no frame. Three trains of 140 requests 8 cycles apart, every
+       register in turn, with ``af_rec_ready`` high throughout, so that the
+       FIFO holds readback records alone. The trains start 2,070 cycles
+       apart, which together meet every ``af_clk`` phase within 8 ps. The
+       three runs give ``af_clk`` periods of 2.5, 2.48 and 2.51 ns
+       (``+af_period_ns_readback_train``). No readback record may be
+       missing, and no ``STATUS`` readback may show ``RB_DROP``.
+     -
+   * - ``extremes``
+     - ``readback_gaps``
+     - no frame. 127 trains of requests 8 cycles apart, each through one
+       ready gap of ``G`` cycles: 8 requests with ``af_rec_ready`` high,
+       the gap, and 40 requests after the rise. ``G`` runs from 8 to 876
+       in steps of 7 and takes 440 and 880 as well, so that the rise meets
+       every phase of the request grid. The fall moves one cycle against
+       the grid every 8 trains. Each request reads one of the twelve
+       configuration registers after a write gives it a value of its own.
+       After each train the FIFO empties, and ``STATUS`` is read back and
+       cleared. Only records of requests in the gap may be missing
+       (``gap-readback``).
+     -
+   * - ``new_set``
+     - ``readback_full_gap``
+     - two 2,048 by 160 frames, window records on. ``af_rec_ready`` is low
+       through the last row of bands 1 to 8, whose window records fill the
+       FIFO. It rises 16 to 2,515 cycles after the row's last beat, chosen
+       so that the 16 rises step over the ``af_clk`` period in 156 ps
+       steps. 16 requests 8 cycles apart follow, the first 1 to 8 cycles
+       before the rise. Window records may be missing and must be counted,
+       and only the first request of each blanking may lose its record
+       (``window,gap-readback``).
+     -
 
 A case may lose records of the types that ``+missing_NAME=TYPES`` names
 for case ``NAME``, a comma list of ``window``, ``zone``, ``readback``,
-``frame-end`` and ``overrun``. The option is given per case because a run
+``gap-readback``, ``frame-end`` and ``overrun``. The option is given per case because a run
 holds several, and release 1.2's cases keep the allowances that their names
 give them. With ``overrun`` zone records may be missing, and the bench
 compares ``ZONE_OVERRUN`` in every ``STATUS`` readback with the zone
@@ -301,11 +337,52 @@ of those frames, leaves ``ZONE_OVERRUN`` clear, and names them under
 ``open-drains`` in ``info.txt``. Any other run still refuses such a
 stimulus.
 
+With ``gap-readback`` a readback record may be missing only where
+``af_rec_ready`` was low at its request. The bench decodes every readback
+request from ``stim.hex`` with its cycle and the ``af_rec_ready`` level
+that it drives in that cycle, and pairs the i-th request with the i-th
+readback record of ``rec.hex``. The generator checks that pairing for
+these cases, and the bench fails if the counts or addresses differ. A
+request in the cycle in which ``af_rec_ready`` rises counts as made while
+it is high. A failure names the request's cycle, its register, the ready
+level and the cycle since which it has held:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 1159 (99932.877 ns): readback request of cycle 1120 (register 6,
+   af_rec_ready high since cycle 1079, 41 cycles before it) returned no record,
+   expected 34000006 00000041 (rec.hex line 131)
+
+Where a received record equals both a request in a gap and a later request
+made with ``af_rec_ready`` high, with only gap requests between, the bench
+gives it to the later one, provided that request came before the record.
+The case also compares ``RB_DROP`` in every ``STATUS`` readback that
+arrives with the readback records requested since the last write that
+clears the bit. The bit must be set exactly when one of them is missing.
+As the interface specification gives it, a request is dropped in the cycle
+in which it is made, so a ``STATUS`` request 8 cycles later must already
+show the drop. Missing records that no later ``STATUS`` readback can show
+are counted in the log and not judged.
+
+``+af_period_ns_NAME=P`` runs case ``NAME`` with an ``af_clk`` period of
+``P`` ns from its own reset, and the other cases of the run at 2.5 ns.
+
+The interface specification, *Configuration packets*, still excepts the
+first 20 ns after ``af_rec_ready`` rises while two requests made during
+the gap wait. ``readback_gaps`` and ``readback_full_gap`` do not take that
+exception. They hold every request made while ``af_rec_ready`` is high to
+its record, so a drop just after the rise fails them.
+
 ``readback_gap`` and ``zone_race`` show the two defects of the record output
 that release 1.3 mends. ``readback_after_gap`` and ``readback_drain`` hold
 the mend to what it must keep: requests 8 cycles apart are never dropped
 while ``af_rec_ready`` is high, right after a gap that filled the FIFO or
-behind a zone drain held back by the 8 free words. The table gives the
+behind a zone drain held back by the 8 free words. ``readback_train``,
+``readback_gaps`` and ``readback_full_gap`` hold the same promise in
+vertical blanking with no frame, through single gaps of every length, and
+when the rise meets a FIFO full of window records. The record mend fails
+the first two, and release 1.2's record output fails ``readback_gaps``
+right after the rise of every gap from 260 cycles on. The table gives the
 bench of the patched sources with the record mend left out (``eco/record.patch``
 removed from a clone, ``signoff run signoff/dpfe_swap.toml --only
 design,bench``) and with it (``make eco-bench``).
@@ -320,8 +397,9 @@ design,bench``) and with it (``make eco-bench``).
      - ``BENCH FAIL cycle 74689: expected window record 1800000a 03fb5385
        00000622 (rec.hex line 200) missing``. With window records allowed
        to be missing, the frames lose 0, 2, 7 and 1 window records.
-     - passes. All 124 window records arrive, 56 of 92 readback records
-       are dropped with ``RB_DROP``.
+     - passes. All 124 window records arrive, 56 of the 80 readback
+       requests in the gaps are dropped, and ``RB_DROP`` of 12 ``STATUS``
+       readbacks matches them, 8 set and 4 clear.
    * - ``zone_race``
      - ``BENCH FAIL cycle 457471: STATUS readback (rec.hex line 23201)
        reads 00000020 with ZONE_OVERRUN set, but every zone record listed
@@ -335,13 +413,43 @@ design,bench``) and with it (``make eco-bench``).
    * - ``readback_drain``
      - passes, nothing missing
      - the same
+   * - ``readback_train``
+     - passes at 2.5, 2.48 and 2.51 ns, all 422 readback records, and
+       ``RB_DROP`` clear in all 28 ``STATUS`` readbacks
+     - fails at each period. At 2.5 ns: ``BENCH FAIL cycle 758: readback
+       request of cycle 719 (register 2, af_rec_ready high since cycle 0,
+       719 cycles before it) returned no record, expected 34000002
+       00f00140 (rec.hex line 133)``, the request 528 cycles after the
+       first of its train. At 2.48 ns the request of cycle 847, at
+       2.51 ns that of cycle 623.
+   * - ``readback_gaps``
+     - ``BENCH FAIL cycle 34313: readback request of cycle 34119 (register
+       8, af_rec_ready high since cycle 34111, 8 cycles before it) returned
+       no record``, in the gap of 260 cycles. Run with ``readback`` in
+       place of ``gap-readback``, 84 of the 127 gaps lose a request made
+       0 to 9 cycles after the rise, every gap from 260 cycles on, 440 and
+       880 included. For 440 and 880 alone it is the request in the cycle
+       of the rise.
+     - ``BENCH FAIL cycle 1159: readback request of cycle 1120 (register 6,
+       af_rec_ready high since cycle 1079, 41 cycles before it) returned
+       no record``, in the gap of 15 cycles. With ``readback``, 126 of the
+       127 gaps lose requests made while ``af_rec_ready`` is high, from 0
+       to 318 cycles after the rise.
+   * - ``readback_full_gap``
+     - passes, 128 window records missing and counted, no readback
+       record missing
+     - the same
 
 Note that the first frame of ``readback_gap``, which has the 16 requests and
 the 560 ns gap, loses no window record even without the mend at this
 bench's clock phase. A window record is lost from a gap of 618 cycles
 (562 ns) on, so that frame passes by a few cycles, and the 580 ns frame
-covers it. The new cases add about 5 s of simulation, and the bench takes
-about 22 s of its 40 s.
+covers it. The first four record output cases add about 5 s of simulation.
+Of the later three, ``readback_train`` takes about 0.1 s at each period,
+``readback_gaps`` about 1.1 s and ``readback_full_gap`` about 3.2 s, so
+the longest run, ``new_set`` with ``readback_full_gap``, takes about 4 s.
+With every case run to its end the bench simulates for about 17 s and
+takes about 22 s of its 40 s on 4 jobs.
 
 The longest ready gap that loses no window record with the mend was also
 measured with stimuli that are not committed, on the patched RTL: a 2,048 by
@@ -383,7 +491,8 @@ the last readback record stuck at 1, and ``readback_gap`` caught it.
 
 Known weaknesses of these runs: a ``BENCH FAIL`` line in a run of several
 cases does not name the case (the log's earlier ``next case`` line does);
-``RB_DROP`` is not compared with the readback records that are missing;
+``RB_DROP`` is compared with the missing readback records only in the
+``gap-readback`` cases;
 the ``overrun`` check relies on the stimulus to clear ``ZONE_OVERRUN``
 before the frame end whose drain the next readback judges;
 ``swap_af_reset`` allows any window record to be missing; the pixel reset
@@ -393,3 +502,17 @@ that goes on through a reset is covered only with ``SWAP`` clear; in
 exchange, where the two sides' gains are too close, though the zone and
 window records show the exchange everywhere; and ``eco-same`` accepts a
 difference in bit 26 of any record word, not only of ``CONTROL`` readbacks.
+
+The readback cases have weaknesses of their own. At rated clocks 11
+``pix_clk`` cycles are 1 ps short of 4 ``af_clk`` cycles, so a case meets
+only the ``af_clk`` phases that its place in the run and its length give it.
+``readback_train`` meets every phase within 8 ps and also runs at two other
+periods, but ``readback_full_gap`` meets each lead (1 to 8 cycles before the
+rise) at only 2 of its 16 phases. An earlier arrangement of that case, with
+every rise 16 cycles after the row, lost two records with the record mend,
+8 and 9 cycles after the rise, when it ran as the first case of a run, and
+none where the bench runs it. The rule that gives an equal record to the
+later request made with ``af_rec_ready`` high can misplace a gap request's
+record that arrives after such a request of the same register and value,
+which is why ``readback_gaps`` writes a value of its own before each read.
+``RB_DROP`` is judged only in ``STATUS`` readbacks that arrive.
