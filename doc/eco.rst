@@ -44,13 +44,19 @@ only with fuzz or an offset stops the copy.
   registers at the start of the cycle and needs no frame-start decode.
 
 ``eco/record.patch``
-  * ``dpfe_afout_write``: a readback record is granted only while the FIFO
-    holds at most two words (``used <= 2``), or once the read pointer has
-    moved twice since the last readback grant (``moved_words``, a new 2-bit
-    register, cleared on each readback grant and by either reset). The
-    pixel side cannot see ``af_rec_ready``, so a read pointer that stands
-    still while the FIFO holds records is taken as a stopped autofocus side.
-    Frame-end and zone records still wait behind a waiting readback record.
+  * ``dpfe_afout_read``: ``read_ready``, ``af_rec_ready`` registered on
+    ``af_clk`` for the pixel side.
+  * ``dpfe_afout_write``: ``read_ready`` through a two-flop synchronizer
+    (``u_ready_sync``) gives ``ready_seen``. A readback record is granted
+    while ``ready_seen`` is high or the FIFO holds at most two words
+    (``used <= 2``). Each of the two request slots keeps an age (``rb_age``,
+    saturating at 6) and whether ``ready_seen`` was high since its push
+    (``rb_high``), and both move with the queue. A request whose age has
+    reached 6 with ``rb_high`` clear was made during a ready gap. It is
+    dropped by lowering ``rb_count`` alone, with ``RB_DROP``: the second
+    slot when two wait and no readback is taken, the first when it waits
+    alone and no request, take or grant meets it. The queue's data
+    registers are not changed.
   * ``dpfe_stats``: the overrun term leaves out the cycle in which the last
     zone record is taken (``drain_last``), since that take ends the drain.
 
@@ -113,11 +119,14 @@ which they read and never write, and keep their own databases under
    pins, start cells included, so that no new cell takes a start cell's
    padding site. The 40 exchange multiplexers are ``AO22x1`` cells, since the
    kit has no 2:1 multiplexer cell, and have five signal pins, so they are
-   padded too. Each new flop's clock pin joins the ``pix_clk`` leaf net of
-   the nearest flop on a free-running leaf; its scan enable joins that flop's
-   scan-enable net; it is put into the nearest link of one of the shortest
-   ``pix_clk`` chains, so that each clock's chains stay within one flop of
-   each other, and the chain record is written again.
+   padded too. Each new flop takes the clock port that its register has
+   in the patched netlist, which ``scripts/eco/cones.py`` passes on. Its
+   clock pin joins the leaf net of the nearest flop of that clock on a
+   free-running leaf, and its scan enable that flop's scan-enable net. It
+   is put into the nearest link of one of the shortest chains of its clock,
+   so that each clock's chains stay within one flop of each other, and the
+   chain record is written again. A link never ends a chain, so a new
+   synchronizer's first stage is never the last flop of one.
 4. **Repair**: extraction of the changed database in a session of its own,
    then slew, capacitance and fanout repair, setup repair and hold repair in
    both modes, on the extracted wires. The new nets, and every signal net

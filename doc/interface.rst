@@ -403,10 +403,9 @@ configuration register returns its pending copy, and the others their
 current value, all as they stand after every earlier beat. Up to two
 requests wait to enter the record FIFO (*Autofocus records*, *Sources and
 priority*). A request that finds two waiting
-is dropped and sets ``RB_DROP``. Requests at least 8 cycles apart are never
-dropped while ``af_rec_ready`` is high, except in the first 20 ns after it
-rises while two requests made during the gap still wait, because the pixel
-side sees the autofocus side move again only after a crossing.
+is dropped and sets ``RB_DROP``, and so is a waiting request that has seen
+``af_rec_ready`` low through its first 7 cycles (*Sources and priority*). Requests at least 8 cycles apart are never dropped while
+``af_rec_ready`` is high.
 
 Registers
 =========
@@ -647,7 +646,8 @@ An event in the same cycle as the clearing write leaves the bit set.
        ``sen_sof``, and its remaining zone records are lost
    * - 6
      - ``RB_DROP``
-     - a readback request is dropped because two are waiting
+     - a readback request is dropped, because two are waiting or because it
+       was made during a ready gap (*Sources and priority*)
    * - 7
      - ``WINDOW_DROP``
      - a window record is dropped because the record FIFO is full
@@ -745,27 +745,46 @@ frame-end record, then a zone record.
 
 With ``af_rec_ready`` high the autofocus side takes a word every ``af_clk``
 cycle, faster than window and readback records come, and only a zone drain
-fills the FIFO, up to 8 words short of its depth. A window record takes 3 words, and at most one is made
-every 32 ``pix_clk`` cycles (29.1 ns).
+fills the FIFO, up to 8 words short of its depth. A window record takes 3
+words, and at most one is made every 32 ``pix_clk`` cycles (29.1 ns). A
+readback record takes 2 words, and requests 8 cycles apart bring one every
+7.3 ns.
 
-The pixel side cannot see ``af_rec_ready``. It sees the FIFO read pointer,
-and takes a pointer that stands still as an autofocus side that has stopped.
-A readback record therefore enters the FIFO only while the FIFO holds at most
-2 words, or once the autofocus side has taken 2 words since the previous
-readback record entered. Otherwise the request waits, and so do the
-frame-end and zone records behind it. Beyond the two requests that wait,
-further requests are dropped with ``RB_DROP``.
+The pixel side registers ``af_rec_ready`` on ``af_clk`` and takes it through
+a two-flop synchronizer, so it sees a change up to one ``af_clk`` cycle and
+two ``pix_clk`` cycles late (5 ``pix_clk`` cycles at the rated frequencies).
+A readback record enters the FIFO while the pixel side sees
+``af_rec_ready`` high, or while the FIFO holds at most 2 words. Otherwise the
+request waits, and so do the frame-end and zone records behind it.
 
-While ``af_rec_ready`` is low, window records fill the FIFO. Readback records
-wait, apart from those that entered before the pixel side saw the autofocus
-side stop, and frame-end and zone records come only after their frame's
-window records. Without readback records the FIFO takes 21
-window records, which cover 21 window periods less the crossing delay (about
-600 ns). Readback requests come only in blanking, and a phase row makes its
-first window record more than 120 cycles after its first beat, so readback
+A waiting request that has seen ``af_rec_ready`` low in each of its first 7
+cycles (the cycle of its beat and the 6 after it) was made during a ready
+gap, and it is then dropped with ``RB_DROP``. A ``STATUS`` readback
+requested 10 or more cycles after such a request shows the drop. The later
+of two such requests goes first, and the earlier one in the next cycle
+without a new request or a grant. A request made while ``af_rec_ready`` is high sees it
+high within those 7 cycles, so it waits until it enters the FIFO. A request
+that finds two requests waiting is dropped with ``RB_DROP`` at once.
+
+Requests made during a ready gap therefore leave the queue before the next
+request 8 cycles later, unless they enter the FIFO. A request made after
+``af_rec_ready`` rises finds at most one request waiting, made in the last
+cycles of the gap, and that one enters the FIFO once the pixel side sees
+``af_rec_ready`` high. Requests at least 8 cycles apart are thus never
+dropped while ``af_rec_ready`` is high, before, during and after a ready
+gap of any length.
+
+While ``af_rec_ready`` is low, window records fill the FIFO. The readback
+records in it are those that entered before the pixel side saw
+``af_rec_ready`` fall, and at most two that entered while the FIFO held at
+most 2 words. Frame-end and zone records come only after their frame's
+window records. Without readback records the FIFO takes 21 window records,
+which cover 21 window periods less the crossing delay (about 600 ns).
+Readback requests come only in blanking, and a phase row makes its first
+window record more than 120 cycles after its first beat, so readback
 records in the FIFO are followed by at least that long without a window
-record. A ready gap of up to 580 ns therefore loses nothing, and a longer one
-can drop window records.
+record. A ready gap of up to 580 ns therefore loses nothing, and a longer
+one can drop window records.
 
 The autofocus side holds up to two whole records beyond the FIFO, the one on
 the port and the next one in a stage behind it. It moves each record whole
@@ -778,13 +797,18 @@ crossing never sees part of a record.
 Release 1.2's netlist
 ---------------------
 
-Release 1.2's netlist (design ``dpfe``) differs from release 1.3's in two
-points of the record output, both mended in release 1.3:
+Release 1.2's netlist (design ``dpfe``) differs from release 1.3's in three
+points of the record output, all mended in release 1.3:
 
 * A readback record enters the FIFO whenever its two words fit, also while
   ``af_rec_ready`` is low, so readbacks requested in a ready gap take the
   room of the gap's window records. 16 readbacks 8 cycles apart in a 560 ns
   gap cost one window record.
+* Requests made during a ready gap wait until they enter the FIFO. Where
+  their records have filled the FIFO, two of them still wait when
+  ``af_rec_ready`` rises, and a request made in the first cycles after the
+  rise, before the pixel side sees the FIFO move again, is dropped with
+  ``RB_DROP``.
 * ``ZONE_OVERRUN`` is also set when the last zone record of a drain is taken
   in the cycle of the next accepted ``sen_sof``, though no zone record is
   lost.
@@ -864,6 +888,10 @@ Where requests meet
      - the priority above decides, and the order between types is free
    * - a readback request while two wait
      - the request is dropped with ``RB_DROP``
+   * - a readback request made in a ready gap, with more than 2 words in the
+       FIFO
+     - the request is dropped with ``RB_DROP`` 7 cycles after its beat,
+       unless the pixel side sees ``af_rec_ready`` high by then
    * - a zone drain still running at the next accepted ``sen_sof``
      - the drain is abandoned with ``ZONE_OVERRUN``
    * - the last zone record of a drain taken into the FIFO in the cycle of

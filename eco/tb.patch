@@ -1,16 +1,17 @@
 diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 --- a/tb/dpfe_tb.sv
 +++ b/tb/dpfe_tb.sv
-@@ -30,6 +30,8 @@
+@@ -30,6 +30,9 @@
    // STATUS bits that depend on the record FIFO and the clock crossing: RB_DROP, WINDOW_DROP, AF_RESET_DROP, FEND_DROP
    localparam logic [31:0] CrossingStatusBits = 32'h0000_03C0;
    localparam int FendDropBit = 9;
 +  localparam int ZoneOverrunBit = 5;
 +  localparam int ReadbackDropBit = 6;
++  localparam int LateDropCycles = 10;
  
    // Event and observation states in the drop checks
    localparam int Absent = 0;
-@@ -110,6 +112,9 @@
+@@ -110,6 +113,9 @@
    longint      readback_value [$];
    longint      request_cycles [$];
    logic [3:0]  request_addresses [$];
@@ -20,7 +21,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    longint      clear_cycles [$];
    longint      status_clear_cycles [$];
    int          drop_clear_lower [$];
-@@ -119,12 +124,22 @@
+@@ -119,12 +125,22 @@
    int          group_count = 0;
    int          received_records = 0;
  
@@ -44,7 +45,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    bit          midrun_pixel_reset = 0;
    bit          midrun_af_reset = 0;
    bit          readbacks_mapped = 0;
-@@ -276,9 +291,9 @@
+@@ -276,9 +292,9 @@
      #(AfOffsetNs);
      forever begin
        af_clk = 1'b1;
@@ -56,7 +57,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      end
    end
  
-@@ -331,6 +346,8 @@
+@@ -331,6 +347,8 @@
      bit          beat_seen;
      bit          line_beat;
      int          grid_left;
@@ -65,7 +66,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
  
      at = 0;
      reset_held = 1'b1;
-@@ -341,6 +358,8 @@
+@@ -341,6 +359,8 @@
      sync = 1'b1;
      beat_seen = 1'b0;
      grid_left = 0;
@@ -74,7 +75,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      for (int i = 0; i < stimulus_count && !finished; i++) begin
        command = stimulus[i];
        case (command[63:60])
-@@ -372,11 +391,17 @@
+@@ -372,11 +392,17 @@
                      clear_cycles.push_back(at);
                    if (command[35:32] == StatusAddress && command[FendDropBit])
                      status_clear_cycles.push_back(at);
@@ -92,7 +93,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
                  end
                  default: ;
                endcase
-@@ -403,7 +428,11 @@
+@@ -403,7 +429,11 @@
            if (!command[0] && beat_seen)
              midrun_af_reset = 1'b1;
          end
@@ -105,7 +106,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
          default: fail($sformatf("stim.hex line %0d: unknown command %016h", i + 1, command));
        endcase
      end
-@@ -526,28 +555,36 @@
+@@ -526,28 +556,36 @@
      end
      foreach (readback_records[i])
        readback_value.push_back(-1);
@@ -153,7 +154,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      read_vectors("stim.hex", stimulus_count, StimulusDepth, 0);
      read_vectors("img.hex", image_count, ImageDepth, 1);
      read_vectors("rec.hex", record_word_count, RecordDepth, 2);
-@@ -556,12 +593,14 @@
+@@ -556,12 +594,14 @@
        parse_records();
        place_clears();
      end
@@ -169,7 +170,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        $display("dpfe_tb: %0d commands, %0d line beats, %0d image beats, records %0d window %0d zone %0d readback %0d frame-end",
                 stimulus_count, line_beat_count, image_count, expected_size(Window),
                 expected_size(Zone), expected_size(Readback), expected_size(FrameEnd));
-@@ -569,6 +608,154 @@
+@@ -569,6 +609,154 @@
                 missing_allowed[4:0], midrun_pixel_reset, midrun_af_reset);
        loaded = 1'b1;
      end
@@ -324,7 +325,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    end
  
    // Image port check
-@@ -710,6 +897,8 @@
+@@ -710,6 +898,8 @@
        keep = 32'h0000_FFFF & ~CrossingStatusBits;
      if (masked && kind == Readback && received.header[3:0] == StatusAddress)
        keep = ~CrossingStatusBits;
@@ -333,7 +334,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      if (masked && kind == Readback && received.header[3:0] == DropCountAddress)
        keep = 32'hFFFF_0000;
      if ((expected.first & keep) != (received.first & keep))
-@@ -717,6 +906,17 @@
+@@ -717,6 +907,17 @@
      return expected.second == received.second;
    endfunction
  
@@ -351,7 +352,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    task automatic note_missing(int kind, int index, string reason);
      record_t record;
  
-@@ -725,9 +925,29 @@
+@@ -725,9 +926,29 @@
        fail($sformatf("expected %s record %s (rec.hex line %0d) missing%s", type_name(kind), record_text(record), record.line, reason));
        return;
      end
@@ -381,7 +382,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    // Close the window or zone records of every frame up to a group
    task automatic close_records(int kind, int group, record_t later);
      while (next_expected[kind] < expected_size(kind) && expected_record(kind, next_expected[kind]).group <= group && !finished) begin
-@@ -759,6 +979,8 @@
+@@ -759,6 +980,8 @@
        for (int i = start; i < count && found < 0; i++)
          if (same_record(kind, expected_record(kind, i), received, 1'b1))
            found = i;
@@ -390,7 +391,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        if (found < 0) begin
          fail($sformatf("received %s record %s is not among the %0d remaining expected ones (next expected %s)",
                         type_name(kind), record_text(received), count - start,
-@@ -787,7 +1009,10 @@
+@@ -787,7 +1010,10 @@
      // Zone records follow the frame's last window record, frame-end records its last zone record
      case (kind)
        Window: window_position[found] = received_records;
@@ -402,7 +403,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        FrameEnd: begin
          close_records(Window, expected.group, received);
          close_records(Zone, expected.group, received);
-@@ -1019,6 +1244,134 @@
+@@ -1019,6 +1245,140 @@
      end
    endtask
  
@@ -457,8 +458,8 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +                       readback_records[r].line, readback_value[r], record_text(zone_records[lost]), zone_records[lost].line));
 +        return;
 +      end
-+      set_count += (lost >= 0) ? 1 : 0;
-+      clear_count += (lost < 0) ? 1 : 0;
++      set_count += readback_value[r][ReadbackDropBit] ? 1 : 0;
++      clear_count += readback_value[r][ReadbackDropBit] ? 0 : 1;
 +      previous_line = readback_records[r].line;
 +      previous_request = request_cycles[r];
 +    end
@@ -475,7 +476,9 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +  endtask
 +
 +  // RB_DROP of each STATUS readback against the readback records missing between the last write
-+  // that clears the bit and the STATUS request. A request is dropped when it is made.
++  // that clears the bit and the STATUS request. A request made during a ready gap is dropped
++  // after it has waited, so its drop need not show in a STATUS readback requested fewer than
++  // LateDropCycles cycles after it, and may show after a clear that came in that time.
 +  task automatic check_readback_drops();
 +    longint cleared;
 +    int     lost;
@@ -500,20 +503,24 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +          cleared = readback_drop_clears[c];
 +      lost = -1;
 +      for (int i = 0; i < r && lost < 0; i++)
-+        if (request_cycles[i] > cleared && readback_value[i] < 0)
++        if (request_cycles[i] > cleared - LateDropCycles && readback_value[i] < 0)
 +          lost = i;
 +      if (readback_value[r][ReadbackDropBit] && lost < 0) begin
 +        fail($sformatf("STATUS readback of cycle %0d (rec.hex line %0d) reads %08h with RB_DROP set, but every readback record requested since cycle %0d arrived",
 +                       request_cycles[r], readback_records[r].line, readback_value[r], cleared + 1));
 +        return;
 +      end
++      lost = -1;
++      for (int i = 0; i < r && lost < 0; i++)
++        if (request_cycles[i] > cleared && request_cycles[i] <= request_cycles[r] - LateDropCycles && readback_value[i] < 0)
++          lost = i;
 +      if (!readback_value[r][ReadbackDropBit] && lost >= 0) begin
 +        fail($sformatf("STATUS readback of cycle %0d (rec.hex line %0d) reads %08h with RB_DROP clear, but the %s returned no record",
 +                       request_cycles[r], readback_records[r].line, readback_value[r], request_text(lost)));
 +        return;
 +      end
-+      set_count += (lost >= 0) ? 1 : 0;
-+      clear_count += (lost < 0) ? 1 : 0;
++      set_count += readback_value[r][ReadbackDropBit] ? 1 : 0;
++      clear_count += readback_value[r][ReadbackDropBit] ? 0 : 1;
 +    end
 +
 +    // Count the missing records that no later STATUS readback shows
@@ -537,7 +544,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    task automatic take_word(logic [31:0] word);
      int kind;
  
-@@ -1135,15 +1488,40 @@
+@@ -1135,15 +1495,40 @@
                 drop_bits_checked, drop_bits_unchecked);
      end
  
