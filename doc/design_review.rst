@@ -307,10 +307,13 @@ documents alone. The findings came after the patch was written.
        sees the read pointer move only 7.5 to 15 ns after the rise. No
        grant rule can see the rise sooner.
      - high
-     - The specification's promise on requests 8 cycles apart now leaves out
-       the first 20 ns after ``af_rec_ready`` rises while two requests made
-       during the gap still wait.
-     - none: no case requests readbacks through a short gap. Listed as open.
+     - The pixel side takes ``af_rec_ready`` through a synchronizer, and a
+       waiting request that saw it low through its first 7 cycles is
+       dropped, so requests made during a gap leave the queue before the
+       next request. The readback rule follows the synchronized
+       ``af_rec_ready`` instead of the read pointer.
+     - bench ``readback_train``, ``readback_gaps`` and
+       ``readback_full_gap``
    * - E12
      - "Room is seen again at most 12 ns after ``af_rec_ready`` rises"
        counted the first free word, but a full FIFO needs three for a

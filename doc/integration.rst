@@ -72,13 +72,14 @@ Release 1.3 views
 Release 1.3 (``SWAP``, see the interface specification under *Registers*)
 is a change on release 1.2's routed database, and ``make eco`` writes its
 views in the same form to ``build/eco/flow/views/``. Take release 1.3's
-views for both copies of the block: a sensor module can be mounted the
-other way round on either sensor port, and with ``SWAP`` clear the change's
-netlist behaves exactly as release 1.2's. Outline, pins, pin order, RAM
-places and the clock tree's buffers are those of release 1.2, so the
-placement rules below hold unchanged. Release 1.2's views stay for a top
-that does not need
-``SWAP``, where ``CONTROL[26]`` reads 0 and is ignored.
+views for every copy of the block. A sensor module can be mounted the other
+way round on either sensor port, and release 1.2's netlist keeps the record
+faults that the interface specification lists under *Release 1.2's
+netlist*. With ``SWAP`` clear the change's image path behaves exactly as
+release 1.2's. Outline, pins, pin order, RAM places and the clock tree's
+buffers are those of release 1.2, so the placement rules below hold
+unchanged. Release 1.2's routed database is kept as the start of the
+change, and its views are not handed off.
 
 Release 1.2's views are handed off from run R7, and release 1.3's from run
 E5 (see *Status* in the README).

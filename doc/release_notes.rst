@@ -14,17 +14,26 @@ release 1.2: the reset value of ``CONTROL``, every other register, the
 latency (7 cycles), the throughput (2 photosites per cycle), the ports and
 the clocks are unchanged.
 
-Release 1.3 also mends two faults of release 1.2's record output, which the
-interface specification describes under *Autofocus records*:
+Release 1.3 also mends three faults of release 1.2's record output, which
+the interface specification describes under *Autofocus records*:
 
-* A readback record no longer enters the record FIFO while the autofocus
-  side has stopped taking words, so readback requests made during a ready
-  gap wait or are dropped with ``RB_DROP`` and no longer take the room of
-  the gap's window records. In release 1.2, 16 readbacks 8 cycles apart in
-  a 560 ns gap cost one window record.
+* The pixel side takes ``af_rec_ready`` through a synchronizer. A readback
+  record enters the record FIFO while it sees ``af_rec_ready`` high, or
+  while the FIFO holds at most 2 words, so readback requests made during a
+  ready gap no longer take the room of the gap's window records. In release
+  1.2, 16 readbacks 8 cycles apart in a 560 ns gap cost one window record.
+* A waiting request made during a ready gap is dropped with ``RB_DROP``
+  once its first 7 cycles have shown ``af_rec_ready`` low, so a request made
+  after the rise always finds room. Requests 8 cycles apart are never
+  dropped while ``af_rec_ready`` is high, before, during or after a gap of
+  any length. Release 1.2 dropped a request made just after the rise where
+  the gap's readbacks had filled the FIFO.
 * ``ZONE_OVERRUN`` is no longer set when the last zone record of a drain is
   taken in the cycle of the next accepted ``sen_sof``. Release 1.2 set it,
   though no zone record was lost.
+
+Take release 1.3's views for every copy of the block. Release 1.2's routed
+database stays as the start of the change.
 
 Release 1.3's configuration, ``signoff/dpfe_swap.toml``, gave SIGNOFF PASS
 on the database of run E5. Its status, and the run and commit of every

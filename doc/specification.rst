@@ -214,10 +214,13 @@ Record output
 
 Window records have priority because nothing can hold them back. Zone
 records yield, since their drain is paced by the free space in the FIFO.
-Readback and frame-end records wait until they fit, and in release 1.3 a
-readback record also waits while the read pointer stands still with more
-than 2 words in the FIFO, so that a ready gap does not fill the FIFO with
-readback records. The FIFO is a flop array
+Readback and frame-end records wait until they fit. In release 1.3 a
+readback record also waits while the pixel side sees ``af_rec_ready`` low,
+through a two-flop synchronizer, and the FIFO holds more than 2 words, so
+that a ready gap does not fill the FIFO with readback records. A waiting
+request that saw ``af_rec_ready`` low in each of its first 7 cycles is
+dropped, so that the two-deep queue always has room for the next request
+when ``af_rec_ready`` rises again. The FIFO is a flop array
 of 64 words. The pixel side publishes the number of whole records as a Gray
 count that steps by one per record, so that the autofocus side never sees
 part of a record and never sees several pointer bits change at once. The
@@ -232,7 +235,7 @@ readback records come, and only a zone drain keeps the FIFO full, up to 8
 words short of its depth. With ``af_rec_ready`` low window records keep
 coming, at most one 3-word record every 32 ``pix_clk`` cycles (29.1 ns).
 Sixty-four words hold 21 of them. Readback records that entered before the
-pixel side saw the stop take some of that room, but they come in blanking,
+pixel side saw ``af_rec_ready`` fall take some of that room, but they come in blanking,
 more than 120 cycles before the next phase row's first window record, so a
 ready gap of up to 580 ns loses nothing (interface specification, *Sources
 and priority*).

@@ -358,20 +358,22 @@ made with ``af_rec_ready`` high, with only gap requests between, the bench
 gives it to the later one, provided that request came before the record.
 The case also compares ``RB_DROP`` in every ``STATUS`` readback that
 arrives with the readback records requested since the last write that
-clears the bit. The bit must be set exactly when one of them is missing.
-As the interface specification gives it, a request is dropped in the cycle
-in which it is made, so a ``STATUS`` request 8 cycles later must already
-show the drop. Missing records that no later ``STATUS`` readback can show
-are counted in the log and not judged.
+clears the bit. A request made during a ready gap is dropped after it has
+waited, and the interface specification promises its drop only to a
+``STATUS`` readback requested 10 or more cycles later. The bit must
+therefore be set when a record is missing whose request came at least 10
+cycles before the ``STATUS`` request, and may be set only when a record is
+missing whose request came after the clear less 10 cycles. Missing records
+that no later ``STATUS`` readback can show are counted in the log and not
+judged. With a window of 8 cycles the check failed ``readback_full_gap``
+on the mended RTL (``STATUS readback of cycle 145759 ... reads 00000080
+with RB_DROP clear, but the readback request of cycle 145751 ... returned
+no record``). With RB_DROP never set it fails ``readback_gap``, and with
+the bit always set ``readback_full_gap``, on copies of the RTL changed
+for that purpose alone.
 
 ``+af_period_ns_NAME=P`` runs case ``NAME`` with an ``af_clk`` period of
 ``P`` ns from its own reset, and the other cases of the run at 2.5 ns.
-
-The interface specification, *Configuration packets*, still excepts the
-first 20 ns after ``af_rec_ready`` rises while two requests made during
-the gap wait. ``readback_gaps`` and ``readback_full_gap`` do not take that
-exception. They hold every request made while ``af_rec_ready`` is high to
-its record, so a drop just after the rise fails them.
 
 ``readback_gap`` and ``zone_race`` show the two defects of the record output
 that release 1.3 mends. ``readback_after_gap`` and ``readback_drain`` hold
@@ -380,9 +382,13 @@ while ``af_rec_ready`` is high, right after a gap that filled the FIFO or
 behind a zone drain held back by the 8 free words. ``readback_train``,
 ``readback_gaps`` and ``readback_full_gap`` hold the same promise in
 vertical blanking with no frame, through single gaps of every length, and
-when the rise meets a FIFO full of window records. The record mend fails
-the first two, and release 1.2's record output fails ``readback_gaps``
-right after the rise of every gap from 260 cycles on. The table gives the
+when the rise meets a FIFO full of window records. Release 1.2's record
+output fails ``readback_gaps`` right after the rise of every gap from 260
+cycles on. An earlier form of the mend, which took a read pointer that
+stood still as a stopped autofocus side, failed ``readback_train`` at each
+period (at 2.5 ns ``BENCH FAIL cycle 758: readback request of cycle 719
+(register 2, af_rec_ready high since cycle 0, 719 cycles before it)
+returned no record``) and ``readback_gaps`` from the gap of 15 cycles on. The table gives the
 bench of the patched sources with the record mend left out (``eco/record.patch``
 removed from a clone, ``signoff run signoff/dpfe_swap.toml --only
 design,bench``) and with it (``make eco-bench``).
@@ -397,9 +403,10 @@ design,bench``) and with it (``make eco-bench``).
      - ``BENCH FAIL cycle 74689: expected window record 1800000a 03fb5385
        00000622 (rec.hex line 200) missing``. With window records allowed
        to be missing, the frames lose 0, 2, 7 and 1 window records.
-     - passes. All 124 window records arrive, 56 of the 80 readback
-       requests in the gaps are dropped, and ``RB_DROP`` of 12 ``STATUS``
-       readbacks matches them, 8 set and 4 clear.
+     - passes. All 124 window records arrive, 64 of the 92 readback
+       records are missing, all of requests made in the gaps, and
+       ``RB_DROP`` of 12 ``STATUS`` readbacks matches them, 8 set and 4
+       clear.
    * - ``zone_race``
      - ``BENCH FAIL cycle 457471: STATUS readback (rec.hex line 23201)
        reads 00000020 with ZONE_OVERRUN set, but every zone record listed
@@ -416,12 +423,7 @@ design,bench``) and with it (``make eco-bench``).
    * - ``readback_train``
      - passes at 2.5, 2.48 and 2.51 ns, all 422 readback records, and
        ``RB_DROP`` clear in all 28 ``STATUS`` readbacks
-     - fails at each period. At 2.5 ns: ``BENCH FAIL cycle 758: readback
-       request of cycle 719 (register 2, af_rec_ready high since cycle 0,
-       719 cycles before it) returned no record, expected 34000002
-       00f00140 (rec.hex line 133)``, the request 528 cycles after the
-       first of its train. At 2.48 ns the request of cycle 847, at
-       2.51 ns that of cycle 623.
+     - the same
    * - ``readback_gaps``
      - ``BENCH FAIL cycle 34313: readback request of cycle 34119 (register
        8, af_rec_ready high since cycle 34111, 8 cycles before it) returned
@@ -430,15 +432,16 @@ design,bench``) and with it (``make eco-bench``).
        0 to 9 cycles after the rise, every gap from 260 cycles on, 440 and
        880 included. For 440 and 880 alone it is the request in the cycle
        of the rise.
-     - ``BENCH FAIL cycle 1159: readback request of cycle 1120 (register 6,
-       af_rec_ready high since cycle 1079, 41 cycles before it) returned
-       no record``, in the gap of 15 cycles. With ``readback``, 126 of the
-       127 gaps lose requests made while ``af_rec_ready`` is high, from 0
-       to 318 cycles after the rise.
+     - passes. 6,855 of 13,404 readback records are missing, all of
+       requests made in the gaps, and ``RB_DROP`` of 127 ``STATUS``
+       readbacks matches them, 126 set and 1 clear.
    * - ``readback_full_gap``
      - passes, 128 window records missing and counted, no readback
        record missing
-     - the same
+     - passes. 128 window records missing and counted, 4 of 260 readback
+       records missing, all of requests made before the rise, and
+       ``RB_DROP`` of 18 ``STATUS`` readbacks matches them, 11 set and 7
+       clear.
 
 Note that the first frame of ``readback_gap``, which has the 16 requests and
 the 560 ns gap, loses no window record even without the mend at this
