@@ -79,10 +79,13 @@ which they read and never write, and keep their own databases under
 
    * *New registers*: every register of the patched netlist that the start
      database lacks (``u_packet.pending_swap``, ``u_packet.active_swap``,
-     ``u_afout.u_write.moved_words[1:0]``), made as scan flops (``SDFHx1``).
+     ``u_afout.u_read.read_ready``, ``u_afout.u_write.rb_age``,
+     ``u_afout.u_write.rb_high`` and the two stages of
+     ``u_afout.u_write.u_ready_sync``), made as scan flops (``SDFHx1``).
    * *Changed registers*: the registers whose data input depends on a new
      register other than through the exchange (``u_packet.rb_data[26]``,
-     ``u_afout.u_write.grant_readback``, ``u_afout.u_write.granted``), and
+     ``u_afout.u_write.grant_readback``, ``u_afout.u_write.granted``,
+     ``u_afout.u_write.rb_count`` and ``u_afout.u_write.ev_rb_drop``), and
      those named to ``scripts/eco/cones.py`` with ``--changed`` because the
      patch changes their cone without a new register
      (``u_stats.ev_zone_overrun``). The fan-in cone of each new or changed
@@ -92,7 +95,10 @@ which they read and never write, and keep their own databases under
    * *Select*: the cone of the kept net ``beat_swap``, copied the same way.
      The patched synthesis copies part of the select logic into some
      stage-1 cones, so the kept net reaches only some of the 40 stage-1
-     registers. The multiplexers below serve all 40.
+     registers, and a new register may feed such copied logic directly.
+     The multiplexers below serve all 40. The script accepts a load of a
+     new register that it does not copy only where every register that
+     the load reaches is a stage-1 register.
    * *Exchange multiplexers*: one ``AO22x1`` at the data input of each of
      the 40 stage-1 registers (``u_gain.sample[L][b]``), which takes the
      register's own data when the select is 0 and the data of lane ``L^1``,
