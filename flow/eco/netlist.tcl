@@ -75,6 +75,17 @@ proc cone_net {token} {
         error "eco: port $first has no net"
       }
       set net [$bterm getNet]
+      # Take an input port through its input buffer, as the start cells do, since sign-off
+      # allows no logic on a port net
+      if {[$bterm getIoType] eq "INPUT"} {
+        set loads [load_iterms $net]
+        set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+        if {$buffer eq "NULL" || ![string match {BUF*} [[$buffer getMaster] getName]]} {
+          error "eco: input port $first reaches [llength $loads] loads, not one input buffer"
+        }
+        set net [[lindex [output_iterms $buffer] 0] getNet]
+        puts "eco: input port $first taken from its buffer [$buffer getName]"
+      }
     }
     pin {
       set iterm [[start_inst $first] findITerm $second]
