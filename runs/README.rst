@@ -100,6 +100,39 @@ file named in the last column.
      - R2's
      - R2's
      - ``c1_closure_trials.rst``
+   * - E8
+     - build of E4 and E6, change stages of ``d439f97`` from the netlist on
+     - change to views; signoff on ``dpfe_swap`` with ``--record``
+     - +13.4 at SS (signoff, extracted)
+     - 0
+     - +1.7 ps at FF (signoff)
+     - 0
+     - 0 router markers, the listed trunk fault routed again, 0 clock-layer pieces; SIGNOFF PASS (29 passed); 20 of 20 own checks passed
+     - 291 added, 28 removed against R7
+     - 14,322 um2 (signoff)
+     - ``e6_readback_mend.rst``
+   * - E7
+     - fresh build of ``76c9472`` (repeats R7), moved to ``b265ef1`` before the change; one ``make signoff``
+     - release 1.2 and the change to views; signoff on both with ``--record``, own checks
+     - +13.6 at SS after extraction
+     - 0
+     - +2.1 ps at FF (release 1.2's end point)
+     - 0
+     - 0 router markers, the listed trunk fault routed again; ``dpfe`` SIGNOFF PASS (28 passed); ``dpfe_swap`` SIGNOFF FAIL, ``electrical`` (``af_rec_ready`` port without its buffer)
+     - 295 added, 28 removed against R7
+     - 14,322.7 um2
+     - ``e6_readback_mend.rst``
+   * - E6
+     - build of E4, change stages of ``65db262``
+     - change to views; signoff on ``dpfe_swap`` killed for memory after 13 checks passed
+     - +13.6 at SS after extraction
+     - 0
+     - +2.1 ps at FF (release 1.2's end point)
+     - 0
+     - 0 router markers, the listed trunk fault routed again
+     - 295 added, 28 removed against R7
+     - not recorded
+     - ``e6_readback_mend.rst``
    * - E5
      - build of E4, change stages of ``138bd08`` from the netlist on
      - change to views; signoff on ``dpfe_swap`` with ``--record``

@@ -90,3 +90,97 @@ between change no input of release 1.2's stages (they change ``eco/``,
 so release 1.2's stages ran the committed flow of ``76c9472`` and
 ``b265ef1`` alike, and every later stage, the change included, ran
 ``b265ef1``.
+
+Release 1.2's stages ended at 05:04 (2 h 42 min of running, the pause left
+out) and repeated R7: 106 nets routed again and 53 buffers in its change
+stage, +13.6 ps setup at SS, +33.7 ps and +2.1 ps hold at SS and FF, and
+``runs/signoff.csv``'s rows of ``dpfe`` written again with the same
+values. The change stages took 55.9 min on 8 threads and made the same
+change as E6 (295 cells added, 28 removed, 0 router markers, the listed
+fault routed again, +13.6 ps and +2.1 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of E7
+     - Result
+   * - ``signoff run signoff/dpfe.toml --record``
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run signoff/dpfe_swap.toml --record``
+     - SIGNOFF FAIL, 28 passed, ``electrical`` failed
+   * - the project's own checks
+     - all 37 passed (17 of release 1.2, 20 of the change on its database), "signoff: 1 of 39 parts failed"
+
+The one failure::
+
+   FAIL  electrical   12 of 13 items passed, 1094 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: af_rec_ready
+
+The netlist stage had joined the copied cone of ``read_ready`` to the
+``af_rec_ready`` port net itself, where every start cell takes the port
+through its input buffer. E6's sign-off had been killed before its
+``electrical`` check. ``d439f97`` takes an input port leaf from the port's
+one input buffer and stops if the port has another load. The cones of the
+change take ``af_rec_ready`` and ``scan_mode`` that way.
+
+E8: the change stages of the fix
+================================
+
+E8 ran the change stages of ``d439f97`` from the netlist stage on, in the
+build of E4 and E6 (release 1.2 at ``58360af``, with the same content as
+E7's), on 8 threads, while E7's own checks were stopped by ``SIGSTOP`` for
+its route. The repairs now read -0.1 ps at SS and -11.1 ps at FF of hold
+before the route, on new scan links, and the repairs added 4 cells fewer
+than in E6.
+
+::
+
+   eco: input port scan_mode taken from its buffer _099534_
+   eco: input port af_rec_ready taken from its buffer input7145
+   eco: 291 cells added, 0 resized, 0 moved, 28 removed since the start
+   flow: detailed routing of the change left 0 markers
+   flow: 1 listed faults routed again, 0 markers left
+   flow: 13_final slow corner setup WNS 13.4 ps, TNS 0.0 ps, hold WNS 19.6 ps
+   flow: 13_final fast corner setup WNS 311.8 ps, TNS 0.0 ps, hold WNS 1.7 ps
+   SIGNOFF PASS dpfe_swap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen table of ``b265ef1`` matched E8's database (``make
+eco-frozen-check``), since the fix removes and moves no further start cell.
+``signoff run signoff/dpfe_swap.toml -j 10 --record`` passed 29 checks,
+among them ``electrical`` 13 of 13, ``slack`` 36 of 36, ``crossings`` 6 of 6,
+``equiv``, ``rtl``, ``gatesim``, ``mutants``, ``frozen``, ``goals`` (291 cells
+added, at most 300) and ``drc`` on the default draw. All 20 of the change's
+own checks passed on E8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E5
+     - E8
+   * - cells added
+     - 238
+     - 291
+   * - start cells removed
+     - 17
+     - 28
+   * - setup at SS (signoff)
+     - +13.5 ps
+     - +13.4 ps
+   * - hold at FF (signoff)
+     - +2.1 ps
+     - +1.7 ps
+   * - power, workload (estimate)
+     - 81.825 mW
+     - 81.845 mW
+   * - drop (VDD)
+     - 2.01%
+     - 2.01%
+   * - change stages on 8 threads
+     - 58.2 min
+     - 49.6 min
+
+Not run: a second whole ``make signoff`` with the fix, ``signoff --release``
+on ``dpfe_swap``, and DRC seed draws on the change's GDS. The worst hold of E8 at
+FF (+1.7 ps) is 0.4 ps below release 1.2's worst end point; which path it
+is was not read.

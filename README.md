@@ -17,57 +17,61 @@ M8 and M9 supply mesh in blue and grey.
 
 ## Status
 
-**Release 1.3: `dpfe_swap` gave SIGNOFF PASS in run E5; the release run was made in parts.** Release 1.3 adds `CONTROL[26]`
+**Release 1.3: `dpfe_swap` gave SIGNOFF PASS in run E8; the release run E7 failed one check, mended in E8 by a rerun of the change stages.** Release 1.3 adds `CONTROL[26]`
 (`SWAP`, left and right exchanged, in the interface specification under
-*Registers*) and mends two faults of release 1.2's record output: readback
-records that took the room of a ready gap's window records, and a false
-`ZONE_OVERRUN` when a drain's last zone record is taken in the cycle of the
-next accepted `sen_sof` (interface specification, *Autofocus records*). Both
-are one functional change on release 1.2's routed database (`doc/eco.rst`).
-The RTL, model, vector and testbench changes are the patches in `eco/`
-(`rtl.patch` for `SWAP`, `record.patch` for the mends), which `make eco-src`
-applies to a copy under `build/eco/src`; the committed RTL, constraints,
-testbench and RAM models are release 1.2's. `make eco` makes the change
-from release 1.2's final database to its own GDS and views in
-`build/eco/flow`.
+*Registers*) and mends three faults of release 1.2's record output:
+readback records that took the room of a ready gap's window records, a
+readback request dropped right after `af_rec_ready` rose where the gap's
+requests had filled the queue, and a false `ZONE_OVERRUN` when a drain's
+last zone record is taken in the cycle of the next accepted `sen_sof`
+(interface specification, *Autofocus records*). The pixel side now takes
+`af_rec_ready` through a synchronizer: a readback record enters the FIFO
+while it is seen high or while the FIFO holds at most 2 words, and a
+waiting request that saw it low through its first 7 cycles is dropped with
+`RB_DROP`, so requests 8 cycles apart are never dropped while
+`af_rec_ready` is high. All of this is one functional change on release
+1.2's routed database (`doc/eco.rst`). The RTL, model, vector and testbench
+changes are the patches in `eco/` (`rtl.patch` for `SWAP`, `record.patch`
+for the mends), which `make eco-src` applies to a copy under
+`build/eco/src`; the committed RTL, constraints, testbench and RAM models
+are release 1.2's. `make eco` makes the change from release 1.2's final
+database to its own GDS and views in `build/eco/flow`. Take release 1.3's
+views for every copy of the block; release 1.2's database is the start of
+the change.
 
-The latest build, runs E4 and E5 (`runs/e4_record_mends.rst`), built release
-1.2 at `58360af` in a clean clone under `/var/cache` on 8 threads, then ran
-the change stages on it: E4 with those of `d94213f`, and E5, in the same
-build, with those of `138bd08`, which mend what E4's sign-off found. The
-figures below are E5's, on the configuration of `4a7d90b`:
+Run E7 (`runs/e6_readback_mend.rst`) is one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone with an empty build under
+`/var/cache`, on 8 threads. It started at `76c9472` and was fast-forwarded
+to `b265ef1` during release 1.2's clock route; the commits between change
+no input of release 1.2's stages, and the change and every sign-off step ran
+`b265ef1`. It was paused for 45 minutes by `SIGSTOP` in its global route
+while the change stages of E6 routed beside it. Each row below names
+the run of its figure:
 
 ![Layout of the change](runs/layout_swap.png)
 
 The new cells are outlined in cyan.
 
-| Target of 1.3 | Goal | E5 |
+| Target of 1.3 | Goal | Measured |
 |---|---|---|
-| Start cells moved | none | 0 moved, 0 resized, 17 removed (listed in `signoff/dpfe_swap.frozen.toml`) |
-| Cells added (`cells_added` goal of `signoff/dpfe_swap.toml`) | at most 300 | 238 |
-| Change stages, start database to views (`make eco-time-check`) | within 90 min on 8 threads | 58.2 min |
-| Setup and hold, both modes, every corner | positive | signoff `slack` passed 36 of 36 items; flow extraction +13.5 ps setup at SS, +2.1 ps hold at FF (release 1.2's end points) |
-| Skew and insertion per clock | within 80 and 350 ps | `make eco-check-clocks` passed: `pix_clk` 68.0 / 321.8 ps, `af_clk` 19.8 / 153.8 ps at SS |
-| SLVT share | within 28% | 3.0% (`make eco-check-vt`) |
-| Drop | within 3% | 2.01% (signoff `ir`, an estimate with the RAMs' typical-only views) |
-| DRC and LVS | pass | both passed (DRC on the default draw only) |
-| Rule check on the routed database | 0, 0, 0 | 0 clock-layer pieces, 0 padding, 0 reserved-track violations (`make eco-rules-check`) |
-| SIGNOFF PASS for `dpfe_swap` | pass | SIGNOFF PASS, 29 passed (`--record`; `--release` not run) |
-| Release 1.2 stays as signed off | `signoff/dpfe.toml --release` passes on the same build | SIGNOFF PASS, 29 passed, the record's 18 figures equal (release 1.2 part of the E4 and E5 build, `58360af`) |
+| Start cells moved | none | 0 moved, 0 resized, 28 removed (listed in `signoff/dpfe_swap.frozen.toml`) (E8) |
+| Cells added (`cells_added` goal of `signoff/dpfe_swap.toml`) | at most 300 | 291 (E8) |
+| Change stages, start database to views (`make eco-time-check`) | within 90 min on 8 threads | 49.6 min (E8); 55.9 min in E7 |
+| Setup and hold, both modes, every corner | positive | signoff `slack` passed 36 of 36 items (E8): +13.4 ps setup at SS, +1.7 ps hold at FF |
+| Skew and insertion per clock | within 80 and 350 ps | `make eco-check-clocks` passed (E8): `pix_clk` 68.5 / 321.7 ps, `af_clk` 19.8 / 153.8 ps at SS |
+| SLVT share | within 28% | 3.0% (`make eco-check-vt`, E8) |
+| Drop | within 3% | 2.01% VDD, 1.64% VSS (signoff `ir`, E8; an estimate with the RAMs' typical-only views) |
+| DRC and LVS | pass | both passed in E8 (DRC on the default draw, 113 of 561 windows, only) |
+| Rule check on the routed database | 0, 0, 0 | 0 clock-layer pieces, 0 padding, 0 reserved-track violations (`make eco-rules-check`, E8) |
+| SIGNOFF PASS for `dpfe_swap` | pass | E8: SIGNOFF PASS, 29 passed (`--record`). E7: SIGNOFF FAIL, `electrical` only |
+| Release 1.2 stays as signed off | `signoff/dpfe.toml` passes on the same build | E7: SIGNOFF PASS, 28 passed, with `--record`, whose rows equal R7's; all 17 of release 1.2's own checks passed |
 
-`signoff run signoff/dpfe_swap.toml --record` on E5's database gave SIGNOFF
-PASS with 29 checks passed, among them equiv, rtl, gatesim, frozen,
-goals (238 cells added against at most 300), slack 36 of 36, electrical,
-parasitics, power (81.8 mW, an estimate), ir, routing, drc on the default
-draw and lvs, and wrote release 1.3's rows of `runs/signoff.csv`. All 20 of
-the change's own checks passed on E5's databases, and release 1.2's 17 on
-the same build. `signoff/pending` is empty. The bench of the patched
-sources, with the record-output cases, passes (`make eco-bench`), and
-release 1.2's cases come out of the patched generator byte for byte
-(`make eco-same`). `.ci/run` in a clean clone of `4a7d90b` passed 6 of 6
-steps in about 13 minutes, beside the sign-off run.
+E8 ran the change stages of `d439f97` from the netlist stage on, on the release 1.2 build that E4 made at `58360af` and E6 used, which has the same content as E7's, and then `signoff run signoff/dpfe_swap.toml --record` and the change's 20 own checks, all of which passed. E7's own checks of release 1.2 passed (17 of 17). `runs/signoff.csv` holds E7's rows of `dpfe` and E8's of `dpfe_swap`. `signoff/pending` is empty. The bench of the patched sources passes with the readback cases (`make eco-bench`), release 1.2's cases come out of the patched generator byte for byte (`make eco-same`), and `.ci/run` in a clean clone of `b265ef1` with an empty HOME passed 6 of 6 steps in 804 s. Scripts and patches of earlier layouts of the change that this layout no longer needs: none; the listed trunk fault of `eco/route_faults.txt` was routed again in E6, E7 and E8.
 
-**Signed off (release 1.2).** Release 1.2 is the block as run R7 built it:
+**Signed off (release 1.2).** Run E7 built release 1.2 again from an empty
+build and repeated R7: `signoff run signoff/dpfe.toml --record` gave
+SIGNOFF PASS (28 passed) with the same figures, and all 17 of its own checks
+passed. Release 1.2 is the block as run R7 built it:
 one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
 `b7c1cdc`, on 8 threads with its build under `/var/cache`, stopped once
 after global route and resumed at the route stage with `a33cf77` (setup
@@ -163,28 +167,36 @@ Closed:
   four-state reset simulation and the abstract check, each with its bad
   input rejected, and the rule check's planted violations found.
 
-Open for release 1.3 (details in `runs/e4_record_mends.rst`):
-- The release build ran in parts, not as one `make signoff`: release 1.2's
-  part at `58360af`, the change of E4 at `d94213f` (its route killed once for
-  memory and run again), and E5's change stages from the netlist on at
-  `138bd08` in the same build. A whole `make signoff` of one commit was not
-  made, nor `signoff --release` on `dpfe_swap` or DRC seed draws on the
-  change's GDS.
+Open for release 1.3 (details in `runs/e6_readback_mend.rst`):
+- The release run E7, one `make signoff` in a clean clone, failed one
+  check: signoff's `electrical` on `dpfe_swap` (`af_rec_ready` met the new
+  cone's logic without its input buffer). The fix (`d439f97`) was run as
+  E8, the change stages from the netlist on and signoff on `dpfe_swap`,
+  on a release 1.2 build of the same content (E4's, at `58360af`), not as
+  a second whole `make signoff`. E7 was also paused for 45 minutes and
+  fast-forwarded during release 1.2's stages (see the record).
+  `signoff --release` on `dpfe_swap` and DRC seed draws on the change's GDS
+  were not run.
 - The route holds the trunk nets as special wires, so the router does not
-  judge corner spacing against them. The one fault that this left in E3 and
-  E4 is listed in `eco/route_faults.txt`, and the route stage routes its
-  other net again. A new fault of this kind would show only at sign-off;
-  `drt::check_drc` took 8 minutes and 43 GB over the die and reports false
-  two-net markers at its tile edges, so the stage does not run it.
-- The repairs before the route estimate the change's nets from placement:
-  in E4 the high select's slew (326.5 ps against 320) and in E3 the low
-  select's were underestimated, and one scan link into
-  `u_gain.cfg_local[67]` read -5.0 ps of hold at FF before the route.
-- Readback requests 8 cycles apart that run through a short ready gap can
-  lose one request in the first 20 ns after `af_rec_ready` rises (review
-  finding E11). The specification says so; no bench case covers it.
-- The copied cones of the record mends repeat logic that release 1.2's
-  netlist already holds (187 cone cells in all).
+  judge corner spacing against them. The one fault that this leaves, in
+  every run of the change so far, is listed in `eco/route_faults.txt`, and
+  the route stage routes its other net again. A new fault of this kind
+  would show only at sign-off; `drt::check_drc` took 8 minutes and 43 GB
+  over the die and reports false two-net markers at its tile edges, so the
+  stage does not run it.
+- The repairs before the route estimate the change's nets from placement.
+  In E6 they read up to -16.5 ps of hold at FF on new scan links before
+  the route and saw nothing to repair; after the route the links had
+  +2.8 ps and more. In E4 the high select's slew and in E3 the low
+  select's were underestimated.
+- The copied cones of the change repeat logic that release 1.2's netlist
+  already holds (231 cone cells in all), and the change adds 291 of the
+  300 cells that its goal allows.
+- The bench's `RB_DROP` check judges a missing readback record only in
+  `STATUS` readbacks requested 10 or more cycles after its request, and
+  `readback_full_gap` meets each lead before the rise at only 2 of 16
+  `af_clk` phases. The probe of `dpfe_afout` over 5,580 trains that
+  preceded the bench cases is not committed.
 
 Open for release 1.2:
 - DRC: signoff's draw covers 113 of the die's 561 windows; the share that
@@ -265,7 +277,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make rules-check ODB=...` | the manufacturability rule check on a routed database |
 | `make views` | everything to the final database, GDS, LEF, Liberty at three corners, netlist, SPEF and SDC |
 | `make check-lef` | the abstract against the die, the reserved tracks, the supply straps and the pin edges |
-| `make signoff` | a whole rebuild from a clean checkout, release 1.3's change on it, the `signoff` command on both designs and the project's own checks on both (R7: about 7 h 30 min of running on 8 threads over three parts, some stages run twice, 37 GB at its peak; R4's first pass 3 h 26 min on another machine) |
+| `make signoff` | a whole rebuild from a clean checkout, release 1.3's change on it, the `signoff` command on both designs and the project's own checks on both (E7: release 1.2's stages 2 h 42 min, the change's 55.9 min, the two sign-off runs about 50 min, on 8 threads, 37 GB at its peak; R4's first pass 3 h 26 min on another machine) |
 | `make picture` | the layout picture from the final GDS |
 | `$PYTHON_EXE scripts/drc_windows.py --gds build/flow/13_final.gds DIR...` | counts the DRC windows that signoff output folders (default draw and `--seed` draws) covered together |
 | `make eco-src`, `make eco-synth` | the patched copy of the sources under `build/eco/src`, and its synthesis with release 1.2's settings |
