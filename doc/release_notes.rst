@@ -36,7 +36,7 @@ Take release 1.3's views for every copy of the block. Release 1.2's routed
 database stays as the start of the change.
 
 Release 1.3's configuration, ``signoff/dpfe_swap.toml``, gave SIGNOFF PASS
-on the database of run E5. Its status, and the run and commit of every
+on the database of run E8. Its status, and the run and commit of every
 figure, are in the README.
 
 What changed
@@ -44,14 +44,19 @@ What changed
 
 * The change is made on release 1.2's routed database, by a chain of
   scripted stages (``make eco``, ``doc/eco.rst``): synthesis of the patched
-  RTL with release 1.2's settings, the cones of the four new registers and
-  of the four changed ones copied from it, 40 exchange multiplexers at the
+  RTL with release 1.2's settings, the cones of the new registers (13 flops) and
+  of the seven changed ones copied from it, 40 exchange multiplexers at the
   stage-1 register inputs, the dead cells removed, the new cells placed in
-  free sites with every start cell in place, the four new scan flops on
-  free-running ``pix_clk`` leaves and in the shortest ``pix_clk`` chains,
+  free sites with every start cell in place, the new scan flops on
+  free-running leaves and in the shortest chains of their own clock (12 on
+  ``pix_clk`` and ``read_ready`` on ``af_clk``), cone inputs taken from the
+  input ports' buffers,
   repair on extracted wires, an incremental route with a second pass where
   the router's checker finds a fault beside a trunk wire, fill and release
   1.2's own final, stream and view stages.
+* The bench of the patched sources adds the readback cases
+  ``readback_train``, ``readback_gaps`` and ``readback_full_gap``
+  (``doc/verification.rst``).
 * Release 1.2's RTL, constraints, testbench and RAM models are unchanged
   and locked; the changes to them are the patches in ``eco/``, applied to a
   copy under ``build/eco/src``. ``make`` still rebuilds release 1.2's
