@@ -127,8 +127,9 @@ E8: the change stages of the fix
 ================================
 
 E8 ran the change stages of ``d439f97`` from the netlist stage on, in the
-build of E4 and E6 (release 1.2 at ``58360af``, with the same content as
-E7's), on 8 threads, while E7's own checks were stopped by ``SIGSTOP`` for
+build of E4 and E6 (release 1.2 at ``58360af``, which repeated R7's flow
+figures as E7's did; the two databases were not compared byte for byte),
+on 8 threads, while E7's own checks were stopped by ``SIGSTOP`` for
 its route. The repairs now read -0.1 ps at SS and -11.1 ps at FF of hold
 before the route, on new scan links, and the repairs added 4 cells fewer
 than in E6.

@@ -46,7 +46,8 @@ to `b265ef1` during release 1.2's clock route; the commits between change
 no input of release 1.2's stages, and the change and every sign-off step ran
 `b265ef1`. It was paused for 45 minutes by `SIGSTOP` in its global route
 while the change stages of E6 routed beside it. Each row below names
-the run of its figure:
+the run of its figure; E8's figures come from the change stages of
+`d439f97`, E7's from `b265ef1`:
 
 ![Layout of the change](runs/layout_swap.png)
 
@@ -64,9 +65,9 @@ The new cells are outlined in cyan.
 | DRC and LVS | pass | both passed in E8 (DRC on the default draw, 113 of 561 windows, only) |
 | Rule check on the routed database | 0, 0, 0 | 0 clock-layer pieces, 0 padding, 0 reserved-track violations (`make eco-rules-check`, E8) |
 | SIGNOFF PASS for `dpfe_swap` | pass | E8: SIGNOFF PASS, 29 passed (`--record`). E7: SIGNOFF FAIL, `electrical` only |
-| Release 1.2 stays as signed off | `signoff/dpfe.toml` passes on the same build | E7: SIGNOFF PASS, 28 passed, with `--record`, whose rows equal R7's; all 17 of release 1.2's own checks passed |
+| Release 1.2 stays as signed off | `signoff/dpfe.toml --release` passes on the same build | not run with `--release` in E7; `signoff run signoff/dpfe.toml --record` gave SIGNOFF PASS, 28 passed, with rows equal to R7's, and all 17 of release 1.2's own checks passed (E7, `b265ef1`) |
 
-E8 ran the change stages of `d439f97` from the netlist stage on, on the release 1.2 build that E4 made at `58360af` and E6 used, which has the same content as E7's, and then `signoff run signoff/dpfe_swap.toml --record` and the change's 20 own checks, all of which passed. E7's own checks of release 1.2 passed (17 of 17). `runs/signoff.csv` holds E7's rows of `dpfe` and E8's of `dpfe_swap`. `signoff/pending` is empty. The bench of the patched sources passes with the readback cases (`make eco-bench`), release 1.2's cases come out of the patched generator byte for byte (`make eco-same`), and `.ci/run` in a clean clone of `b265ef1` with an empty HOME passed 6 of 6 steps in 804 s. Scripts and patches of earlier layouts of the change that this layout no longer needs: none; the listed trunk fault of `eco/route_faults.txt` was routed again in E6, E7 and E8.
+E8 ran the change stages of `d439f97` from the netlist stage on, on the release 1.2 build that E4 made at `58360af` and E6 used, which repeated R7 as E7's did (the same flow figures; the databases were not compared byte for byte), and then `signoff run signoff/dpfe_swap.toml --record` and the change's 20 own checks, all of which passed. E7's own checks of release 1.2 passed (17 of 17). `runs/signoff.csv` holds E7's rows of `dpfe` and E8's of `dpfe_swap`. `signoff/pending` is empty. The bench of the patched sources passes with the readback cases (`make eco-bench`), release 1.2's cases come out of the patched generator byte for byte (`make eco-same`), and `.ci/run` in a clean clone with an empty HOME passed 6 of 6 steps at `b265ef1` (804 s) and at `2e536db` (553 s). Scripts and patches of earlier layouts of the change that this layout no longer needs: none; the listed trunk fault of `eco/route_faults.txt` was routed again in E6, E7 and E8.
 
 **Signed off (release 1.2).** Run E7 built release 1.2 again from an empty
 build and repeated R7: `signoff run signoff/dpfe.toml --record` gave
@@ -172,7 +173,7 @@ Open for release 1.3 (details in `runs/e6_readback_mend.rst`):
   check: signoff's `electrical` on `dpfe_swap` (`af_rec_ready` met the new
   cone's logic without its input buffer). The fix (`d439f97`) was run as
   E8, the change stages from the netlist on and signoff on `dpfe_swap`,
-  on a release 1.2 build of the same content (E4's, at `58360af`), not as
+  on another release 1.2 build that repeated R7 (E4's, at `58360af`), not as
   a second whole `make signoff`. E7 was also paused for 45 minutes and
   fast-forwarded during release 1.2's stages (see the record).
   `signoff --release` on `dpfe_swap` and DRC seed draws on the change's GDS
@@ -187,7 +188,8 @@ Open for release 1.3 (details in `runs/e6_readback_mend.rst`):
 - The repairs before the route estimate the change's nets from placement.
   In E6 they read up to -16.5 ps of hold at FF on new scan links before
   the route and saw nothing to repair; after the route the links had
-  +2.8 ps and more. In E4 the high select's slew and in E3 the low
+  +2.8 ps and more (a shift-mode timing run of E6 that is not committed;
+  signoff's `slack` passed both modes on E8). In E4 the high select's slew and in E3 the low
   select's were underestimated.
 - The copied cones of the change repeat logic that release 1.2's netlist
   already holds (231 cone cells in all), and the change adds 291 of the
