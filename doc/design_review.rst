@@ -311,9 +311,11 @@ documents alone. The findings came after the patch was written.
        waiting request that saw it low through its first 7 cycles is
        dropped, so requests made during a gap leave the queue before the
        next request. The readback rule follows the synchronized
-       ``af_rec_ready`` instead of the read pointer.
-     - bench ``readback_train``, ``readback_gaps`` and
-       ``readback_full_gap``
+       ``af_rec_ready`` instead of the read pointer. A request that saw
+       ``af_rec_ready`` high enters the FIFO whether or not the pixel side
+       still sees it high, so that it never waits through a gap.
+     - bench ``readback_train``, ``readback_gaps``,
+       ``readback_full_gap`` and ``readback_band_end``
    * - E12
      - "Room is seen again at most 12 ns after ``af_rec_ready`` rises"
        counted the first free word, but a full FIFO needs three for a

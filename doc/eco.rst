@@ -48,8 +48,8 @@ only with fuzz or an offset stops the copy.
     ``af_clk`` for the pixel side.
   * ``dpfe_afout_write``: ``read_ready`` through a two-flop synchronizer
     (``u_ready_sync``) gives ``ready_seen``. A readback record is granted
-    while ``ready_seen`` is high or the FIFO holds at most two words
-    (``used <= 2``). Each of the two request slots keeps an age (``rb_age``,
+    while ``ready_seen`` is high, while the first slot's ``rb_high`` is set,
+    or while the FIFO holds at most two words (``used <= 2``). Each of the two request slots keeps an age (``rb_age``,
     saturating at 6) and whether ``ready_seen`` was high since its push
     (``rb_high``), and both move with the queue. A request whose age has
     reached 6 with ``rb_high`` clear was made during a ready gap. It is

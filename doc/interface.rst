@@ -754,7 +754,8 @@ The pixel side registers ``af_rec_ready`` on ``af_clk`` and takes it through
 a two-flop synchronizer, so it sees a change up to one ``af_clk`` cycle and
 two ``pix_clk`` cycles late (5 ``pix_clk`` cycles at the rated frequencies).
 A readback record enters the FIFO while the pixel side sees
-``af_rec_ready`` high, or while the FIFO holds at most 2 words. Otherwise the
+``af_rec_ready`` high, when its request has seen it high in its first 7
+cycles (below), or while the FIFO holds at most 2 words. Otherwise the
 request waits, and so do the frame-end and zone records behind it.
 
 A waiting request that has seen ``af_rec_ready`` low in each of its first 7
@@ -763,8 +764,12 @@ gap, and it is then dropped with ``RB_DROP``. A ``STATUS`` readback
 requested 10 or more cycles after such a request shows the drop. The later
 of two such requests goes first, and the earlier one in the next cycle
 without a new request or a grant. A request made while ``af_rec_ready`` is high sees it
-high within those 7 cycles, so it waits until it enters the FIFO. A request
-that finds two requests waiting is dropped with ``RB_DROP`` at once.
+high within those 7 cycles. So does a request made in the cycles after
+``af_rec_ready`` falls, before the pixel side sees the fall. Such a request
+enters the FIFO at the arbiter's next grant, whether or not the pixel side
+still sees ``af_rec_ready`` high: it waits only for a window record and
+the request ahead of it, and never through a ready gap. A request that finds two requests waiting is
+dropped with ``RB_DROP`` at once.
 
 Requests made during a ready gap therefore leave the queue before the next
 request 8 cycles later, unless they enter the FIFO. A request made after
@@ -776,9 +781,9 @@ gap of any length.
 
 While ``af_rec_ready`` is low, window records fill the FIFO. The readback
 records in it are those that entered before the pixel side saw
-``af_rec_ready`` fall, and at most two that entered while the FIFO held at
-most 2 words. Frame-end and zone records come only after their frame's
-window records. Without readback records the FIFO takes 21 window records,
+``af_rec_ready`` fall, at most two whose requests waited then, and at most
+two that entered while the FIFO held at most 2 words. Frame-end and zone
+records come only after their frame's window records. Without readback records the FIFO takes 21 window records,
 which cover 21 window periods less the crossing delay (about 600 ns).
 Readback requests come only in blanking, and a phase row makes its first
 window record more than 120 cycles after its first beat, so readback

@@ -18,13 +18,15 @@ Release 1.3 also mends three faults of release 1.2's record output, which
 the interface specification describes under *Autofocus records*:
 
 * The pixel side takes ``af_rec_ready`` through a synchronizer. A readback
-  record enters the record FIFO while it sees ``af_rec_ready`` high, or
-  while the FIFO holds at most 2 words, so readback requests made during a
-  ready gap no longer take the room of the gap's window records. In release
+  record enters the record FIFO while it sees ``af_rec_ready`` high, when
+  its request saw it high, or while the FIFO holds at most 2 words, so
+  readback requests made during a ready gap no longer take the room of the
+  gap's window records. In release
   1.2, 16 readbacks 8 cycles apart in a 560 ns gap cost one window record.
 * A waiting request made during a ready gap is dropped with ``RB_DROP``
-  once its first 7 cycles have shown ``af_rec_ready`` low, so a request made
-  after the rise always finds room. Requests 8 cycles apart are never
+  once its first 7 cycles have shown ``af_rec_ready`` low, and a request
+  that saw it high never waits through a gap, so a request made after the
+  rise always finds room. Requests 8 cycles apart are never
   dropped while ``af_rec_ready`` is high, before, during or after a gap of
   any length. Release 1.2 dropped a request made just after the rise where
   the gap's readbacks had filled the FIFO.
@@ -55,7 +57,8 @@ What changed
   the router's checker finds a fault beside a trunk wire, fill and release
   1.2's own final, stream and view stages.
 * The bench of the patched sources adds the readback cases
-  ``readback_train``, ``readback_gaps`` and ``readback_full_gap``
+  ``readback_train``, ``readback_gaps``, ``readback_full_gap`` and
+  ``readback_band_end``
   (``doc/verification.rst``).
 * Release 1.2's RTL, constraints, testbench and RAM models are unchanged
   and locked; the changes to them are the patches in ``eco/``, applied to a

@@ -320,6 +320,19 @@ that the exchange shows in the image as well as in the records.
        and only the first request of each blanking may lose its record
        (``window,gap-readback``).
      -
+   * - ``ready_gap``
+     - ``readback_band_end``
+     - six 512 by 256 frames, window records on, zone records off. In the
+       horizontal blanking after the last row of bands 1 to 15, 14
+       requests come 8 cycles apart from the 7th cycle after the row's
+       last beat, while the row's last two window records enter the FIFO,
+       about 23 and 55 cycles after that beat. ``af_rec_ready`` falls 18
+       to 26 cycles and rises 48 to 56 cycles after it, so that the fall
+       steps across the first window record and the rise across the
+       second. The 90 gaps take all 81 pairs of fall and rise, 9 of them
+       twice. No window record may be missing, and only records of
+       requests made in the gaps (``gap-readback``).
+     -
 
 A case may lose records of the types that ``+missing_NAME=TYPES`` names
 for case ``NAME``, a comma list of ``window``, ``zone``, ``readback``,
@@ -382,7 +395,9 @@ while ``af_rec_ready`` is high, right after a gap that filled the FIFO or
 behind a zone drain held back by the 8 free words. ``readback_train``,
 ``readback_gaps`` and ``readback_full_gap`` hold the same promise in
 vertical blanking with no frame, through single gaps of every length, and
-when the rise meets a FIFO full of window records. Release 1.2's record
+when the rise meets a FIFO full of window records. ``readback_band_end``
+holds it where a window record holds the arbiter at the fall and another
+at the rise. Release 1.2's record
 output fails ``readback_gaps`` right after the rise of every gap from 260
 cycles on. An earlier form of the mend, which took a read pointer that
 stood still as a stopped autofocus side, failed ``readback_train`` at each
@@ -443,6 +458,48 @@ design,bench``) and with it (``make eco-bench``).
        ``RB_DROP`` of 18 ``STATUS`` readbacks matches them, 11 set and 7
        clear.
 
+``readback_band_end`` was also run on the form of the mend in which a
+readback record entered during a gap only while the FIFO held at most 2
+words, whatever its request had seen. A request kept at the fall then
+waited through the gap behind the row's window record, and with a request
+from the gap's last cycles the queue was full at the rise. The table gives
+runs of the bench binary that ``signoff`` builds, made by hand with its
+command line and ``+af_period_ns_readback_band_end``, on both forms; the
+bench itself runs the case at 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``af_clk`` period
+     - Earlier form of the mend
+     - Mend
+   * - 2.48 ns
+     - passes
+     - passes
+   * - 2.49 ns
+     - ``BENCH FAIL cycle 460686: readback request of cycle 460644
+       (register 6, af_rec_ready high since cycle 460640, 4 cycles before
+       it) returned no record``
+     - passes
+   * - 2.5 ns
+     - ``BENCH FAIL cycle 328580: readback request of cycle 328538
+       (register 6, af_rec_ready high since cycle 328535, 3 cycles before
+       it) returned no record``
+     - passes. All 630 window records arrive, 269 of 1,272 readback
+       records are missing, all of requests made in the gaps, and
+       ``RB_DROP`` of 96 ``STATUS`` readbacks matches them, 95 set and 1
+       clear.
+   * - 2.51 ns
+     - passes
+     - passes
+
+The earlier form passes at two of the four periods, so the case depends
+on the phase at which the gaps meet ``af_clk``. A wider sweep with
+stimuli that are not committed, 640 gaps with every fall from 14 to 33
+cycles and every rise from 40 to 71 cycles after the row's last beat over
+44 frames, failed on the earlier form in two of four parts at 2.5 ns and
+passed on the mend in all four at 2.5 and 2.51 ns.
+
 Note that the first frame of ``readback_gap``, which has the 16 requests and
 the 560 ns gap, loses no window record even without the mend at this
 bench's clock phase. A window record is lost from a gap of 618 cycles
@@ -451,6 +508,8 @@ covers it. The first four record output cases add about 5 s of simulation.
 Of the later three, ``readback_train`` takes about 0.1 s at each period,
 ``readback_gaps`` about 1.1 s and ``readback_full_gap`` about 3.2 s, so
 the longest run, ``new_set`` with ``readback_full_gap``, takes about 4 s.
+``readback_band_end`` takes about 3 s, and its run with ``ready_gap``
+about 5 s.
 With every case run to its end the bench simulates for about 17 s and
 takes about 22 s of its 40 s on 4 jobs.
 

@@ -80,12 +80,13 @@
 +      "+test=new_set +then=readback_full_gap +missing_readback_full_gap=window,gap-readback",
        "+test=geometry",
 -      "+test=extremes",
-+      "+test=extremes +then=readback_gaps +missing_readback_gaps=gap-readback",
-       "+test=ready_gap",
+-      "+test=ready_gap",
 -      "+test=markers",
 -      "+test=readback_queue",
 -      "+test=zone_tail",
 -      "+test=record_enables"
++      "+test=extremes +then=readback_gaps +missing_readback_gaps=gap-readback",
++      "+test=ready_gap +then=readback_band_end +missing_readback_band_end=gap-readback",
 +      "+test=markers +then=readback_train +missing_readback_train=gap-readback",
 +      "+test=readback_queue +then=readback_gap,readback_after_gap +missing_readback_gap=gap-readback +missing_readback_after_gap=window",
 +      "+test=zone_tail +then=zone_race,readback_drain +missing_zone_race=overrun",

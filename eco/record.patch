@@ -87,7 +87,7 @@
      end
    end
  
-@@ -168,12 +178,62 @@
+@@ -168,12 +178,64 @@
    assign fits_short = drop_mode | (used <= 7'd62);
    assign zone_room = drop_mode | (used <= 7'd56);
  
@@ -138,8 +138,10 @@
 +  assign drop_tail = (rb_count == 2'd2) & rb_gap[1] & ~take_readback;
 +  assign drop_head = (rb_count == 2'd1) & rb_gap[0] & ~take_readback & ~rb_valid & ~grant_readback_next;
 +
-+  // Let a readback record in while af_rec_ready is seen high, or while the FIFO holds at most two words
-+  assign readback_room = drop_mode | ready_seen | (used <= 7'd2);
++  // Let a readback record in while af_rec_ready is seen high, when its request has seen it high,
++  // or while the FIFO holds at most two words. A request made while af_rec_ready is high, or in the
++  // cycles before the pixel side sees it fall, thus never waits through a ready gap.
++  assign readback_room = drop_mode | ready_seen | rb_high[0] | (used <= 7'd2);
 +
    // Arbitrate one cycle ahead of the take, while the writer is on its last two words
    assign decide = ~granted & (write_left != 2'd3);
@@ -151,7 +153,7 @@
    assign grant_fend_next = decide & ~win_held & (rb_count == 2'd0) & fend_valid & fits_short;
    assign grant_zone_next = decide & ~win_held & (rb_count == 2'd0) & ~fend_valid & zone_valid
                             & zone_room;
-@@ -303,7 +363,7 @@
+@@ -303,7 +365,7 @@
      end else begin
        take_drop_late <= take_drop;
        window_take_drop_late <= take_window & drop_mode;

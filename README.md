@@ -26,7 +26,8 @@ requests had filled the queue, and a false `ZONE_OVERRUN` when a drain's
 last zone record is taken in the cycle of the next accepted `sen_sof`
 (interface specification, *Autofocus records*). The pixel side now takes
 `af_rec_ready` through a synchronizer: a readback record enters the FIFO
-while it is seen high or while the FIFO holds at most 2 words, and a
+while it is seen high, when its request saw it high, or while the FIFO
+holds at most 2 words, and a
 waiting request that saw it low through its first 7 cycles is dropped with
 `RB_DROP`, so requests 8 cycles apart are never dropped while
 `af_rec_ready` is high. All of this is one functional change on release
