@@ -91,7 +91,15 @@ which they read and never write, and keep their own databases under
      (``u_stats.ev_zone_overrun``). The fan-in cone of each new or changed
      register's data input is copied from the patched netlist up to
      registers, ports and RAM outputs; the leaves are found in the start
-     database by register and port name.
+     database by register and port name. A cone cell is not copied where
+     the start netlist has a cell of the same structure: the same master
+     and output pin, with inputs of the same structure down to the same
+     registers, RAM outputs and ports, buffers passed through. The cone
+     then takes that start cell's output, and its fan-in is not copied
+     either. The netlist stage checks that each such start cell is still in
+     the database with the function that synthesis gave it (the same cell
+     family, whatever size or threshold flavour the flow chose since), and
+     stops otherwise.
    * *Select*: the cone of the kept net ``beat_swap``, copied the same way.
      The patched synthesis copies part of the select logic into some
      stage-1 cones, so the kept net reaches only some of the 40 stage-1
@@ -200,7 +208,10 @@ Risks
 * The new cells must find free sites near the input register bank and the
   gain unit's stage 1, which sit where the placement is densest.
 * The new flops add four scan links, and so hold paths in shift mode.
-* The copied cones of the record mends repeat logic that the start netlist
-  already has (the FIFO word count and the read pointer's Gray decode), since
-  the copy stops only at registers. On the patched synthesis of this release
-  the cones hold 187 cells.
+* The cones of the record mends take logic that the start netlist already
+  has (the FIFO word count and the read pointer's Gray decode) from its
+  start cells only where the patched synthesis built it with the same
+  structure. Logic that synthesis built another way is copied again, since
+  structure, not function, is compared.
+* A start cell whose output a cone takes gains loads, and the path through
+  it is timed again by the repair and sign-off of the change.

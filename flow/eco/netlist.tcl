@@ -27,6 +27,29 @@ proc master {name} {
   return $master
 }
 
+# A cell's function without its drive strength and threshold flavour: NAND2 for NAND2xp5_ASAP7_75t_R
+proc family {master_name} {
+  if {![regexp {^([^x]+)x} $master_name -> name]} {
+    error "eco: no cell family in $master_name"
+  }
+  return $name
+}
+
+# Start cells whose outputs the cones take in place of a copy: each must still be in the
+# database with the function that synthesis gave it, whatever size or flavour the flow chose
+foreach reuse $eco_reused {
+  lassign $reuse name pin master_name
+  set inst [start_inst $name]
+  if {[family [[$inst getMaster] getName]] ne [family $master_name]} {
+    error "eco: start cell $name is a [[$inst getMaster] getName], synthesized as $master_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isOutputSignal]} {
+    error "eco: start cell $name has no driven output $pin"
+  }
+}
+puts "eco: [llength $eco_reused] start cells give their outputs to the cones, each in place with its function"
+
 proc is_register {inst} {
   return [string match {*DFF*} [[$inst getMaster] getName]] || [string match {SDF*} [[$inst getMaster] getName]]
 }

@@ -54,6 +54,60 @@ def main():
     if args.select not in patched.drivers:
         raise SystemExit(f"cones: the patched netlist has no driven net {args.select}")
 
+    # Structural identity of each net: a combinational cell's master, output pin and the
+    # identities of its inputs, down to registers, RAMs and ports, with buffers passed through.
+    # Two nets with the same identity carry the same function of the same register outputs and
+    # ports, since register names are common to both netlists.
+    identities = {}
+
+    def identity_of(netlist):
+        memo = {}
+
+        def identity(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                driver = netlist.drivers.get(current)
+                if driver is None:
+                    key = ("undriven", id(netlist), current)
+                elif driver[0] == "<port>":
+                    key = ("port", current)
+                else:
+                    inst, pin = driver
+                    master, pins = netlist.cells[inst]
+                    if is_register(master) or is_macro(master):
+                        key = ("register", inst, pin)
+                    else:
+                        inputs = sorted((p, n) for p, n in pins.items() if n is not None and p not in outs(master))
+                        if is_buffer(master):
+                            inputs = [("A", pins["A"])]
+                        waiting = [n for _, n in inputs if n not in memo]
+                        if waiting:
+                            stack.extend(waiting)
+                            continue
+                        if is_buffer(master):
+                            memo[current] = memo[pins["A"]]
+                            stack.pop()
+                            continue
+                        key = ("cell", master, pin, tuple((p, memo[n]) for p, n in inputs))
+                stack.pop()
+                memo[current] = identities.setdefault(key, len(identities))
+            return memo[net]
+        return identity
+
+    start_identity = identity_of(start)
+    patched_identity = identity_of(patched)
+    start_cells_by_identity = {}
+    for inst, (master, pins) in sorted(start.cells.items()):
+        if is_register(master) or is_macro(master) or is_buffer(master):
+            continue
+        for pin in sorted(outs(master)):
+            if pins.get(pin):
+                start_cells_by_identity.setdefault(start_identity(pins[pin]), (inst, pin, master))
+
     # Find the new and removed registers
     start_registers = {name for name, (master, _) in start.cells.items() if is_register(master)}
     patched_registers = {name for name, (master, _) in patched.cells.items() if is_register(master)}
@@ -154,6 +208,7 @@ def main():
     # Copy the fan-in cones of the new and changed registers and of the select
     cells = {}
     nets = {}
+    reused = {}
 
     def net_token(net):
         net = source_net(net)
@@ -176,6 +231,14 @@ def main():
                     raise SystemExit(f"cones: leaf {inst} is not in the start netlist")
                 token = f"pin {inst} {pin}"
             else:
+                # A cell whose function the start netlist already has is not copied: the cone
+                # takes the start cell's output instead
+                same = start_cells_by_identity.get(patched_identity(net))
+                if same is not None:
+                    token = f"pin {same[0]} {same[1]}"
+                    reused[same[0]] = same
+                    nets[net] = token
+                    return token
                 token = f"new {net}"
                 nets[net] = token
                 copy_cell(inst)
@@ -264,13 +327,18 @@ def main():
         for name, d in data:
             handle.write(f"  {{{tcl_word(name)} {tcl_word(d)}}}\n")
         handle.write("}\n")
+        handle.write("set eco_reused {\n")
+        for inst, (_, pin, master) in sorted(reused.items()):
+            handle.write(f"  {{{tcl_word(inst)} {pin} {master}}}\n")
+        handle.write("}\n")
         handle.write(f"set eco_select {tcl_word(select)}\n")
         handle.write(f"set eco_stage {tcl_word(args.stage)}\n")
         handle.write(f"set eco_stage_count {len(stage_tainted)}\n")
     masters = {}
     for master, _ in cells.values():
         masters[master] = masters.get(master, 0) + 1
-    print(f"cones: {len(cells)} cells copied without buffers, {len(flops)} new flops, {len(data)} changed registers")
+    print(f"cones: {len(cells)} cells copied without buffers, {len(reused)} start cells reused, {len(flops)} new flops, "
+          f"{len(data)} changed registers")
     print("cones: " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items(), key=lambda item: -item[1])))
     print(f"cones: wrote {path}")
 
