@@ -96,8 +96,14 @@ which they read and never write, and keep their own databases under
      and output pin, with inputs of the same structure down to the same
      registers, RAM outputs and ports, buffers passed through. The cone
      then takes that start cell's output, and its fan-in is not copied
-     either. The netlist stage checks that each such start cell is still in
-     the database with the function that synthesis gave it (the same cell
+     either. A start cell serves only where release 1.2's final timing
+     leaves it at least 150 ps of setup slack at the slow corner in
+     function mode (``scripts/eco/start_slack.tcl``, with the start
+     database's extracted wires), since the new loads and their wires slow
+     it: in a preview without that rule the reset gate ``_099535_``, at
+     +66.8 ps, lost 90 ps and failed setup into two clock gates. The
+     netlist stage checks that each such start cell is still in the
+     database with the function that synthesis gave it (the same cell
      family, whatever size or threshold flavour the flow chose since), and
      stops otherwise.
    * *Select*: the cone of the kept net ``beat_swap``, copied the same way.

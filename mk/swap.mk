@@ -84,6 +84,7 @@ $(ECO_FLOW)/stamps/$(1).sum: FORCE
 endef
 
 ECO_COMMON := $(ECO_ROOT)/flow/util.tcl $(ECO_ROOT)/flow/corners.tcl $(ECO_ROOT)/flow/eco/common.tcl $(BACKEND_RULES)
+$(eval $(call eco_stamp,slack,$(ECO_ROOT)/scripts/eco/start_slack.tcl $(ECO_ROOT)/constraints/dpfe_func.sdc $(ECO_ROOT)/flow/util.tcl))
 $(eval $(call eco_stamp,cones,$(ECO_ROOT)/scripts/eco/cones.py $(ECO_ROOT)/scripts/eco/netlist.py))
 $(eval $(call eco_stamp,netlist,$(ECO_ROOT)/flow/eco/netlist.tcl $(ECO_COMMON)))
 $(eval $(call eco_stamp,place,$(ECO_ROOT)/flow/eco/place.tcl $(ECO_ROOT)/flow/scan/chains.tcl $(ECO_COMMON)))
@@ -96,15 +97,26 @@ $(eval $(call eco_stamp,views,$(ECO_ROOT)/flow/views.tcl $(ECO_ROOT)/flow/cover.
 
 .PHONY: eco-cones eco-netlist eco-place eco-repair eco-route eco-final eco-gds eco-views eco
 
+# Setup slack at each logic cell of the start database, with its extracted wires
+$(ECO_FLOW)/start_slack.txt: $(ECO_START) $(ECO_FLOW)/stamps/slack.sum
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "eco: start_slack started, log in $(ECO_FLOW)/logs/start_slack.log"
+	@start=$$(date +%s); \
+	cd $(ECO_ROOT) && $(ECO_ENV) DPFE_SLACK_OUT=$@ $(ECO_OPENROAD) scripts/eco/start_slack.tcl > $(ECO_FLOW)/logs/start_slack.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/start_slack.log; echo "eco: start_slack failed"; exit 1; }; \
+	echo "start_slack $$(( $$(date +%s) - start )) $(ECO_THREADS)" > $(ECO_FLOW)/slack_time.txt
+	@grep '^slack:' $(ECO_FLOW)/logs/start_slack.log
+
 # Cones of the new and changed registers, from both syntheses
 eco-cones: $(ECO_FLOW)/cones.tcl
-$(ECO_FLOW)/cones.tcl: $(ECO_NETLIST) $(FLOW_NETLIST) $(ECO_FLOW)/stamps/cones.sum
+$(ECO_FLOW)/cones.tcl: $(ECO_NETLIST) $(FLOW_NETLIST) $(ECO_FLOW)/start_slack.txt $(ECO_FLOW)/stamps/cones.sum
 	@python3 $(ECO_ROOT)/scripts/eco/cones.py --start $(FLOW_NETLIST) --patched $(ECO_NETLIST) \
-	  --lef $(BACKEND_PLATFORM)/lef/*.lef --select beat_swap --stage u_gain.sample --changed u_stats.ev_zone_overrun --out $@
+	  --lef $(BACKEND_PLATFORM)/lef/*.lef --select beat_swap --stage u_gain.sample --changed u_stats.ev_zone_overrun \
+	  --slack $(ECO_FLOW)/start_slack.txt --out $@
 
 eco-netlist: $(ECO_FLOW)/12_swap_netlist.odb
 $(ECO_FLOW)/12_swap_netlist.odb: $(ECO_START) $(ECO_FLOW)/cones.tcl $(ECO_FLOW)/stamps/netlist.sum
-	@rm -f $(ECO_FLOW)/stage_times.txt
+	@cp $(ECO_FLOW)/slack_time.txt $(ECO_FLOW)/stage_times.txt
 	$(call eco_stage,flow/eco/netlist.tcl)
 
 eco-place: $(ECO_FLOW)/12_swap_placed.odb
@@ -171,7 +183,7 @@ eco: eco-views
 
 # Time of the change stages, from the start database to the views, against the target of
 # 90 minutes on 8 threads; the bad input is a copy with the route stage made too long
-ECO_STAGES := netlist place spef repair shift route final gds views
+ECO_STAGES := start_slack netlist place spef repair shift route final gds views
 ECO_STAGE_TIME = python3 $(ECO_ROOT)/scripts/eco/stage_time.py --stages $(ECO_STAGES) --threads 8 --minutes 90
 .PHONY: eco-time-check eco-time-check-bad
 eco-time-check:

@@ -9,6 +9,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist as nl  # noqa: E402
 
 
+# Setup slack in ps that a start cell needs in the start database for a cone to take its output.
+# In a preview without this rule the reset gate _099535_, at +66.8 ps, lost 90 ps to the new
+# loads and failed setup into two clock gates; every start cell that the cones of release 1.3
+# take has 187 ps or more.
+SLACK_MARGIN_PS = 150
+
+
 def is_register(master):
     return master.startswith(("DFF", "SDF", "DLL", "ICG"))
 
@@ -34,6 +41,10 @@ def main():
     parser.add_argument("--stage", required=True, help="register prefix of the stage that the exchange feeds")
     parser.add_argument("--changed", action="append", default=[], metavar="REGISTER",
                         help="register whose data cone the patch changed without a new register in it")
+    parser.add_argument("--slack", required=True,
+                        help="setup slack at each logic cell output of the start database (scripts/eco/start_slack.tcl)")
+    parser.add_argument("--slack-margin", type=float, default=SLACK_MARGIN_PS, metavar="PS",
+                        help="setup slack that a start cell needs for its output to be taken by a cone")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     sys.setrecursionlimit(20000)
@@ -98,15 +109,37 @@ def main():
             return memo[net]
         return identity
 
+    # Setup slack of the start cells in the start database
+    slack = {}
+    with open(args.slack) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3:
+                raise SystemExit(f"cones: {args.slack} line {number} is not 'cell pin slack': {line.strip()}")
+            name, pin, value = fields
+            slack[(name, pin)] = float("inf") if value == "INF" else float(value)
+    if not slack:
+        raise SystemExit(f"cones: {args.slack} gives no slack")
+
     start_identity = identity_of(start)
     patched_identity = identity_of(patched)
+    # A start cell gives its output to the cones only with the margin of setup slack in the start
+    # database, since the new loads and their wires slow it
     start_cells_by_identity = {}
+    tight = set()
     for inst, (master, pins) in sorted(start.cells.items()):
         if is_register(master) or is_macro(master) or is_buffer(master):
             continue
         for pin in sorted(outs(master)):
-            if pins.get(pin):
-                start_cells_by_identity.setdefault(start_identity(pins[pin]), (inst, pin, master))
+            if not pins.get(pin):
+                continue
+            key = start_identity(pins[pin])
+            if slack.get((inst, pin), float("-inf")) < args.slack_margin:
+                tight.add(key)
+                continue
+            start_cells_by_identity.setdefault(key, (inst, pin, master))
 
     # Find the new and removed registers
     start_registers = {name for name, (master, _) in start.cells.items() if is_register(master)}
@@ -209,6 +242,7 @@ def main():
     cells = {}
     nets = {}
     reused = {}
+    declined = set()
 
     def net_token(net):
         net = source_net(net)
@@ -233,7 +267,10 @@ def main():
             else:
                 # A cell whose function the start netlist already has is not copied: the cone
                 # takes the start cell's output instead
-                same = start_cells_by_identity.get(patched_identity(net))
+                identity = patched_identity(net)
+                same = start_cells_by_identity.get(identity)
+                if same is None and identity in tight:
+                    declined.add(identity)
                 if same is not None:
                     token = f"pin {same[0]} {same[1]}"
                     reused[same[0]] = same
@@ -337,6 +374,8 @@ def main():
     masters = {}
     for master, _ in cells.values():
         masters[master] = masters.get(master, 0) + 1
+    print(f"cones: {len(declined)} cells copied where the start cell of the same structure has less than "
+          f"{args.slack_margin:g} ps of setup slack or is not in the start database")
     print(f"cones: {len(cells)} cells copied without buffers, {len(reused)} start cells reused, {len(flops)} new flops, "
           f"{len(data)} changed registers")
     print("cones: " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items(), key=lambda item: -item[1])))
