@@ -509,9 +509,10 @@ Of the later three, ``readback_train`` takes about 0.1 s at each period,
 ``readback_gaps`` about 1.1 s and ``readback_full_gap`` about 3.2 s, so
 the longest run, ``new_set`` with ``readback_full_gap``, takes about 4 s.
 ``readback_band_end`` takes about 3 s, and its run with ``ready_gap``
-about 5 s.
-With every case run to its end the bench simulates for about 17 s and
-takes about 22 s of its 40 s on 4 jobs.
+about 5 s, the longest run of the bench. The twelve runs simulate for
+about 25 s together (the sum of the runs' wall times, measured by hand
+with the bench binary on the patched sources), and ``make eco-bench``
+passed in 29 s on 6 jobs beside a layout run.
 
 The longest ready gap that loses no window record with the mend was also
 measured with stimuli that are not committed, on the patched RTL: a 2,048 by
