@@ -24,7 +24,14 @@ puts "eco: [hold_clock_cells] clock cells kept from the repairs"
 with_start_locked $start {
   repair_design -slew_margin 5 -cap_margin 5
   puts "eco: [keep_start_widths $start] start cells given back their width after repair_design"
+  # Time the change's own cells 10% slower than the constraints' 5% while repairing setup, so
+  # that their paths keep a margin for the route: in run E10 the placement estimate read a copied
+  # cone path from alloc_ptr into rb_count as met, and it had -6.1 ps at SS after the route.
+  # The exchange multiplexers and the select cells are named swap_* too.
+  set change_cells [get_cells swap*]
+  set_timing_derate -cell_delay -late 1.15 $change_cells
   repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
+  set_timing_derate -cell_delay -late 1.05 $change_cells
   puts "eco: [keep_start_widths $start] start cells given back their width after setup repair"
   dpfe_repair_hold HB1xp67 2 -allow_setup_violations
   puts "eco: [keep_start_widths $start] start cells given back their width after hold repair"

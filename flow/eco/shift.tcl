@@ -44,7 +44,8 @@ dpfe_report_corners 12_swap_shift.before
 set_dont_use [concat $::env(DONT_USE_CELLS) DFFHQN*]
 puts "eco: [hold_clock_cells] clock cells kept from the repair"
 with_start_locked $start {
-  dpfe_repair_hold HB1xp67 2 -allow_setup_violations
+  # 8 ps of margin: in run E10 a new scan link repaired with 2 ps had -1.2 ps at FF after the route
+  dpfe_repair_hold HB1xp67 8 -allow_setup_violations
   puts "eco: [keep_start_widths $start] start cells given back their width after hold repair"
   rules_padding
   detailed_placement
