@@ -35,6 +35,44 @@ proc reroute_nets {start} {
   return $nets
 }
 
+# Put a delay cell ahead of the scan input of each new flop, beside the flop
+# The repair above times the links on placement estimates, which read them differently from the
+# routed database: in run E10 it added nothing with a margin of 2 ps, and the new link into
+# rb_age[0] had -1.2 ps of hold at FF after the route, and with 8 ps of margin it still added
+# nothing. Shift-mode setup on the links keeps over 400 ps, and function mode never times them.
+proc delay_new_scan_inputs {start} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "eco: no delay cell HB1xp67_ASAP7_75t_L"
+  }
+  lassign [cell_changes $start] added
+  set count 0
+  foreach inst $added {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      error "eco: new flop [$inst getName] has no scan input net"
+    }
+    set link [$scan_in getNet]
+    set delay [odb::dbInst_create $block $master "swap_scan_delay_$count"]
+    set delayed [odb::dbNet_create $block "swap_scan_delayed_$count"]
+    $scan_in disconnect
+    [$delay findITerm A] connect $link
+    [$delay findITerm Y] connect $delayed
+    $scan_in connect $delayed
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    incr count
+  }
+  if {$count != 13} {
+    error "eco: $count new flops found for scan-input delay cells, the change has 13"
+  }
+  return $count
+}
+
 # Time the scan links with the change's nets estimated and the rest extracted
 read_change_parasitics
 dpfe_read_sdc
@@ -44,9 +82,9 @@ dpfe_report_corners 12_swap_shift.before
 set_dont_use [concat $::env(DONT_USE_CELLS) DFFHQN*]
 puts "eco: [hold_clock_cells] clock cells kept from the repair"
 with_start_locked $start {
-  # 8 ps of margin: in run E10 a new scan link repaired with 2 ps had -1.2 ps at FF after the route
-  dpfe_repair_hold HB1xp67 8 -allow_setup_violations
+  dpfe_repair_hold HB1xp67 2 -allow_setup_violations
   puts "eco: [keep_start_widths $start] start cells given back their width after hold repair"
+  puts "eco: [delay_new_scan_inputs $start] delay cells ahead of the new flops' scan inputs"
   rules_padding
   detailed_placement
 }
