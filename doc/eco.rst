@@ -155,7 +155,17 @@ which they read and never write, and keep their own databases under
    width; a repair that would change a start cell's width, or turn a delay
    cell into another kind, is undone, and a start cell swapped in place is
    listed. The margins (5% for slew and capacitance, 10 ps for setup, 2 ps
-   for hold) leave release 1.2's own end points alone.
+   for hold) leave release 1.2's own end points alone. During the setup
+   repair the change's own cells (``swap*``) are timed with a late
+   cell-delay derate of 1.15 in place of the constraints' 1.05, since the
+   placement estimates read their paths better than the route gives them:
+   in run E10 a copied cone path into ``rb_count[0]`` that the estimates
+   read as met had -6.1 ps at SS after the route. The shift-mode stage puts
+   one ``HB1xp67`` delay cell between each new flop's scan link and its
+   ``SI`` pin, since its hold repair on the estimates added nothing there
+   and the link into ``rb_age[0]`` had -1.2 ps at FF after the route in E10;
+   shift-mode setup on the links keeps over 400 ps, and function mode never
+   times them.
 5. **Route**: the wires of every net on a new, moved or resized pin are
    removed, global route runs incrementally and detailed routing finishes
    them, with the trunk nets of the clock tree held as special wires; then

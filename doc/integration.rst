@@ -81,7 +81,7 @@ buffers are those of release 1.2, so the placement rules below hold
 unchanged. Release 1.2's routed database is kept as the start of the
 change, and its views are not handed off.
 
-Release 1.3's views are handed off from run E8 (see *Status* in the
+Release 1.3's views are handed off from run E11 (see *Status* in the
 README). Release 1.2's views, from run R7, are no longer handed off.
 
 ``make check-lef`` reads the abstract, the final DEF and the kit's technology

@@ -38,7 +38,8 @@ Take release 1.3's views for every copy of the block. Release 1.2's routed
 database stays as the start of the change.
 
 Release 1.3's configuration, ``signoff/dpfe_swap.toml``, gave SIGNOFF PASS
-on the database of run E8. Its status, and the run and commit of every
+on the database of run E11, which is not one whole ``make signoff`` (see
+the README). Its status, and the run and commit of every
 figure, are in the README.
 
 What changed
@@ -47,13 +48,15 @@ What changed
 * The change is made on release 1.2's routed database, by a chain of
   scripted stages (``make eco``, ``doc/eco.rst``): synthesis of the patched
   RTL with release 1.2's settings, the cones of the new registers (13 flops) and
-  of the seven changed ones copied from it, 40 exchange multiplexers at the
-  stage-1 register inputs, the dead cells removed, the new cells placed in
-  free sites with every start cell in place, the new scan flops on
-  free-running leaves and in the shortest chains of their own clock (12 on
-  ``pix_clk`` and ``read_ready`` on ``af_clk``), cone inputs taken from the
-  input ports' buffers,
-  repair on extracted wires, an incremental route with a second pass where
+  of the seven changed ones copied from it, except where a start cell of the
+  same structure with 150 ps of setup slack gives its output (36 cells), 40
+  exchange multiplexers at the stage-1 register inputs, the dead cells
+  removed, the new cells placed in free sites with every start cell in
+  place, the new scan flops on free-running leaves and in the shortest
+  chains of their own clock (12 on ``pix_clk`` and ``read_ready`` on
+  ``af_clk``), each behind a delay cell at its scan input, cone inputs taken
+  from the input ports' buffers, repair on extracted wires with the
+  change's cells timed 10% slower for setup, an incremental route with a second pass where
   the router's checker finds a fault beside a trunk wire, fill and release
   1.2's own final, stream and view stages.
 * The bench of the patched sources adds the readback cases

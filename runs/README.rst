@@ -100,6 +100,39 @@ file named in the last column.
      - R2's
      - R2's
      - ``c1_closure_trials.rst``
+   * - E11
+     - E10's release 1.2 build, change stages of ``cf32a13`` from the netlist on
+     - change to views; signoff on ``dpfe_swap`` with ``--record``
+     - +13.6 at SS (signoff, release 1.2's own end point)
+     - 0
+     - +2.1 ps at FF (signoff, release 1.2's own end point)
+     - 0
+     - 0 router markers, the listed trunk fault routed again, 0 clock-layer pieces; SIGNOFF PASS (29 passed); 20 of 20 own checks passed
+     - 260 added, 26 removed against release 1.2
+     - 14,320 um2 (signoff)
+     - ``e9_release.rst``
+   * - E10
+     - fresh build of ``107ad94``, moved to ``131181f`` before the change; one ``make signoff``, stopped in its first sign-off run
+     - release 1.2 and the change to views
+     - +13.6 (release 1.2); -6.1 (change, flow's extraction)
+     - -6.1 (change)
+     - +2.1 ps at FF (release 1.2); -1.2 ps at FF (change)
+     - 0
+     - 0 router markers, the listed trunk fault routed again
+     - 246 added, 26 removed against release 1.2
+     - not recorded
+     - ``e9_release.rst``
+   * - E9
+     - build of E4, change stages of ``cf4e901``, ``107ad94`` and ``131181f``
+     - previews: netlist to shift, and to final for ``107ad94``
+     - -23.5 at SS for ``107ad94`` (flow's extraction)
+     - -23.5
+     - +2.2 ps at FF for ``107ad94``
+     - 0
+     - 0 router markers for ``107ad94``
+     - 301, 240 and 246 added after the shift stage
+     - not recorded
+     - ``e9_release.rst``
    * - E8
      - build of E4 and E6, change stages of ``d439f97`` from the netlist on
      - change to views; signoff on ``dpfe_swap`` with ``--record``

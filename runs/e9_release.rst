@@ -104,5 +104,81 @@ and then the cone script changed.
 ``.ci/run`` in a clean clone of ``131181f`` with an empty HOME passed 6 of 6
 steps in 15 min 8 s, beside E10's clock route.
 
-E10 was still running when this record was first committed; its results
-follow below when it ends.
+Release 1.2's stages of E10 ended at 12:55 (2 h 58 min, with the previews
+and CI beside them) and repeated R7's flow figures: +13.6 ps setup at SS,
++33.7 ps and +2.1 ps hold at SS and FF after extraction. The change stages
+took 52.9 min on 8 threads (``start_slack`` 1.1, route 38.4 min) and made
+the change of the last preview: 239 cells added at the netlist stage, 244
+after repair, 246 after the shift stage, 26 removed, 0 router markers, the
+listed trunk fault routed again. The flow's timing of the change's final
+database, after extraction, missed both ways::
+
+   flow: 13_final slow corner setup WNS -6.1 ps, TNS -6.1 ps, hold WNS 16.6 ps
+   flow: 13_final fast corner setup WNS 312.1 ps, TNS 0.0 ps, hold WNS -1.2 ps
+
+* Setup, -6.1 ps at SS: from ``u_afout.u_write.alloc_ptr[1]`` through 16
+  copied cone cells (the FIFO word count, its compare and the readback
+  grant) into ``u_afout.u_write.rb_count[0]``. Every cell on it is new; an
+  ``OR4x1`` and an ``AND5x1`` on it drive 9.4 and 7.6 fF with about 100 ps
+  of slew. The placement estimates had read it as met (the stage's worst was
+  release 1.2's own +13.6 ps).
+* Hold, -1.2 ps at FF: the new scan link from
+  ``u_gain.g_lane[0].u_lane.grid_gain[6][2]`` into ``rb_age[0]``, which the
+  shift-mode repair had taken to its 2 ps margin.
+
+E10 was stopped in its ``signoff run signoff/dpfe.toml`` (release 1.2; lock,
+size, structure, bench 16 of 16 and design had passed), since
+``dpfe_swap`` could not pass ``slack``. ``24b667f`` times the change's cells
+with a late cell-delay derate of 1.15 in place of 1.05 during the setup
+repair, and gives the shift-mode hold repair 8 ps of margin.
+
+E11: the change stages of the fix
+=================================
+
+E11 ran ``make eco eco-vectors`` at ``cf32a13`` in E10's build, from the
+netlist stage on (the netlist database was removed so that the stage times
+hold one run; ``start_slack`` was not run again, and its time is E10's).
+A first attempt at ``24b667f`` was stopped in its route: its shift-mode
+hold repair with 8 ps of margin had inserted nothing, as the table of the
+repair showed, so the link of E10 would have stayed.
+
+::
+
+   [repair]  0* | ... | -61.677 | ... u_afout.u_write.rb_count\[0\]$_SDFFE_PP0P_/D   (derate 1.15)
+   [repair]  final | ... 2 buffers inserted, 5 resized ... | 11.859
+   eco: 245 cells added, 0 resized, 0 moved, 26 removed since the start
+   eco: 13 delay cells ahead of the new flops' scan inputs
+   eco: 260 cells added, 0 resized, 0 moved, 26 removed since the start
+   flow: detailed routing of the change left 0 markers
+   flow: 1 listed faults routed again, 0 markers left
+   flow: 13_final slow corner setup WNS 13.6 ps, TNS 0.0 ps, hold WNS 33.6 ps
+   flow: 13_final fast corner setup WNS 312.1 ps, TNS 0.0 ps, hold WNS 2.1 ps
+   stage-time: PASS, the stages took 54.9 min on 8 threads, within 90
+
+The shift stage added 15 cells, 13 of them the delay cells; its hold repair
+inserted none, and the other 2 were not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of E11
+     - Result
+   * - ``signoff run signoff/dpfe_swap.toml -j 8 --record``
+     - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels,
+       faults, record. ``slack`` 36 of 36: +13.6 ps setup at SS and +2.1
+       ps hold at FF, both release 1.2's own end points; ``electrical``
+       13 of 13 (worst slew 286.8 ps, limit 320); ``equiv``, ``frozen``,
+       ``crossings`` 6 of 6, ``gatesim`` 24 of 24, ``mutants``, ``goals``
+       (260 cells added, at most 300), ``ir`` (2.01% and 1.64%), ``drc`` on
+       the default draw (113 of 561 windows), ``lvs``
+   * - the change's 20 own checks (the ``make signoff`` list, run one by
+       one by a script outside the repository)
+     - all 20 passed
+   * - ``signoff run signoff/dpfe.toml`` and release 1.2's 17 own checks
+     - not run on this build
+
+Power on the workload: 81.818 mW (estimate, typical-only RAM views).
+``runs/signoff.csv`` holds E11's rows of ``dpfe_swap``.
+
+Not done: one whole ``make signoff`` with this layout, ``signoff
+--release`` on either design, DRC seed draws on the change's GDS.

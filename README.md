@@ -17,7 +17,7 @@ M8 and M9 supply mesh in blue and grey.
 
 ## Status
 
-**Release 1.3: `dpfe_swap` gave SIGNOFF PASS in run E8; the release run E7 failed one check, mended in E8 by a rerun of the change stages.** Release 1.3 adds `CONTROL[26]`
+**Release 1.3: `dpfe_swap` gave SIGNOFF PASS in run E11, with all 20 of the change's own checks; not yet signed off by one whole `make signoff`.** Release 1.3 adds `CONTROL[26]`
 (`SWAP`, left and right exchanged, in the interface specification under
 *Registers*) and mends three faults of release 1.2's record output:
 readback records that took the room of a ready gap's window records, a
@@ -27,10 +27,11 @@ last zone record is taken in the cycle of the next accepted `sen_sof`
 (interface specification, *Autofocus records*). The pixel side now takes
 `af_rec_ready` through a synchronizer: a readback record enters the FIFO
 while it is seen high, when its request saw it high, or while the FIFO
-holds at most 2 words, and a
-waiting request that saw it low through its first 7 cycles is dropped with
-`RB_DROP`, so requests 8 cycles apart are never dropped while
-`af_rec_ready` is high. All of this is one functional change on release
+holds at most 2 words, and a waiting request that saw it low through its
+first 7 cycles is dropped with `RB_DROP`, so requests 8 cycles apart are
+never dropped while `af_rec_ready` is high, also where window records hold
+the arbiter at the fall and at the rise of a gap (bench case
+`readback_band_end`). All of this is one functional change on release
 1.2's routed database (`doc/eco.rst`). The RTL, model, vector and testbench
 changes are the patches in `eco/` (`rtl.patch` for `SWAP`, `record.patch`
 for the mends), which `make eco-src` applies to a copy under
@@ -40,35 +41,48 @@ database to its own GDS and views in `build/eco/flow`. Take release 1.3's
 views for every copy of the block; release 1.2's database is the start of
 the change.
 
-Run E7 (`runs/e6_readback_mend.rst`) is one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone with an empty build under
-`/var/cache`, on 8 threads. It started at `76c9472` and was fast-forwarded
-to `b265ef1` during release 1.2's clock route; the commits between change
-no input of release 1.2's stages, and the change and every sign-off step ran
-`b265ef1`. It was paused for 45 minutes by `SIGSTOP` in its global route
-while the change stages of E6 routed beside it. Each row below names
-the run of its figure; E8's figures come from the change stages of
-`d439f97`, E7's from `b265ef1`:
+The runs of this layout are in `runs/e9_release.rst`:
+
+- E10 is one `make signoff SIGNOFF_FLAGS=--record` in a clean clone with
+  an empty build under `/var/cache`, on 8 threads, started at `107ad94` and
+  fast-forwarded to `131181f` during release 1.2's clock route (the commits
+  between change no input of release 1.2's stages). Release 1.2's stages
+  repeated R7's flow figures. The change routed with 0 markers and 246
+  cells added, but the flow's timing after extraction gave setup -6.1 ps
+  at SS on a copied cone path into `rb_count[0]` and hold -1.2 ps at FF on
+  a new scan link, so E10 was stopped in its first sign-off run
+  (`signoff/dpfe.toml`, after 5 checks had passed).
+- E11 ran the change stages of `cf32a13` (the change's cells timed 10%
+  slower during the setup repair, and a delay cell ahead of each new flop's
+  scan input) from the netlist stage on, on E10's release 1.2 build, then
+  `signoff run signoff/dpfe_swap.toml -j 8 --record` (SIGNOFF PASS, 29
+  passed) and the change's 20 own checks of the `make signoff` list (all
+  passed). `signoff run signoff/dpfe.toml` and release 1.2's own checks
+  were not run on this build.
+
+Each row below names the run of its figure; E11's come from the change
+stages of `cf32a13` on E10's release 1.2 build:
 
 ![Layout of the change](runs/layout_swap.png)
 
-The new cells are outlined in cyan.
+The new cells are outlined in cyan (E11).
 
 | Target of 1.3 | Goal | Measured |
 |---|---|---|
-| Start cells moved | none | 0 moved, 0 resized, 28 removed (listed in `signoff/dpfe_swap.frozen.toml`) (E8) |
-| Cells added (`cells_added` goal of `signoff/dpfe_swap.toml`) | at most 300 | 291 (E8) |
-| Change stages, start database to views (`make eco-time-check`) | within 90 min on 8 threads | 49.6 min (E8); 55.9 min in E7 |
-| Setup and hold, both modes, every corner | positive | signoff `slack` passed 36 of 36 items (E8): +13.4 ps setup at SS, +1.7 ps hold at FF |
-| Skew and insertion per clock | within 80 and 350 ps | `make eco-check-clocks` passed (E8): `pix_clk` 68.5 / 321.7 ps, `af_clk` 19.8 / 153.8 ps at SS |
-| SLVT share | within 28% | 3.0% (`make eco-check-vt`, E8) |
-| Drop | within 3% | 2.01% VDD, 1.64% VSS (signoff `ir`, E8; an estimate with the RAMs' typical-only views) |
-| DRC and LVS | pass | both passed in E8 (DRC on the default draw, 113 of 561 windows, only) |
-| Rule check on the routed database | 0, 0, 0 | 0 clock-layer pieces, 0 padding, 0 reserved-track violations (`make eco-rules-check`, E8) |
-| SIGNOFF PASS for `dpfe_swap` | pass | E8: SIGNOFF PASS, 29 passed (`--record`). E7: SIGNOFF FAIL, `electrical` only |
-| Release 1.2 stays as signed off | `signoff/dpfe.toml --release` passes on the same build | not run with `--release` in E7; `signoff run signoff/dpfe.toml --record` gave SIGNOFF PASS, 28 passed, with rows equal to R7's, and all 17 of release 1.2's own checks passed (E7, `b265ef1`) |
+| Start cells moved | none | 0 moved, 0 resized, 26 removed (listed in `signoff/dpfe_swap.frozen.toml`) (E11) |
+| Cells added (`cells_added` goal of `signoff/dpfe_swap.toml`) | at most 300 | 260 (E11): 239 from the netlist stage (184 copied cone cells, 13 new flops, 40 exchange multiplexers, 2 select drivers), 6 from the repair stage, and 15 from the shift stage, 13 of them the scan-input delay cells (the other 2 were not traced); 36 start cells give their outputs to the cones |
+| Change stages, start database to views (`make eco-time-check`) | within 90 min on 8 threads | 54.9 min (E11, with `start_slack` timed in E10); 52.9 min in E10 |
+| Setup and hold, both modes, every corner | positive | signoff `slack` passed 36 of 36 items (E11): +13.6 ps setup at SS, +2.1 ps hold at FF, both on release 1.2's own end points |
+| Skew and insertion per clock | within 80 and 350 ps | `make eco-check-clocks` passed (E11): `pix_clk` 68.8 / 321.8 ps, `af_clk` 24.1 / 158.1 ps at SS |
+| SLVT share | within 28% | 3.0% (`make eco-check-vt`, E11) |
+| Drop | within 3% | 2.01% VDD, 1.64% VSS (signoff `ir`, E11; an estimate with the RAMs' typical-only views) |
+| DRC and LVS | pass | both passed in E11 (DRC on the default draw, 113 of 561 windows, only) |
+| Rule check on the routed database | 0, 0, 0 | 0 clock-layer pieces, 0 padding, 0 reserved-track violations (`make eco-rules-check`, E11) |
+| SIGNOFF PASS for `dpfe_swap` | pass | E11: SIGNOFF PASS, 29 passed (`--record`) |
+| One `make signoff` from a clean checkout of the final commit, SIGNOFF PASS at every level and the own checks passing | pass | not made: E10 stopped at the change's timing; E11 is the change stages and one sign-off level only |
+| Release 1.2 stays as signed off | `signoff/dpfe.toml --release` passes on the same build | not run; E10 repeated R7's flow figures (+13.6 ps setup at SS, +33.7 / +2.1 ps hold at SS / FF) |
 
-E8 ran the change stages of `d439f97` from the netlist stage on, on the release 1.2 build that E4 made at `58360af` and E6 used, which repeated R7 as E7's did (the same flow figures; the databases were not compared byte for byte), and then `signoff run signoff/dpfe_swap.toml --record` and the change's 20 own checks, all of which passed. E7's own checks of release 1.2 passed (17 of 17). `runs/signoff.csv` holds E7's rows of `dpfe` and E8's of `dpfe_swap`. `signoff/pending` is empty. The bench of the patched sources passes with the readback cases (`make eco-bench`), release 1.2's cases come out of the patched generator byte for byte (`make eco-same`), and `.ci/run` in a clean clone with an empty HOME passed 6 of 6 steps at `b265ef1` (804 s) and at `2e536db` (553 s). Scripts and patches of earlier layouts of the change that this layout no longer needs: none; the listed trunk fault of `eco/route_faults.txt` was routed again in E6, E7 and E8.
+`runs/signoff.csv` holds E7's rows of `dpfe` and E11's of `dpfe_swap`. `signoff/pending` is empty. The bench of the patched sources passes with the readback cases (`make eco-bench`, 16 of 16), release 1.2's cases come out of the patched generator byte for byte (`make eco-same`), and `.ci/run` in a clean clone with an empty HOME passed 6 of 6 steps at `131181f` (15 min 8 s, beside E10). Scripts and patches of earlier layouts of the change that this layout no longer needs: none; the listed trunk fault of `eco/route_faults.txt` was routed again in E10 and E11.
 
 **Signed off (release 1.2).** Run E7 built release 1.2 again from an empty
 build and repeated R7: `signoff run signoff/dpfe.toml --record` gave
@@ -169,16 +183,30 @@ Closed:
   four-state reset simulation and the abstract check, each with its bad
   input rejected, and the rule check's planted violations found.
 
-Open for release 1.3 (details in `runs/e6_readback_mend.rst`):
-- The release run E7, one `make signoff` in a clean clone, failed one
-  check: signoff's `electrical` on `dpfe_swap` (`af_rec_ready` met the new
-  cone's logic without its input buffer). The fix (`d439f97`) was run as
-  E8, the change stages from the netlist on and signoff on `dpfe_swap`,
-  on another release 1.2 build that repeated R7 (E4's, at `58360af`), not as
-  a second whole `make signoff`. E7 was also paused for 45 minutes and
-  fast-forwarded during release 1.2's stages (see the record).
-  `signoff --release` on `dpfe_swap` and DRC seed draws on the change's GDS
-  were not run.
+Open for release 1.3 (details in `runs/e9_release.rst`):
+- One `make signoff` from a clean checkout of the final commit, giving
+  SIGNOFF PASS on `dpfe` and `dpfe_swap` with every own check passing, has
+  not been made with this layout. E10 was that run until the change's
+  timing missed (-6.1 ps setup, -1.2 ps hold in the flow's extraction); the
+  fix (`24b667f`, `cf32a13`) was run as E11, the change stages and signoff
+  on `dpfe_swap` only, on E10's release 1.2 build. E10 was also started at
+  `107ad94` and fast-forwarded to `131181f` before any stage that reads the
+  files between. `signoff --release` on both designs, release 1.2's own
+  checks on this build, and DRC seed draws on the change's GDS were not run.
+- The repairs before the route estimate the change's nets from placement,
+  and read them unlike the routed database: in E10 a copied cone path met
+  by the estimates had -6.1 ps after the route, and the shift-mode hold
+  repair left a new scan link at -1.2 ps. The change's cells are now timed
+  with a derate of 1.15 during the setup repair, and each new flop has a
+  delay cell at its scan input; neither is derived from a comparison of
+  estimate and route beyond these two paths. In E11 the shift-mode repair
+  still reads -19.1 ps at FF on a new link before the route and inserts
+  nothing; signoff's `slack` passed both modes after it.
+- The cones take a start cell's output where the start netlist has a cell
+  of the same structure and 150 ps of setup slack; 36 start cells serve,
+  and 184 cells are still copied, some of them logic that release 1.2
+  already has but that synthesis built another way. 2 of the 15 cells
+  that the shift stage adds were not traced.
 - The route holds the trunk nets as special wires, so the router does not
   judge corner spacing against them. The one fault that this leaves, in
   every run of the change so far, is listed in `eco/route_faults.txt`, and
@@ -186,20 +214,14 @@ Open for release 1.3 (details in `runs/e6_readback_mend.rst`):
   would show only at sign-off; `drt::check_drc` took 8 minutes and 43 GB
   over the die and reports false two-net markers at its tile edges, so the
   stage does not run it.
-- The repairs before the route estimate the change's nets from placement.
-  In E6 they read up to -16.5 ps of hold at FF on new scan links before
-  the route and saw nothing to repair; after the route the links had
-  +2.8 ps and more (a shift-mode timing run of E6 that is not committed;
-  signoff's `slack` passed both modes on E8). In E4 the high select's slew and in E3 the low
-  select's were underestimated.
-- The copied cones of the change repeat logic that release 1.2's netlist
-  already holds (231 cone cells in all), and the change adds 291 of the
-  300 cells that its goal allows.
 - The bench's `RB_DROP` check judges a missing readback record only in
-  `STATUS` readbacks requested 10 or more cycles after its request, and
+  `STATUS` readbacks requested 10 or more cycles after its request;
   `readback_full_gap` meets each lead before the rise at only 2 of 16
-  `af_clk` phases. The probe of `dpfe_afout` over 5,580 trains that
-  preceded the bench cases is not committed.
+  `af_clk` phases and passed on the unmended RTL too; `readback_band_end`
+  failed the earlier form of the mend at 2 of 4 `af_clk` periods, so it
+  depends on the phase. The probe of `dpfe_afout` over 5,580 trains that
+  preceded the bench cases and the sweeps of 640 band-end gaps are not
+  committed.
 
 Open for release 1.2:
 - DRC: signoff's draw covers 113 of the die's 561 windows; the share that
