@@ -180,5 +180,11 @@ inserted none, and the other 2 were not traced.
 Power on the workload: 81.818 mW (estimate, typical-only RAM views).
 ``runs/signoff.csv`` holds E11's rows of ``dpfe_swap``.
 
+After the record was committed, ``signoff run signoff/dpfe_swap.toml -j 8
+--release`` on the same build, from a clone of ``009f624``, gave SIGNOFF
+PASS, 30 passed (``record`` 18 of 18 figures compared). ``.ci/run`` in a
+clean clone of ``009f624`` with an empty HOME passed 6 of 6 steps in
+12 min 25 s.
+
 Not done: one whole ``make signoff`` with this layout, ``signoff
---release`` on either design, DRC seed draws on the change's GDS.
+--release`` on ``dpfe``, DRC seed draws on the change's GDS.

@@ -58,7 +58,9 @@ The runs of this layout are in `runs/e9_release.rst`:
   `signoff run signoff/dpfe_swap.toml -j 8 --record` (SIGNOFF PASS, 29
   passed) and the change's 20 own checks of the `make signoff` list (all
   passed). `signoff run signoff/dpfe.toml` and release 1.2's own checks
-  were not run on this build.
+  were not run on this build. `signoff run signoff/dpfe_swap.toml
+  --release` on the same build at `009f624`, whose record holds E11's
+  rows, gave SIGNOFF PASS (30 passed, `record` 18 of 18).
 
 Each row below names the run of its figure; E11's come from the change
 stages of `cf32a13` on E10's release 1.2 build:
@@ -78,11 +80,11 @@ The new cells are outlined in cyan (E11).
 | Drop | within 3% | 2.01% VDD, 1.64% VSS (signoff `ir`, E11; an estimate with the RAMs' typical-only views) |
 | DRC and LVS | pass | both passed in E11 (DRC on the default draw, 113 of 561 windows, only) |
 | Rule check on the routed database | 0, 0, 0 | 0 clock-layer pieces, 0 padding, 0 reserved-track violations (`make eco-rules-check`, E11) |
-| SIGNOFF PASS for `dpfe_swap` | pass | E11: SIGNOFF PASS, 29 passed (`--record`) |
+| SIGNOFF PASS for `dpfe_swap` | pass | E11: SIGNOFF PASS, 29 passed (`--record`); with `--release` at `009f624` on the same build, SIGNOFF PASS, 30 passed |
 | One `make signoff` from a clean checkout of the final commit, SIGNOFF PASS at every level and the own checks passing | pass | not made: E10 stopped at the change's timing; E11 is the change stages and one sign-off level only |
 | Release 1.2 stays as signed off | `signoff/dpfe.toml --release` passes on the same build | not run; E10 repeated R7's flow figures (+13.6 ps setup at SS, +33.7 / +2.1 ps hold at SS / FF) |
 
-`runs/signoff.csv` holds E7's rows of `dpfe` and E11's of `dpfe_swap`. `signoff/pending` is empty. The bench of the patched sources passes with the readback cases (`make eco-bench`, 16 of 16), release 1.2's cases come out of the patched generator byte for byte (`make eco-same`), and `.ci/run` in a clean clone with an empty HOME passed 6 of 6 steps at `131181f` (15 min 8 s, beside E10). Scripts and patches of earlier layouts of the change that this layout no longer needs: none; the listed trunk fault of `eco/route_faults.txt` was routed again in E10 and E11.
+`runs/signoff.csv` holds E7's rows of `dpfe` and E11's of `dpfe_swap`. `signoff/pending` is empty. The bench of the patched sources passes with the readback cases (`make eco-bench`, 16 of 16), release 1.2's cases come out of the patched generator byte for byte (`make eco-same`), and `.ci/run` in a clean clone with an empty HOME passed 6 of 6 steps at `131181f` (15 min 8 s, beside E10) and at `009f624` (12 min 25 s, beside a sign-off run). Scripts and patches of earlier layouts of the change that this layout no longer needs: none; the listed trunk fault of `eco/route_faults.txt` was routed again in E10 and E11.
 
 **Signed off (release 1.2).** Run E7 built release 1.2 again from an empty
 build and repeated R7: `signoff run signoff/dpfe.toml --record` gave
@@ -191,8 +193,10 @@ Open for release 1.3 (details in `runs/e9_release.rst`):
   fix (`24b667f`, `cf32a13`) was run as E11, the change stages and signoff
   on `dpfe_swap` only, on E10's release 1.2 build. E10 was also started at
   `107ad94` and fast-forwarded to `131181f` before any stage that reads the
-  files between. `signoff --release` on both designs, release 1.2's own
-  checks on this build, and DRC seed draws on the change's GDS were not run.
+  files between. `signoff --release` on `dpfe`, `signoff run
+  signoff/dpfe.toml` and release 1.2's own checks on this build, and DRC
+  seed draws on the change's GDS were not run; `signoff --release` on
+  `dpfe_swap` passed on E11's build.
 - The repairs before the route estimate the change's nets from placement,
   and read them unlike the routed database: in E10 a copied cone path met
   by the estimates had -6.1 ps after the route, and the shift-mode hold
