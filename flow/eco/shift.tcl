@@ -67,8 +67,10 @@ proc delay_new_scan_inputs {start} {
     $delay setPlacementStatus PLACED
     incr count
   }
-  if {$count != 13} {
-    error "eco: $count new flops found for scan-input delay cells, the change has 13"
+  # The cone description lists the new flops that the netlist stage made
+  source $::env(DPFE_BUILD)/cones.tcl
+  if {$count != [llength $eco_flops]} {
+    error "eco: $count new flops found for scan-input delay cells, the cone description has [llength $eco_flops]"
   }
   return $count
 }
