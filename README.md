@@ -196,7 +196,11 @@ Open for release 1.3 (details in `runs/e9_release.rst`):
   files between. `signoff --release` on `dpfe`, `signoff run
   signoff/dpfe.toml` and release 1.2's own checks on this build, and DRC
   seed draws on the change's GDS were not run; `signoff --release` on
-  `dpfe_swap` passed on E11's build.
+  `dpfe_swap` passed on E11's build. `bc0b60d`, after E11, takes the
+  shift stage's expected number of new flops from the cone description in
+  place of a literal 13; its repair and shift stages were run again on E4's
+  release 1.2 build with the same counts (245, 13 delay cells, 260), and no
+  route, sign-off or CI was run with it.
 - The repairs before the route estimate the change's nets from placement,
   and read them unlike the routed database: in E10 a copied cone path met
   by the estimates had -6.1 ps after the route, and the shift-mode hold
