@@ -78,7 +78,8 @@
 +      "+test=af_reset +then=swap_af_reset,readback_train +missing_readback_train=gap-readback +af_period_ns_readback_train=2.51",
 +      "+test=packets +then=swap_frames",
 +      "+test=new_set +then=readback_full_gap +missing_readback_full_gap=window,gap-readback",
-       "+test=geometry",
+-      "+test=geometry",
++      "+test=geometry +then=readback_double_gap +missing_readback_double_gap=window,gap-readback",
 -      "+test=extremes",
 -      "+test=ready_gap",
 -      "+test=markers",

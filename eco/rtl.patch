@@ -9,7 +9,7 @@ diff -ru a/rtl/dpfe.sv b/rtl/dpfe.sv
  
    cfg_t cfg_beat;
    cfg_t cfg_active;
-@@ -151,6 +152,7 @@
+@@ -153,6 +154,7 @@
      .beat_eof         (beat_eof),
      .beat_col         (beat_col),
      .beat_row         (beat_row),
@@ -17,7 +17,7 @@ diff -ru a/rtl/dpfe.sv b/rtl/dpfe.sv
      .cfg_beat         (cfg_beat),
      .cfg_active       (cfg_active),
      .cfg_pending      (cfg_pending),
-@@ -186,6 +188,7 @@
+@@ -190,6 +192,7 @@
      .beat_eof      (beat_eof),
      .beat_col      (beat_col),
      .beat_row      (beat_row),
@@ -57,7 +57,7 @@ diff -ru a/rtl/dpfe_packet.sv b/rtl/dpfe_packet.sv
  
    output cfg_t              cfg_beat,
    output cfg_t              cfg_active,
-@@ -127,6 +128,8 @@
+@@ -129,6 +130,8 @@
  
    cfg_t              pending;
    cfg_t              active;
@@ -66,7 +66,7 @@ diff -ru a/rtl/dpfe_packet.sv b/rtl/dpfe_packet.sv
    logic [9:0]        status;
    logic [15:0]       drop_count;
    logic [31:0]       frame_count;
-@@ -228,6 +231,12 @@
+@@ -230,6 +233,12 @@
    assign beat_col = col;
    assign beat_row = row;
  
@@ -79,7 +79,7 @@ diff -ru a/rtl/dpfe_packet.sv b/rtl/dpfe_packet.sv
    assign frame_start = accept;
    assign frame_end = good & expect_eof;
    assign frame_abort = abort;
-@@ -425,6 +434,23 @@
+@@ -427,6 +436,23 @@
      end
    end
  
@@ -103,7 +103,7 @@ diff -ru a/rtl/dpfe_packet.sv b/rtl/dpfe_packet.sv
    // active register set
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -513,6 +539,7 @@
+@@ -515,6 +541,7 @@
          read_value[19:16] = pending.phase_shift;
          read_value[24] = pending.window_en;
          read_value[25] = pending.zone_en;

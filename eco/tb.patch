@@ -11,17 +11,18 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
  
    // Event and observation states in the drop checks
    localparam int Absent = 0;
-@@ -110,6 +113,9 @@
+@@ -110,6 +113,10 @@
    longint      readback_value [$];
    longint      request_cycles [$];
    logic [3:0]  request_addresses [$];
 +  bit          request_ready [$];
 +  longint      request_ready_since [$];
++  longint      request_fall [$];
 +  longint      readback_drop_clears [$];
    longint      clear_cycles [$];
    longint      status_clear_cycles [$];
    int          drop_clear_lower [$];
-@@ -119,12 +125,22 @@
+@@ -119,12 +126,22 @@
    int          group_count = 0;
    int          received_records = 0;
  
@@ -45,7 +46,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    bit          midrun_pixel_reset = 0;
    bit          midrun_af_reset = 0;
    bit          readbacks_mapped = 0;
-@@ -276,9 +292,9 @@
+@@ -276,9 +293,9 @@
      #(AfOffsetNs);
      forever begin
        af_clk = 1'b1;
@@ -57,16 +58,18 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      end
    end
  
-@@ -331,6 +347,8 @@
+@@ -331,6 +348,10 @@
      bit          beat_seen;
      bit          line_beat;
      int          grid_left;
 +    bit          ready;
 +    longint      ready_since;
++    longint      falls [$];
++    int          next_fall;
  
      at = 0;
      reset_held = 1'b1;
-@@ -341,6 +359,8 @@
+@@ -341,6 +362,8 @@
      sync = 1'b1;
      beat_seen = 1'b0;
      grid_left = 0;
@@ -75,7 +78,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      for (int i = 0; i < stimulus_count && !finished; i++) begin
        command = stimulus[i];
        case (command[63:60])
-@@ -372,11 +392,17 @@
+@@ -372,11 +395,17 @@
                      clear_cycles.push_back(at);
                    if (command[35:32] == StatusAddress && command[FendDropBit])
                      status_clear_cycles.push_back(at);
@@ -93,7 +96,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
                  end
                  default: ;
                endcase
-@@ -403,7 +429,11 @@
+@@ -403,10 +432,24 @@
            if (!command[0] && beat_seen)
              midrun_af_reset = 1'b1;
          end
@@ -101,12 +104,25 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +        4'h5: begin
 +          if (command[0] != ready)
 +            ready_since = at;
++          if (!command[0] && ready)
++            falls.push_back(at);
 +          ready = command[0];
 +        end
          default: fail($sformatf("stim.hex line %0d: unknown command %016h", i + 1, command));
        endcase
      end
-@@ -526,28 +556,36 @@
++
++    // The first fall of af_rec_ready after each request, or -1
++    next_fall = 0;
++    for (int r = 0; r < request_cycles.size(); r++) begin
++      while (next_fall < falls.size() && falls[next_fall] <= request_cycles[r])
++        next_fall++;
++      request_fall.push_back((next_fall < falls.size()) ? falls[next_fall] : -1);
++    end
+   endtask
+ 
+   // Place a DROP_COUNT or STATUS clear between the lines of the readbacks requested around it
+@@ -526,28 +569,36 @@
      end
      foreach (readback_records[i])
        readback_value.push_back(-1);
@@ -154,7 +170,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      read_vectors("stim.hex", stimulus_count, StimulusDepth, 0);
      read_vectors("img.hex", image_count, ImageDepth, 1);
      read_vectors("rec.hex", record_word_count, RecordDepth, 2);
-@@ -556,12 +594,14 @@
+@@ -556,12 +607,14 @@
        parse_records();
        place_clears();
      end
@@ -170,7 +186,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        $display("dpfe_tb: %0d commands, %0d line beats, %0d image beats, records %0d window %0d zone %0d readback %0d frame-end",
                 stimulus_count, line_beat_count, image_count, expected_size(Window),
                 expected_size(Zone), expected_size(Readback), expected_size(FrameEnd));
-@@ -569,6 +609,154 @@
+@@ -569,6 +622,155 @@
                 missing_allowed[4:0], midrun_pixel_reset, midrun_af_reset);
        loaded = 1'b1;
      end
@@ -225,6 +241,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +    request_addresses.delete();
 +    request_ready.delete();
 +    request_ready_since.delete();
++    request_fall.delete();
 +    readback_drop_clears.delete();
 +    clear_cycles.delete();
 +    status_clear_cycles.delete();
@@ -325,7 +342,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    end
  
    // Image port check
-@@ -710,6 +898,8 @@
+@@ -710,6 +912,8 @@
        keep = 32'h0000_FFFF & ~CrossingStatusBits;
      if (masked && kind == Readback && received.header[3:0] == StatusAddress)
        keep = ~CrossingStatusBits;
@@ -334,7 +351,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      if (masked && kind == Readback && received.header[3:0] == DropCountAddress)
        keep = 32'hFFFF_0000;
      if ((expected.first & keep) != (received.first & keep))
-@@ -717,6 +907,17 @@
+@@ -717,6 +921,17 @@
      return expected.second == received.second;
    endfunction
  
@@ -352,19 +369,21 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    task automatic note_missing(int kind, int index, string reason);
      record_t record;
  
-@@ -725,9 +926,29 @@
+@@ -725,9 +940,31 @@
        fail($sformatf("expected %s record %s (rec.hex line %0d) missing%s", type_name(kind), record_text(record), record.line, reason));
        return;
      end
 +
-+    // Only a request made in a ready gap may lose its record under gap-readback
++    // Under gap-readback, a request made with af_rec_ready high may lose its record only where
++    // af_rec_ready falls after it, before the later record that shows the loss
 +    if (kind == Readback && readbacks_mapped && request_ready[index]) begin
-+      if (gap_readback) begin
-+        fail($sformatf("%s returned no record, expected %s (rec.hex line %0d)%s", request_text(index), record_text(record),
-+                       record.line, reason));
++      if (gap_readback && !(request_fall[index] >= 0 && request_fall[index] < cycle)) begin
++        fail($sformatf("%s returned no record, and af_rec_ready did not fall after it, expected %s (rec.hex line %0d)%s",
++                       request_text(index), record_text(record), record.line, reason));
 +        return;
 +      end
-+      $display("dpfe_tb: cycle %0d: %s returned no record", cycle, request_text(index));
++      $display("dpfe_tb: cycle %0d: %s returned no record, af_rec_ready fell in cycle %0d", cycle, request_text(index),
++               request_fall[index]);
 +    end
      missing_count[kind]++;
    endtask
@@ -382,7 +401,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    // Close the window or zone records of every frame up to a group
    task automatic close_records(int kind, int group, record_t later);
      while (next_expected[kind] < expected_size(kind) && expected_record(kind, next_expected[kind]).group <= group && !finished) begin
-@@ -759,6 +980,8 @@
+@@ -759,6 +996,8 @@
        for (int i = start; i < count && found < 0; i++)
          if (same_record(kind, expected_record(kind, i), received, 1'b1))
            found = i;
@@ -391,7 +410,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        if (found < 0) begin
          fail($sformatf("received %s record %s is not among the %0d remaining expected ones (next expected %s)",
                         type_name(kind), record_text(received), count - start,
-@@ -787,7 +1010,10 @@
+@@ -787,7 +1026,10 @@
      // Zone records follow the frame's last window record, frame-end records its last zone record
      case (kind)
        Window: window_position[found] = received_records;
@@ -403,7 +422,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        FrameEnd: begin
          close_records(Window, expected.group, received);
          close_records(Zone, expected.group, received);
-@@ -1019,6 +1245,140 @@
+@@ -1019,6 +1261,140 @@
      end
    endtask
  
@@ -544,7 +563,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    task automatic take_word(logic [31:0] word);
      int kind;
  
-@@ -1135,15 +1495,40 @@
+@@ -1135,15 +1511,40 @@
                 drop_bits_checked, drop_bits_unchecked);
      end
  

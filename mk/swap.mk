@@ -111,7 +111,7 @@ $(ECO_FLOW)/start_slack.txt: $(ECO_START) $(ECO_FLOW)/stamps/slack.sum
 eco-cones: $(ECO_FLOW)/cones.tcl
 $(ECO_FLOW)/cones.tcl: $(ECO_NETLIST) $(FLOW_NETLIST) $(ECO_FLOW)/start_slack.txt $(ECO_FLOW)/stamps/cones.sum
 	@python3 $(ECO_ROOT)/scripts/eco/cones.py --start $(FLOW_NETLIST) --patched $(ECO_NETLIST) \
-	  --lef $(BACKEND_PLATFORM)/lef/*.lef --select beat_swap --stage u_gain.sample --changed u_stats.ev_zone_overrun \
+	  --lef $(BACKEND_PLATFORM)/lef/*.lef --select beat_swap --stage u_gain.sample --changed u_stats.ev_zone_overrun --changed u_packet.rb_valid \
 	  --slack $(ECO_FLOW)/start_slack.txt --out $@
 
 eco-netlist: $(ECO_FLOW)/12_swap_netlist.odb
