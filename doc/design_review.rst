@@ -313,7 +313,8 @@ documents alone. The findings came after the patch was written.
        next request. The readback rule follows the synchronized
        ``af_rec_ready`` instead of the read pointer. A request that saw
        ``af_rec_ready`` high enters the FIFO whether or not the pixel side
-       still sees it high, so that it never waits through a gap.
+       still sees it high, once its record fits; E17 gives the case where
+       it does not fit.
      - bench ``readback_train``, ``readback_gaps``,
        ``readback_full_gap`` and ``readback_band_end``
    * - E12
@@ -362,4 +363,23 @@ documents alone. The findings came after the patch was written.
        the count is cleared at least two cycles after the reset pin, when
        the autofocus side is already in reset.
      - bench ``pix_reset`` and ``swap_pix_reset``
+   * - E17
+     - After a ready gap in a band's last row that filled the FIFO, a high
+       of 14 cycles from cycle 63 after the row's last beat, a second gap
+       to cycle 136 and requests 8 cycles apart from cycle 7: the request
+       of cycle 79, made just after the fall and before the pixel side saw
+       it, had seen ``af_rec_ready`` high but found 64 words in the FIFO and
+       waited through the second gap. At the rise it and the gap's last
+       request filled the queue, and the request of cycle 143, made with
+       ``af_rec_ready`` high from cycle 137 on, was dropped. Short highs and
+       lows after such a gap, and a full FIFO at the rise with a request
+       from before it still waiting, fail the same way.
+     - high
+     - A waiting request that saw ``af_rec_ready`` high is dropped after its
+       first 7 cycles when the pixel side sees ``af_rec_ready`` low with
+       more than 62 words in the FIFO, the later of two first. A request
+       that finds two waiting is held in the packet decoder's request
+       register until a place frees, and dropped only when the next request
+       comes first. The queue's write path is unchanged.
+     - bench ``readback_double_gap``
 

@@ -52,11 +52,20 @@ only with fuzz or an offset stops the copy.
     or while the FIFO holds at most two words (``used <= 2``). Each of the two request slots keeps an age (``rb_age``,
     saturating at 6) and whether ``ready_seen`` was high since its push
     (``rb_high``), and both move with the queue. A request whose age has
-    reached 6 with ``rb_high`` clear was made during a ready gap. It is
-    dropped by lowering ``rb_count`` alone, with ``RB_DROP``: the second
-    slot when two wait and no readback is taken, the first when it waits
-    alone and no request, take or grant meets it. The queue's data
-    registers are not changed.
+    reached 6 with ``rb_high`` clear was made during a ready gap
+    (``rb_gap``). One whose age has reached 6 with ``rb_high`` set is stale
+    (``rb_stale``) while ``ready_seen`` is low and the FIFO holds more than
+    62 words (``fits_short`` clear). Either is dropped by lowering
+    ``rb_count`` alone, with ``RB_DROP``: the second slot when two wait and
+    no readback is taken, the first when it waits alone and no request,
+    take or grant meets it. A request that finds two waiting and no take is
+    held: ``rb_hold`` keeps ``u_packet.rb_valid`` set, with ``rb_addr`` and
+    ``rb_data`` unchanged, until ``rb_push`` takes it, unless the packet
+    decoder has the next request (``rb_next``, its ``read_beat``), which
+    replaces it and drops it with ``RB_DROP``. ``held_high`` notes that
+    ``ready_seen`` was high while the request was held, and the request's
+    ``rb_high`` starts from it. The queue's data registers, ``rb_push`` and
+    ``rb_slot`` are not changed, so their cones are not copied.
   * ``dpfe_stats``: the overrun term leaves out the cycle in which the last
     zone record is taken (``drain_last``), since that take ends the drain.
 
@@ -80,7 +89,7 @@ which they read and never write, and keep their own databases under
    * *New registers*: every register of the patched netlist that the start
      database lacks (``u_packet.pending_swap``, ``u_packet.active_swap``,
      ``u_afout.u_read.read_ready``, ``u_afout.u_write.rb_age``,
-     ``u_afout.u_write.rb_high`` and the two stages of
+     ``u_afout.u_write.rb_high``, ``u_afout.u_write.held_high`` and the two stages of
      ``u_afout.u_write.u_ready_sync``), made as scan flops (``SDFHx1``).
    * *Changed registers*: the registers whose data input depends on a new
      register other than through the exchange (``u_packet.rb_data[26]``,
@@ -88,7 +97,8 @@ which they read and never write, and keep their own databases under
      ``u_afout.u_write.rb_count`` and ``u_afout.u_write.ev_rb_drop``), and
      those named to ``scripts/eco/cones.py`` with ``--changed`` because the
      patch changes their cone without a new register
-     (``u_stats.ev_zone_overrun``). The fan-in cone of each new or changed
+     (``u_stats.ev_zone_overrun``, and ``u_packet.rb_valid``, whose hold
+     reads only registers of release 1.2). The fan-in cone of each new or changed
      register's data input is copied from the patched netlist up to
      registers, ports and RAM outputs; the leaves are found in the start
      database by register and port name. A cone cell is not copied where

@@ -401,11 +401,17 @@ is the first to use the new set, in every stage. Writes to ``STATUS`` and
 A readback request returns the register as a readback record. A
 configuration register returns its pending copy, and the others their
 current value, all as they stand after every earlier beat. Up to two
-requests wait to enter the record FIFO (*Autofocus records*, *Sources and
-priority*). A request that finds two waiting
-is dropped and sets ``RB_DROP``, and so is a waiting request that has seen
-``af_rec_ready`` low through its first 7 cycles (*Sources and priority*). Requests at least 8 cycles apart are never dropped while
-``af_rec_ready`` is high.
+requests wait to enter the record FIFO, and a third is held until one of
+them leaves (*Autofocus records*, *Sources and priority*). A held request
+is dropped and sets ``RB_DROP`` when the next request comes before it
+enters the queue. So is a waiting request that has seen ``af_rec_ready``
+low through its first 7 cycles, and one that saw it high then but still
+waits, with the FIFO too full for its record, when the pixel side sees it
+low after them (*Sources and priority*). A request made while
+``af_rec_ready`` is high is therefore dropped only where ``af_rec_ready``
+falls after it, and requests at least 8 cycles apart made after
+``af_rec_ready`` rises, with ``af_rec_ready`` high from then on, are never
+dropped.
 
 Registers
 =========
@@ -646,8 +652,10 @@ An event in the same cycle as the clearing write leaves the bit set.
        ``sen_sof``, and its remaining zone records are lost
    * - 6
      - ``RB_DROP``
-     - a readback request is dropped, because two are waiting or because it
-       was made during a ready gap (*Sources and priority*)
+     - a readback request is dropped: held behind two waiting when the next
+       one comes, made during a ready gap, or still waiting with the FIFO too
+       full for its record when ``af_rec_ready`` falls after it (*Sources and
+       priority*)
    * - 7
      - ``WINDOW_DROP``
      - a window record is dropped because the record FIFO is full
@@ -753,36 +761,77 @@ readback record takes 2 words, and requests 8 cycles apart bring one every
 The pixel side registers ``af_rec_ready`` on ``af_clk`` and takes it through
 a two-flop synchronizer, so it sees a change up to one ``af_clk`` cycle and
 two ``pix_clk`` cycles late (5 ``pix_clk`` cycles at the rated frequencies).
-A readback record enters the FIFO while the pixel side sees
-``af_rec_ready`` high, when its request has seen it high in its first 7
-cycles (below), or while the FIFO holds at most 2 words. Otherwise the
+
+A readback request waits in a queue of two places. A request that finds
+both taken is held ahead of the queue and enters it when a place frees; if
+the next request comes first, the held request is dropped with ``RB_DROP``
+and the new one is held in its place. A request's first 7 cycles are the
+cycle of its beat and the 6 after it, or for a held request the cycle in
+which it enters the queue and the 6 after it. A held request counts as
+having seen ``af_rec_ready`` high in them if the pixel side saw it high
+while the request was held. A readback record enters the FIFO while the
+pixel side sees ``af_rec_ready`` high, when its request has seen it high in
+its first 7 cycles, or while the FIFO holds at most 2 words. Otherwise the
 request waits, and so do the frame-end and zone records behind it.
 
-A waiting request that has seen ``af_rec_ready`` low in each of its first 7
-cycles (the cycle of its beat and the 6 after it) was made during a ready
-gap, and it is then dropped with ``RB_DROP``. A ``STATUS`` readback
-requested 10 or more cycles after such a request shows the drop. The later
-of two such requests goes first, and the earlier one in the next cycle
-without a new request or a grant. A request made while ``af_rec_ready`` is high sees it
-high within those 7 cycles. So does a request made in the cycles after
-``af_rec_ready`` falls, before the pixel side sees the fall. Such a request
-enters the FIFO at the arbiter's next grant, whether or not the pixel side
-still sees ``af_rec_ready`` high: it waits only for a window record and
-the request ahead of it, and never through a ready gap. A request that finds two requests waiting is
-dropped with ``RB_DROP`` at once.
+A waiting request leaves the queue without a record, with ``RB_DROP``, in
+two cases:
 
-Requests made during a ready gap therefore leave the queue before the next
-request 8 cycles later, unless they enter the FIFO. A request made after
-``af_rec_ready`` rises finds at most one request waiting, made in the last
-cycles of the gap, and that one enters the FIFO once the pixel side sees
-``af_rec_ready`` high. Requests at least 8 cycles apart are thus never
-dropped while ``af_rec_ready`` is high, before, during and after a ready
-gap of any length.
+* It has seen ``af_rec_ready`` low in each of its first 7 cycles: it was
+  made during a ready gap.
+* It has seen ``af_rec_ready`` high in its first 7 cycles, and after them
+  the pixel side sees ``af_rec_ready`` low while the FIFO holds more than
+  62 words, too many for its record. Since the pixel side sees a change at
+  most 5 cycles late, ``af_rec_ready`` then fell after the request's beat,
+  and the request still waited when the pixel side saw the fall.
+
+Of two such requests the later one goes first, and the earlier one once it
+waits alone, in the next cycle without a new request or a grant. A request
+made during a ready gap is dropped 7 cycles after it enters the queue, so
+a ``STATUS`` readback requested 10 or more cycles after a request that was
+not held shows its drop. The other drops come later, once the pixel side
+sees the fall or when the next request comes.
+
+A request made while ``af_rec_ready`` is high sees it high within its first
+7 cycles. So does a request made in the cycles after ``af_rec_ready``
+falls, before the pixel side sees the fall. Such a request enters the FIFO
+at the arbiter's next grant once its two words fit, whether or not the
+pixel side still sees ``af_rec_ready`` high. It waits only for a window
+record, for the request ahead of it and for room, and not through a ready
+gap: after its first 7 cycles it is dropped as soon as the pixel side sees
+``af_rec_ready`` low with the FIFO too full for its record and no request
+behind it waits. A request made during a ready gap leaves the queue 7
+cycles after entering it unless it sees the rise in that time or enters
+the FIFO, so requests 8 cycles apart leave at most one such request
+waiting at the rise, made in the last cycles of the gap.
+
+A request made after ``af_rec_ready`` rises, with ``af_rec_ready`` high
+from then on, can still find two requests waiting where the FIFO was full
+at the rise: one made in the last cycles of the gap, and one made before
+the gap that the gap was too short to drop, or a second one made after the
+rise. It is then held, and it enters the queue at the first grant after
+the rise, which comes before the next request 8 cycles later if the
+autofocus side frees two words within 16 ``pix_clk`` cycles of the rise.
+After the rise the autofocus side first sends the rest of the record on
+its port and moves the next record into its stage, and then frees a FIFO
+word every ``af_clk`` cycle. At the rated frequencies it freed them within
+13 cycles in every case measured (verification plan, *Release 1.3 bench*),
+though no bound is proven. Requests at least 8 cycles apart made after
+``af_rec_ready`` rises, with ``af_rec_ready`` high from then on, are
+therefore never dropped, whatever earlier gaps and highs left in the FIFO
+and the queue. A request made while ``af_rec_ready`` is high is dropped
+only where ``af_rec_ready`` falls after its beat: because it still waits
+when the pixel side sees the fall, with the FIFO too full for its record,
+or because it is still held when the next request comes. Short highs can
+bring more than the autofocus side takes: with ``af_rec_ready`` high one
+``af_clk`` cycle in three, it takes a word every 7.5 ns while requests 8
+cycles apart bring two, so no FIFO of this kind keeps every request made in
+such highs.
 
 While ``af_rec_ready`` is low, window records fill the FIFO. The readback
 records in it are those that entered before the pixel side saw
-``af_rec_ready`` fall, at most two whose requests waited then, and at most
-two that entered while the FIFO held at most 2 words. Frame-end and zone
+``af_rec_ready`` fall, at most three whose requests waited or were held
+then, and at most two that entered while the FIFO held at most 2 words. Frame-end and zone
 records come only after their frame's window records. Without readback records the FIFO takes 21 window records,
 which cover 21 window periods less the crossing delay (about 600 ns).
 Readback requests come only in blanking, and a phase row makes its first
@@ -892,11 +941,16 @@ Where requests meet
    * - several record sources ready in one cycle
      - the priority above decides, and the order between types is free
    * - a readback request while two wait
-     - the request is dropped with ``RB_DROP``
+     - the request is held and enters the queue when a place frees; it is
+       dropped with ``RB_DROP`` if the next request comes first
    * - a readback request made in a ready gap, with more than 2 words in the
        FIFO
-     - the request is dropped with ``RB_DROP`` 7 cycles after its beat,
-       unless the pixel side sees ``af_rec_ready`` high by then
+     - the request is dropped with ``RB_DROP`` 7 cycles after it enters the
+       queue, unless the pixel side sees ``af_rec_ready`` high by then
+   * - a waiting readback request that saw ``af_rec_ready`` high, when the
+       pixel side sees it low with more than 62 words in the FIFO
+     - the request is dropped with ``RB_DROP`` once its first 7 cycles are
+       over, the later of two first
    * - a zone drain still running at the next accepted ``sen_sof``
      - the drain is abandoned with ``ZONE_OVERRUN``
    * - the last zone record of a drain taken into the FIFO in the cycle of

@@ -24,12 +24,17 @@ the interface specification describes under *Autofocus records*:
   gap's window records. In release
   1.2, 16 readbacks 8 cycles apart in a 560 ns gap cost one window record.
 * A waiting request made during a ready gap is dropped with ``RB_DROP``
-  once its first 7 cycles have shown ``af_rec_ready`` low, and a request
-  that saw it high never waits through a gap, so a request made after the
-  rise always finds room. Requests 8 cycles apart are never
-  dropped while ``af_rec_ready`` is high, before, during or after a gap of
-  any length. Release 1.2 dropped a request made just after the rise where
-  the gap's readbacks had filled the FIFO.
+  once its first 7 cycles have shown ``af_rec_ready`` low. A request that
+  saw it high is dropped once the pixel side sees it low again after those
+  7 cycles with the FIFO too full for its record, so it does not wait
+  through a gap. A request that finds two waiting is held until a place
+  frees and is dropped only if the next request comes first. Requests 8
+  cycles apart made after ``af_rec_ready`` rises, with ``af_rec_ready``
+  high from then on, are never dropped, whatever earlier gaps and short
+  highs left in the FIFO and the queue, and a request made while
+  ``af_rec_ready`` is high is dropped only where it falls after the
+  request. Release 1.2 dropped a request made just after the rise where the
+  gap's readbacks had filled the FIFO.
 * ``ZONE_OVERRUN`` is no longer set when the last zone record of a drain is
   taken in the cycle of the next accepted ``sen_sof``. Release 1.2 set it,
   though no zone record was lost.
@@ -47,21 +52,21 @@ What changed
 
 * The change is made on release 1.2's routed database, by a chain of
   scripted stages (``make eco``, ``doc/eco.rst``): synthesis of the patched
-  RTL with release 1.2's settings, the cones of the new registers (13 flops) and
-  of the seven changed ones copied from it, except where a start cell of the
+  RTL with release 1.2's settings, the cones of the new registers (14 flops) and
+  of the eight changed ones copied from it, except where a start cell of the
   same structure with 150 ps of setup slack gives its output (36 cells), 40
   exchange multiplexers at the stage-1 register inputs, the dead cells
   removed, the new cells placed in free sites with every start cell in
   place, the new scan flops on free-running leaves and in the shortest
-  chains of their own clock (12 on ``pix_clk`` and ``read_ready`` on
+  chains of their own clock (13 on ``pix_clk`` and ``read_ready`` on
   ``af_clk``), each behind a delay cell at its scan input, cone inputs taken
   from the input ports' buffers, repair on extracted wires with the
   change's cells timed 10% slower for setup, an incremental route with a second pass where
   the router's checker finds a fault beside a trunk wire, fill and release
   1.2's own final, stream and view stages.
 * The bench of the patched sources adds the readback cases
-  ``readback_train``, ``readback_gaps``, ``readback_full_gap`` and
-  ``readback_band_end``
+  ``readback_train``, ``readback_gaps``, ``readback_full_gap``,
+  ``readback_band_end`` and ``readback_double_gap``
   (``doc/verification.rst``).
 * Release 1.2's RTL, constraints, testbench and RAM models are unchanged
   and locked; the changes to them are the patches in ``eco/``, applied to a

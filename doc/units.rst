@@ -255,7 +255,8 @@ autofocus port. Owns no RAM. The FIFO is a flop array of 64 words.
      - record sources as above
    * - ``rb_*``
      - in
-     - readback requests, queued two deep
+     - readback requests, queued two deep, with a third held in the packet
+       decoder's request register
    * - ``ev_rb_drop``, ``ev_window_drop``, ``ev_af_reset_drop``
      - out
      - status events

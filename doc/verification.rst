@@ -333,6 +333,23 @@ that the exchange shows in the image as well as in the records.
        twice. No window record may be missing, and only records of
        requests made in the gaps (``gap-readback``).
      -
+   * - ``geometry``
+     - ``readback_double_gap``
+     - two 2,048 by 256 frames and two 2,048 by 64 frames, window records
+       on, zone records off. ``af_rec_ready`` falls 776 cycles before the
+       last beat of each band's last row from row 31 on, so that the row's
+       window records fill the FIFO and later ones are dropped. In the
+       blanking after the row a write of a configuration register and its
+       readback alternate, the readbacks 8 cycles apart from the 7th cycle
+       after the row's last beat, and ``af_rec_ready`` rises and falls
+       again before it stays high. First frame: 14 double gaps, a high of
+       1 to 60 cycles from cycle 63 and a second gap of 4 to 140 cycles;
+       second frame: 14 trains from cycle 40 to 80 of 1 to 6 lows, every
+       high and low 1 to 12 cycles; both drawn from seeded generators.
+       Last two frames: high from cycle 63 to 76 and from 137 on, after
+       rows 31 and 47. Window records may be missing and must be counted
+       (``window,gap-readback``).
+     - E17
 
 A case may lose records of the types that ``+missing_NAME=TYPES`` names
 for case ``NAME``, a comma list of ``window``, ``zone``, ``readback``,
@@ -351,10 +368,12 @@ of those frames, leaves ``ZONE_OVERRUN`` clear, and names them under
 stimulus.
 
 With ``gap-readback`` a readback record may be missing only where
-``af_rec_ready`` was low at its request. The bench decodes every readback
-request from ``stim.hex`` with its cycle and the ``af_rec_ready`` level
-that it drives in that cycle, and pairs the i-th request with the i-th
-readback record of ``rec.hex``. The generator checks that pairing for
+``af_rec_ready`` was low at its request, or where it falls after the
+request and before the later readback record whose arrival shows the
+loss. The bench decodes every readback request from ``stim.hex`` with its
+cycle, the ``af_rec_ready`` level that it drives in that cycle and the
+first cycle after it in which it drives the level low, and pairs the i-th
+request with the i-th readback record of ``rec.hex``. The generator checks that pairing for
 these cases, and the bench fails if the counts or addresses differ. A
 request in the cycle in which ``af_rec_ready`` rises counts as made while
 it is high. A failure names the request's cycle, its register, the ready
@@ -362,9 +381,9 @@ level and the cycle since which it has held:
 
 .. code-block:: text
 
-   BENCH FAIL cycle 1159 (99932.877 ns): readback request of cycle 1120 (register 6,
-   af_rec_ready high since cycle 1079, 41 cycles before it) returned no record,
-   expected 34000006 00000041 (rec.hex line 131)
+   BENCH FAIL cycle 106827 (97215.377 ns): readback request of cycle 106630 (register 7,
+   af_rec_ready high since cycle 106626, 4 cycles before it) returned no record, and
+   af_rec_ready did not fall after it, expected 34000007 00000096 (rec.hex line 764)
 
 Where a received record equals both a request in a gap and a later request
 made with ``af_rec_ready`` high, with only gap requests between, the bench
@@ -500,6 +519,32 @@ cycles and every rise from 40 to 71 cycles after the row's last beat over
 44 frames, failed on the earlier form in two of four parts at 2.5 ns and
 passed on the mend in all four at 2.5 and 2.51 ns.
 
+``readback_double_gap`` holds the promise after gaps that fill the FIFO
+(review finding E17). On the patched sources with the form of
+``eco/record.patch`` before the stale-request rule and the hold (that of
+run E11) it fails in its first frame, with the line quoted above: the
+request came 4 cycles after the rise and ``af_rec_ready`` stayed high.
+With the mend it passes. 128 of 1,116 window records are missing and
+counted, 375 of 1,148 readback records are missing, 13 of them of requests
+made with ``af_rec_ready`` high after which it fell, and ``RB_DROP`` of 8
+``STATUS`` readbacks matches them, all set. The case simulates for about
+7 s, and its run with ``geometry`` is the longest of the bench.
+
+The case's draws come from wider sweeps with stimuli that are not
+committed, run by hand with the bench binary on the patched sources: 40
+seeds each of three kinds of 42 trains (three 2,048 by 256 frames per
+seed), the double gaps and short trains above and trains of 1 to 4 lows
+of 1 to 30 cycles from cycle 63, at 2.5 ns. The form before the mend
+failed 7 of 18 double-gap seeds and 4 of 5 seeds of the third kind. With
+the stale-request rule alone one double-gap seed of 18 failed: a request
+10 cycles after the rise found the gap's last request and one made at the
+rise waiting in a full FIFO. With the hold alone 8 of 14 seeds of short
+trains failed. The mend passed all 120 runs. The same runs measured the
+time from each rise of ``af_rec_ready`` that meets more than 62 words in
+the FIFO to the first cycle in which the pixel side counts at most 62:
+8,360 rises, at most 13 cycles. The interface specification's promise for
+requests after a rise needs at most 16; the bound is measured, not proven.
+
 Note that the first frame of ``readback_gap``, which has the 16 requests and
 the 560 ns gap, loses no window record even without the mend at this
 bench's clock phase. A window record is lost from a gap of 618 cycles
@@ -566,7 +611,17 @@ exchange, where the two sides' gains are too close, though the zone and
 window records show the exchange everywhere; and ``eco-same`` accepts a
 difference in bit 26 of any record word, not only of ``CONTROL`` readbacks.
 
-The readback cases have weaknesses of their own. At rated clocks 11
+The readback cases have weaknesses of their own. The rule that lets a
+request made with ``af_rec_ready`` high lose its record where
+``af_rec_ready`` falls before a later record arrives accepts a fall long
+after the request, and does not check that the FIFO was too full for the
+record; the interface specification's rule is finer. The ``RB_DROP``
+check's 10-cycle window fits the drop of a request made in a gap; a
+dropped request that saw ``af_rec_ready`` high or was held is dropped
+later, and ``readback_double_gap`` reads ``STATUS`` only after each frame,
+so no ``STATUS`` readback falls between such a request and its drop.
+``readback_double_gap`` runs at one ``af_clk`` period, and the sweeps
+behind it are not committed. At rated clocks 11
 ``pix_clk`` cycles are 1 ps short of 4 ``af_clk`` cycles, so a case meets
 only the ``af_clk`` phases that its place in the run and its length give it.
 ``readback_train`` meets every phase within 8 ps and also runs at two other

@@ -27,11 +27,17 @@ last zone record is taken in the cycle of the next accepted `sen_sof`
 (interface specification, *Autofocus records*). The pixel side now takes
 `af_rec_ready` through a synchronizer: a readback record enters the FIFO
 while it is seen high, when its request saw it high, or while the FIFO
-holds at most 2 words, and a waiting request that saw it low through its
-first 7 cycles is dropped with `RB_DROP`, so requests 8 cycles apart are
-never dropped while `af_rec_ready` is high, also where window records hold
-the arbiter at the fall and at the rise of a gap (bench case
-`readback_band_end`). All of this is one functional change on release
+holds at most 2 words. A waiting request that saw it low through its
+first 7 cycles is dropped with `RB_DROP`, and so is one that saw it high
+but still waits, with the FIFO too full for its record, when the pixel
+side sees it low after those cycles. A request that finds two waiting is
+held until a place frees. Requests 8 cycles apart made after
+`af_rec_ready` rises, with `af_rec_ready` high from then on, are thus never
+dropped, also after gaps and short highs that filled the FIFO (bench case
+`readback_double_gap`), and a request made while `af_rec_ready` is high is
+dropped only where it falls after the request. The promise after a rise
+rests on the autofocus side freeing room within 16 cycles of the rise,
+which it did within 13 in every case measured; no bound is proven. All of this is one functional change on release
 1.2's routed database (`doc/eco.rst`). The RTL, model, vector and testbench
 changes are the patches in `eco/` (`rtl.patch` for `SWAP`, `record.patch`
 for the mends), which `make eco-src` applies to a copy under
