@@ -190,11 +190,10 @@
 +  assign rb_gap[1] = (rb_age[1] == 3'd6) & ~rb_high[1];
 +
 +  // Drop a request made while af_rec_ready was low once it is known as such, 7 cycles after it
-+  // came, so that a request made after the rise finds room. The tail goes first. The head goes
-+  // only when nothing else moves the queue in that cycle.
-+  // A request that has seen af_rec_ready high in its first 7 cycles is dropped after them if the
-+  // pixel side then sees af_rec_ready low while the FIFO is too full for its record, so that it
-+  // never waits through a ready gap
++  // came, so that a request made after the rise finds room. Drop one that saw af_rec_ready high in
++  // those cycles if the pixel side sees it low after them while the FIFO is too full for its
++  // record, so that it does not wait through a ready gap. The tail goes first. The head goes only
++  // when nothing else moves the queue in that cycle.
 +  assign rb_stale[0] = (rb_age[0] == 3'd6) & rb_high[0] & ~ready_seen & ~fits_short;
 +  assign rb_stale[1] = (rb_age[1] == 3'd6) & rb_high[1] & ~ready_seen & ~fits_short;
 +  assign drop_tail = (rb_count == 2'd2) & (rb_gap[1] | rb_stale[1]) & ~take_readback;
@@ -215,7 +214,8 @@
 +
 +  // Let a readback record in while af_rec_ready is seen high, when its request has seen it high,
 +  // or while the FIFO holds at most two words. A request made while af_rec_ready is high, or in the
-+  // cycles before the pixel side sees it fall, thus never waits through a ready gap.
++  // cycles before the pixel side sees it fall, thus waits only for a window record, the request
++  // ahead of it and room.
 +  assign readback_room = drop_mode | ready_seen | rb_high[0] | (used <= 7'd2);
 +
    // Arbitrate one cycle ahead of the take, while the writer is on its last two words
