@@ -381,9 +381,9 @@ level and the cycle since which it has held:
 
 .. code-block:: text
 
-   BENCH FAIL cycle 106827 (97215.377 ns): readback request of cycle 106630 (register 7,
-   af_rec_ready high since cycle 106626, 4 cycles before it) returned no record, and
-   af_rec_ready did not fall after it, expected 34000007 00000096 (rec.hex line 764)
+   BENCH FAIL cycle 247665 (225377.877 ns): readback request of cycle 247470 (register 5,
+   af_rec_ready high since cycle 247460, 10 cycles before it) returned no record, and
+   af_rec_ready did not fall after it, expected 34000005 0000019c (rec.hex line 2032)
 
 Where a received record equals both a request in a gap and a later request
 made with ``af_rec_ready`` high, with only gap requests between, the bench
@@ -523,12 +523,19 @@ passed on the mend in all four at 2.5 and 2.51 ns.
 (review finding E17). On the patched sources with the form of
 ``eco/record.patch`` before the stale-request rule and the hold (that of
 run E11) it fails in its first frame, with the line quoted above: the
-request came 4 cycles after the rise and ``af_rec_ready`` stayed high.
-With the mend it passes. 128 of 1,116 window records are missing and
-counted, 375 of 1,148 readback records are missing, 13 of them of requests
-made with ``af_rec_ready`` high after which it fell, and ``RB_DROP`` of 8
-``STATUS`` readbacks matches them, all set. The case simulates for about
-7 s, and its run with ``geometry`` is the longest of the bench.
+request came 10 cycles after the rise and ``af_rec_ready`` stayed high,
+behind the gap's last request and one made at the rise, in a full FIFO.
+It also fails each half of the mend, run by hand with the bench binary:
+with the stale-request rule alone at the same request, and with the hold
+alone at cycle 498,220 in the second frame. With the mend it passes. 128 of
+1,116 window records are missing and counted, 390 of 1,148 readback records
+are missing, 7 of them of requests made with ``af_rec_ready`` high after
+which it fell, and ``RB_DROP`` of 8 ``STATUS`` readbacks matches them, all
+set. The case simulates for about 7 s, and its run with ``geometry`` is the
+longest of the bench. The draws of its first two frames were chosen, among
+those of the sweeps below, as ones that fail these forms; no part of the
+case fails without ``held_high``, which rests on the reading of the rule
+alone.
 
 The case's draws come from wider sweeps with stimuli that are not
 committed, run by hand with the bench binary on the patched sources: 40
@@ -596,6 +603,27 @@ mutants and coverage ran again with the same results: 28 of 30 and 19 of
 20 mutants, 99.9% of lines and 99.8% of branches, and the same survivors.
 One drawn mutant fell in the mend, a bit of the count of words taken since
 the last readback record stuck at 1, and ``readback_gap`` caught it.
+
+With the mend of review finding E17, ``signoff run signoff/dpfe_swap.toml
+--only mutants,coverage`` on the patched sources of commit ``44a2b89``
+(before the case's draws were changed) gave 28 of 30 mutants over all
+modules (1 more proved equivalent) and 18 of 20 in control logic, 99.9% of
+lines and 99.8% of branches. Three survivors are release 1.2's
+(``u_corr.pending_final`` stuck at 1, twice, and ``update_valid != 3'd0``
+stuck at 0 in ``u_stats.busy``). The fourth is in the mend:
+``drop_mode | ready_seen`` stuck at 0 in ``readback_room``, so that a
+readback record enters only when its request saw ``af_rec_ready`` high or
+the FIFO holds at most 2 words. No test was found that catches it, and
+none was added. Reading the RTL: in ``drop_mode`` the FIFO pointers are
+held at zero, so the word count keeps the term true; with ``ready_seen``
+high, a waiting request sets ``rb_high`` in the next cycle unless its first
+7 cycles are over, and then it was made in a gap and is being dropped. The
+mutant therefore grants a readback record one cycle later in the cycle in
+which the pixel side first sees the rise, or lets a gap request whose drop
+waits for a free cycle be dropped rather than taken. The interface
+specification defines neither the cycle of a grant nor which of two
+records of different types goes first, so the bench cannot tell the two
+apart; the survivor stays listed.
 
 Known weaknesses of these runs: a ``BENCH FAIL`` line in a run of several
 cases does not name the case (the log's earlier ``next case`` line does);
