@@ -381,5 +381,5 @@ documents alone. The findings came after the patch was written.
        that finds two waiting is held in the packet decoder's request
        register until a place frees, and dropped only when the next request
        comes first. The queue's write path is unchanged.
-     - bench ``readback_double_gap``
+     - bench ``readback_double_gap`` and ``readback_short_highs``
 

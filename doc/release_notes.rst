@@ -66,7 +66,8 @@ What changed
   1.2's own final, stream and view stages.
 * The bench of the patched sources adds the readback cases
   ``readback_train``, ``readback_gaps``, ``readback_full_gap``,
-  ``readback_band_end`` and ``readback_double_gap``
+  ``readback_band_end``, ``readback_double_gap`` and
+  ``readback_short_highs``
   (``doc/verification.rst``).
 * Release 1.2's RTL, constraints, testbench and RAM models are unchanged
   and locked; the changes to them are the patches in ``eco/``, applied to a

@@ -335,20 +335,25 @@ that the exchange shows in the image as well as in the records.
      -
    * - ``geometry``
      - ``readback_double_gap``
-     - two 2,048 by 256 frames and two 2,048 by 64 frames, window records
-       on, zone records off. ``af_rec_ready`` falls 776 cycles before the
-       last beat of each band's last row from row 31 on, so that the row's
-       window records fill the FIFO and later ones are dropped. In the
-       blanking after the row a write of a configuration register and its
-       readback alternate, the readbacks 8 cycles apart from the 7th cycle
-       after the row's last beat, and ``af_rec_ready`` rises and falls
-       again before it stays high. First frame: 14 double gaps, a high of
-       1 to 60 cycles from cycle 63 and a second gap of 4 to 140 cycles;
-       second frame: 14 trains from cycle 40 to 80 of 1 to 6 lows, every
-       high and low 1 to 12 cycles; both drawn from seeded generators.
-       Last two frames: high from cycle 63 to 76 and from 137 on, after
-       rows 31 and 47. Window records may be missing and must be counted
-       (``window,gap-readback``).
+     - four 2,048 by 64 frames, window records on, zone records off.
+       ``af_rec_ready`` falls 776 cycles before the last beat of rows 31
+       and 47, so that the row's window records fill the FIFO and later
+       ones are dropped, is high from cycle 63 to 76 after that beat, low
+       from 77 to 136 and high from 137 on. In that blanking a write of a
+       configuration register and its readback alternate, the readbacks 8
+       cycles apart from cycle 7. The bench changes ``af_rec_ready`` on
+       ``af_clk`` edges (``+ready_af_readback_double_gap``). Window records
+       may be missing and must be counted (``window,gap-readback``).
+     - E17
+   * - ``geometry``
+     - ``readback_short_highs``
+     - two 2,048 by 256 frames with the same first gap after each band's
+       last row from row 31 on, and the same writes and readbacks.
+       ``af_rec_ready`` rises and falls again before it stays high. First
+       frame: 14 double gaps, a high of 1 to 60 cycles from cycle 63 and a
+       second gap of 4 to 140 cycles; second frame: 14 trains from cycle 40
+       to 80 of 1 to 6 lows, every high and low 1 to 12 cycles; both drawn
+       from seeded generators (``window,gap-readback``).
      - E17
 
 A case may lose records of the types that ``+missing_NAME=TYPES`` names
@@ -385,6 +390,9 @@ level and the cycle since which it has held:
    af_rec_ready high since cycle 247460, 10 cycles before it) returned no record, and
    af_rec_ready did not fall after it, expected 34000005 0000019c (rec.hex line 2032)
 
+(``readback_short_highs`` on the form of the record mend before review
+finding E17.)
+
 Where a received record equals both a request in a gap and a later request
 made with ``af_rec_ready`` high, with only gap requests between, the bench
 gives it to the later one, provided that request came before the record.
@@ -406,6 +414,12 @@ for that purpose alone.
 
 ``+af_period_ns_NAME=P`` runs case ``NAME`` with an ``af_clk`` period of
 ``P`` ns from its own reset, and the other cases of the run at 2.5 ns.
+``+ready_af_NAME`` makes case ``NAME`` change ``af_rec_ready`` on the
+``af_clk`` edge after the ``pix_clk`` cycle that the stimulus names, rather
+than on that cycle's ``pix_clk`` edge, so that the pixel side sees every
+change a whole ``af_clk`` cycle and two ``pix_clk`` cycles late. A request
+in the first 3 cycles after a named rise then counts as made with
+``af_rec_ready`` low, since the port may not have risen yet.
 
 ``readback_gap`` and ``zone_race`` show the two defects of the record output
 that release 1.3 mends. ``readback_after_gap`` and ``readback_drain`` hold
@@ -519,23 +533,40 @@ cycles and every rise from 40 to 71 cycles after the row's last beat over
 44 frames, failed on the earlier form in two of four parts at 2.5 ns and
 passed on the mend in all four at 2.5 and 2.51 ns.
 
-``readback_double_gap`` holds the promise after gaps that fill the FIFO
-(review finding E17). On the patched sources with the form of
-``eco/record.patch`` before the stale-request rule and the hold (that of
-run E11) it fails in its first frame, with the line quoted above: the
-request came 10 cycles after the rise and ``af_rec_ready`` stayed high,
-behind the gap's last request and one made at the rise, in a full FIFO.
-It also fails each half of the mend, run by hand with the bench binary:
-with the stale-request rule alone at the same request, and with the hold
-alone at cycle 498,220 in the second frame. With the mend it passes. 128 of
-1,116 window records are missing and counted, 390 of 1,148 readback records
-are missing, 7 of them of requests made with ``af_rec_ready`` high after
-which it fell, and ``RB_DROP`` of 8 ``STATUS`` readbacks matches them, all
-set. The case simulates for about 7 s, and its run with ``geometry`` is the
-longest of the bench. The draws of its first two frames were chosen, among
-those of the sweeps below, as ones that fail these forms; no part of the
-case fails without ``held_high``, which rests on the reading of the rule
-alone.
+``readback_double_gap`` and ``readback_short_highs`` hold the promise
+after gaps that fill the FIFO (review finding E17). On the patched sources
+with the form of ``eco/record.patch`` before the stale-request rule and the
+hold (that of run E11), run by hand with the bench binary,
+``readback_double_gap`` fails at the first band end:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 36399 (33125.377 ns): readback request of cycle 36202 (register 7,
+   af_rec_ready high since cycle 36196, 6 cycles before it) returned no record, and
+   af_rec_ready did not fall after it, expected 34000007 00000012 (rec.hex line 128)
+
+This is the request of cycle 143 after the row's last beat, 6 cycles after
+the rise of cycle 137. With ``af_rec_ready`` changed on ``pix_clk`` edges
+the same input passed on that form, over 4 band ends at each ``af_clk``
+period of 2.45, 2.47, 2.48, 2.49, 2.5, 2.51, 2.52 and 2.55 ns and over 24
+at 2.49, 2.5 and 2.51 ns. In the traces read, the pixel side then saw the
+changes 2 to 4 cycles late rather than the 5 of the reported input, and the
+request of cycle 79 saw ``af_rec_ready`` low. ``readback_short_highs`` fails that form with the
+line quoted above, at a request 10 cycles after the rise behind the gap's
+last request and one made at the rise, in a full FIFO. It also fails each
+half of the mend: the stale-request rule alone at the same request, and the
+hold alone at cycle 498,220 (``readback request of cycle 498018 ...
+af_rec_ready high since cycle 498016``); ``readback_double_gap`` passes on
+both halves. With the mend both pass. ``readback_double_gap`` loses 32 of
+372 window records, counted, and 112 of 268 readback records;
+``readback_short_highs`` loses 112 of 930 window records, counted, and 334
+of 1,014 readback records. In the two together 7 of the missing readback
+records are of requests made with ``af_rec_ready`` high after which it
+fell, and ``RB_DROP`` of 12 ``STATUS`` readbacks matches them, all set. The
+run of ``geometry`` with both simulates for about 6 s. The draws of
+``readback_short_highs`` were chosen, among those of the sweeps below, as
+ones that fail these forms; no case fails without ``held_high``, which
+rests on the reading of the rule alone.
 
 The case's draws come from wider sweeps with stimuli that are not
 committed, run by hand with the bench binary on the patched sources: 40
@@ -646,10 +677,11 @@ after the request, and does not check that the FIFO was too full for the
 record; the interface specification's rule is finer. The ``RB_DROP``
 check's 10-cycle window fits the drop of a request made in a gap; a
 dropped request that saw ``af_rec_ready`` high or was held is dropped
-later, and ``readback_double_gap`` reads ``STATUS`` only after each frame,
+later, and the two cases of E17 read ``STATUS`` only after each frame,
 so no ``STATUS`` readback falls between such a request and its drop.
-``readback_double_gap`` runs at one ``af_clk`` period, and the sweeps
-behind it are not committed. At rated clocks 11
+``readback_double_gap`` and ``readback_short_highs`` run at one ``af_clk``
+period, and the sweeps behind them, which change ``af_rec_ready`` on
+``pix_clk`` edges, are not committed. At rated clocks 11
 ``pix_clk`` cycles are 1 ps short of 4 ``af_clk`` cycles, so a case meets
 only the ``af_clk`` phases that its place in the run and its length give it.
 ``readback_train`` meets every phase within 8 ps and also runs at two other

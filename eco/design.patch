@@ -79,7 +79,7 @@
 +      "+test=packets +then=swap_frames",
 +      "+test=new_set +then=readback_full_gap +missing_readback_full_gap=window,gap-readback",
 -      "+test=geometry",
-+      "+test=geometry +then=readback_double_gap +missing_readback_double_gap=window,gap-readback",
++      "+test=geometry +then=readback_double_gap,readback_short_highs +missing_readback_double_gap=window,gap-readback +ready_af_readback_double_gap +missing_readback_short_highs=window,gap-readback",
 -      "+test=extremes",
 -      "+test=ready_gap",
 -      "+test=markers",

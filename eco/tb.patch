@@ -11,7 +11,16 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
  
    // Event and observation states in the drop checks
    localparam int Absent = 0;
-@@ -110,6 +113,10 @@
+@@ -63,6 +66,8 @@
+   logic        img_eol;
+   logic        af_rec_valid;
+   logic        af_rec_ready = 1'b0;
++  logic        ready_level = 1'b0;
++  bit          ready_on_af = 1'b0;
+   logic [31:0] af_rec_data;
+   logic [15:0] scan_out;
+ 
+@@ -110,6 +115,10 @@
    longint      readback_value [$];
    longint      request_cycles [$];
    logic [3:0]  request_addresses [$];
@@ -22,7 +31,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    longint      clear_cycles [$];
    longint      status_clear_cycles [$];
    int          drop_clear_lower [$];
-@@ -119,12 +126,22 @@
+@@ -119,12 +128,22 @@
    int          group_count = 0;
    int          received_records = 0;
  
@@ -46,7 +55,20 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    bit          midrun_pixel_reset = 0;
    bit          midrun_af_reset = 0;
    bit          readbacks_mapped = 0;
-@@ -276,9 +293,9 @@
+@@ -264,6 +283,12 @@
+   always @(posedge af_clk)
+     af_edge_time = $realtime;
+ 
++  // With +ready_af_NAME, case NAME changes af_rec_ready on the af_clk edge after the cycle that the
++  // stimulus names, so that the pixel side sees each change as late as it can
++  always @(posedge af_clk)
++    if (ready_on_af)
++      af_rec_ready <= ready_level;
++
+   always @(img_valid)
+     if (loaded && $realtime != pix_edge_time)
+       fail($sformatf("img_valid changed at %0.3f ns, away from a pix_clk edge", $realtime));
+@@ -276,9 +301,9 @@
      #(AfOffsetNs);
      forever begin
        af_clk = 1'b1;
@@ -58,7 +80,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      end
    end
  
-@@ -331,6 +348,10 @@
+@@ -331,6 +356,10 @@
      bit          beat_seen;
      bit          line_beat;
      int          grid_left;
@@ -69,7 +91,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
  
      at = 0;
      reset_held = 1'b1;
-@@ -341,6 +362,8 @@
+@@ -341,6 +370,8 @@
      sync = 1'b1;
      beat_seen = 1'b0;
      grid_left = 0;
@@ -78,7 +100,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      for (int i = 0; i < stimulus_count && !finished; i++) begin
        command = stimulus[i];
        case (command[63:60])
-@@ -372,11 +395,17 @@
+@@ -372,11 +403,19 @@
                      clear_cycles.push_back(at);
                    if (command[35:32] == StatusAddress && command[FendDropBit])
                      status_clear_cycles.push_back(at);
@@ -91,12 +113,14 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
                  4'h3: begin
                    request_cycles.push_back(at);
                    request_addresses.push_back(command[35:32]);
-+                  request_ready.push_back(ready);
++                  // With +ready_af_NAME the port follows a rise at the next af_clk edge, so a
++                  // request in the first 3 cycles after it counts as made with af_rec_ready low
++                  request_ready.push_back(ready && !(ready_on_af && at < ready_since + 3));
 +                  request_ready_since.push_back(ready_since);
                  end
                  default: ;
                endcase
-@@ -403,10 +432,24 @@
+@@ -403,10 +442,24 @@
            if (!command[0] && beat_seen)
              midrun_af_reset = 1'b1;
          end
@@ -122,7 +146,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    endtask
  
    // Place a DROP_COUNT or STATUS clear between the lines of the readbacks requested around it
-@@ -526,28 +569,36 @@
+@@ -526,27 +579,38 @@
      end
      foreach (readback_records[i])
        readback_value.push_back(-1);
@@ -158,7 +182,10 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +    gap_readback = 1'b0;
 +    read_missing_types();
      drops_allowed = missing_allowed != '0;
- 
++    ready_on_af = $test$plusargs({"ready_af_", test_name});
++    if (ready_on_af)
++      $display("dpfe_tb: case %s changes af_rec_ready on af_clk edges (+ready_af_%s)", test_name, test_name);
++
 +    // Set the case's af_clk period, which the clock takes from its next edge
 +    af_half_ns = AfHalfPeriodNs;
 +    if ($value$plusargs({"af_period_ns_", test_name, "=%f"}, af_period)) begin
@@ -166,11 +193,10 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
 +        fail($sformatf("+af_period_ns_%s=%0f is out of range", test_name, af_period));
 +      af_half_ns = af_period / 2.0;
 +    end
-+
+ 
      read_vectors("stim.hex", stimulus_count, StimulusDepth, 0);
      read_vectors("img.hex", image_count, ImageDepth, 1);
-     read_vectors("rec.hex", record_word_count, RecordDepth, 2);
-@@ -556,12 +607,14 @@
+@@ -556,12 +620,14 @@
        parse_records();
        place_clears();
      end
@@ -186,7 +212,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        $display("dpfe_tb: %0d commands, %0d line beats, %0d image beats, records %0d window %0d zone %0d readback %0d frame-end",
                 stimulus_count, line_beat_count, image_count, expected_size(Window),
                 expected_size(Zone), expected_size(Readback), expected_size(FrameEnd));
-@@ -569,6 +622,155 @@
+@@ -569,6 +635,155 @@
                 missing_allowed[4:0], midrun_pixel_reset, midrun_af_reset);
        loaded = 1'b1;
      end
@@ -342,7 +368,20 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    end
  
    // Image port check
-@@ -710,6 +912,8 @@
+@@ -689,7 +904,11 @@
+               af_rst_n <= command[0];
+               $display("dpfe_tb: cycle %0d: af_rst_n %0d", cycle + 1, command[0]);
+             end
+-            4'h5: af_rec_ready <= command[0];
++            4'h5: begin
++              ready_level = command[0];
++              if (!ready_on_af)
++                af_rec_ready <= command[0];
++            end
+             default: fail($sformatf("stim.hex line %0d: unknown command %016h", command_index, command));
+           endcase
+         end
+@@ -710,6 +929,8 @@
        keep = 32'h0000_FFFF & ~CrossingStatusBits;
      if (masked && kind == Readback && received.header[3:0] == StatusAddress)
        keep = ~CrossingStatusBits;
@@ -351,7 +390,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
      if (masked && kind == Readback && received.header[3:0] == DropCountAddress)
        keep = 32'hFFFF_0000;
      if ((expected.first & keep) != (received.first & keep))
-@@ -717,6 +921,17 @@
+@@ -717,6 +938,17 @@
      return expected.second == received.second;
    endfunction
  
@@ -369,7 +408,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    task automatic note_missing(int kind, int index, string reason);
      record_t record;
  
-@@ -725,9 +940,31 @@
+@@ -725,9 +957,31 @@
        fail($sformatf("expected %s record %s (rec.hex line %0d) missing%s", type_name(kind), record_text(record), record.line, reason));
        return;
      end
@@ -401,7 +440,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    // Close the window or zone records of every frame up to a group
    task automatic close_records(int kind, int group, record_t later);
      while (next_expected[kind] < expected_size(kind) && expected_record(kind, next_expected[kind]).group <= group && !finished) begin
-@@ -759,6 +996,8 @@
+@@ -759,6 +1013,8 @@
        for (int i = start; i < count && found < 0; i++)
          if (same_record(kind, expected_record(kind, i), received, 1'b1))
            found = i;
@@ -410,7 +449,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        if (found < 0) begin
          fail($sformatf("received %s record %s is not among the %0d remaining expected ones (next expected %s)",
                         type_name(kind), record_text(received), count - start,
-@@ -787,7 +1026,10 @@
+@@ -787,7 +1043,10 @@
      // Zone records follow the frame's last window record, frame-end records its last zone record
      case (kind)
        Window: window_position[found] = received_records;
@@ -422,7 +461,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
        FrameEnd: begin
          close_records(Window, expected.group, received);
          close_records(Zone, expected.group, received);
-@@ -1019,6 +1261,140 @@
+@@ -1019,6 +1278,140 @@
      end
    endtask
  
@@ -563,7 +602,7 @@ diff -ruN a/tb/dpfe_tb.sv b/tb/dpfe_tb.sv
    task automatic take_word(logic [31:0] word);
      int kind;
  
-@@ -1135,15 +1511,40 @@
+@@ -1135,15 +1528,40 @@
                 drop_bits_checked, drop_bits_unchecked);
      end
  

@@ -33,8 +33,8 @@ but still waits, with the FIFO too full for its record, when the pixel
 side sees it low after those cycles. A request that finds two waiting is
 held until a place frees. Requests 8 cycles apart made after
 `af_rec_ready` rises, with `af_rec_ready` high from then on, are thus never
-dropped, also after gaps and short highs that filled the FIFO (bench case
-`readback_double_gap`), and a request made while `af_rec_ready` is high is
+dropped, also after gaps and short highs that filled the FIFO (bench cases
+`readback_double_gap` and `readback_short_highs`), and a request made while `af_rec_ready` is high is
 dropped only where it falls after the request. The promise after a rise
 rests on the autofocus side freeing room within 16 cycles of the rise,
 which it did within 13 in every case measured; no bound is proven. All of this is one functional change on release
