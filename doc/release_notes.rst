@@ -43,8 +43,8 @@ Take release 1.3's views for every copy of the block. Release 1.2's routed
 database stays as the start of the change.
 
 Release 1.3's configuration, ``signoff/dpfe_swap.toml``, gave SIGNOFF PASS
-on the database of run E11, which is not one whole ``make signoff`` (see
-the README). Its status, and the run and commit of every
+in run E12, one whole ``make signoff`` that also signed off release 1.2's
+database (see the README). Its status, and the run and commit of every
 figure, are in the README.
 
 What changed
@@ -54,7 +54,7 @@ What changed
   scripted stages (``make eco``, ``doc/eco.rst``): synthesis of the patched
   RTL with release 1.2's settings, the cones of the new registers (14 flops) and
   of the eight changed ones copied from it, except where a start cell of the
-  same structure with 150 ps of setup slack gives its output (36 cells), 40
+  same structure with 150 ps of setup slack gives its output (37 cells), 40
   exchange multiplexers at the stage-1 register inputs, the dead cells
   removed, the new cells placed in free sites with every start cell in
   place, the new scan flops on free-running leaves and in the shortest

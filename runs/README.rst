@@ -100,6 +100,17 @@ file named in the last column.
      - R2's
      - R2's
      - ``c1_closure_trials.rst``
+   * - E12
+     - fresh build of ``ab047f0``, moved to ``3184192`` during release 1.2 and to ``d6a21be`` before the change's sign-off; one ``make signoff``
+     - release 1.2 and the change to views; signoff on ``dpfe`` and ``dpfe_swap`` with ``--record``; the own checks
+     - +13.6 at SS (signoff, release 1.2's own end point)
+     - 0
+     - +2.2 ps at FF (signoff ``dpfe_swap``; +2.1 on ``dpfe``)
+     - 0
+     - 0 router markers, the listed trunk fault routed again; SIGNOFF PASS on ``dpfe`` (28 passed) and ``dpfe_swap`` (29 passed)
+     - 265 added, 27 removed against release 1.2
+     - 14,321 um2 (signoff)
+     - ``e12_release.rst``
    * - E11
      - E10's release 1.2 build, change stages of ``cf32a13`` from the netlist on
      - change to views; signoff on ``dpfe_swap`` with ``--record``
