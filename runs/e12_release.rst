@@ -1,6 +1,6 @@
-=====================================================================================
-E12: release 1.3 with the readback mend of review finding E17, signed off whole
-=====================================================================================
+============================================================================
+E12: release 1.3 with the readback mend of review finding E17, make signoff
+============================================================================
 
 The form of the readback mend that run E11 laid out (``eco/record.patch`` of
 ``cf4e901``) let a request that had seen ``af_rec_ready`` high wait for room

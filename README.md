@@ -17,7 +17,7 @@ M8 and M9 supply mesh in blue and grey.
 
 ## Status
 
-**Release 1.3: signed off by one whole `make signoff` (run E12): SIGNOFF PASS on `dpfe` and `dpfe_swap`, and all 37 of the project's own checks passed (`signoff: 0 of 39 parts failed`).**  Release 1.3 adds `CONTROL[26]`
+**Release 1.3: one `make signoff` (run E12, its clone fast-forwarded from `ab047f0` to `d6a21be` while it ran) gave SIGNOFF PASS on `dpfe` and `dpfe_swap`, and all 37 of the project's own checks passed (`signoff: 0 of 39 parts failed`).** Release 1.3 adds `CONTROL[26]`
 (`SWAP`, left and right exchanged, in the interface specification under
 *Registers*) and mends three faults of release 1.2's record output:
 readback records that took the room of a ready gap's window records, a
